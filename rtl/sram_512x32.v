@@ -1,0 +1,79 @@
+// ============================================================================
+// sram_512x32.v  512x32 two-port SRAM with registered read data
+// ============================================================================
+
+module sram_512x32 #(
+    parameter USE_PORT1 = 1
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        csb0,
+    input  wire        web0,
+    input  wire [8:0]  addr0,
+    input  wire [31:0] din0,
+    output reg  [31:0] dout0,
+
+    input  wire        csb1,
+    input  wire [8:0]  addr1,
+    output reg  [31:0] dout1
+);
+
+    wire [31:0] macro_dout0;
+    wire [31:0] macro_dout1;
+    wire        clk1;
+    wire        csb1_pin;
+    wire [8:0]  addr1_pin;
+    reg         read0_pending;
+    reg         read1_pending;
+
+    // Port 1 tie-off when unused
+    generate
+        if (USE_PORT1) begin : g_port1
+            assign clk1      = clk;
+            assign csb1_pin  = csb1;
+            assign addr1_pin = addr1;
+        end else begin : g_no_port1
+            assign clk1      = 1'b0;
+            assign csb1_pin  = 1'b1;
+            assign addr1_pin = {9{1'b0}};
+        end
+    endgenerate
+
+    // Macro
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0   (clk),
+        .csb0   (csb0),
+        .web0   (web0),
+        .wmask0 (4'b1111),
+        .addr0  (addr0),
+        .din0   (din0),
+        .dout0  (macro_dout0),
+        .clk1   (clk1),
+        .csb1   (csb1_pin),
+        .addr1  (addr1_pin),
+        .dout1  (macro_dout1)
+    );
+
+    // Read capture beside the macro
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read0_pending <= 1'b0;
+            read1_pending <= 1'b0;
+        end else begin
+            read0_pending <= !csb0 && web0;
+            read1_pending <= !csb1_pin;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read0_pending)
+            dout0 <= macro_dout0;
+    end
+
+    always @(posedge clk) begin
+        if (read1_pending)
+            dout1 <= macro_dout1;
+    end
+
+endmodule
