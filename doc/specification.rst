@@ -29,21 +29,21 @@ is set from the first synthesis, as derived in section 12.
 
 The design contains the units below, one module per file.
 
-=================== ================== ==================================================
-Module              Clock              Function
-=================== ================== ==================================================
-``ingress``         core, front gate   Input registers, symbol framing, tone coding,
-                                       window lookup, buffer writes, descriptor
-``tone_buffer``     core               Two banks of three 512x32 macros
-``fit_engine``      front gate         Monitor products, per-notch accumulators, solve,
-                                       residual, coefficient store
-``impulse_detector`` front, stats gate Pilot error energy, 16-symbol statistics
-``erasure_unit``    stats gate         Decision, warm-up, erasure log
-``reconstruction``  recon gate         Descriptor queue, leakage subtraction, output
-``reg_file``        core               Registers, counters, table port arbitration
-``ahb_slave``       ahb                AHB-Lite protocol, wait states, responses
-``bus_bridge``      core and ahb       Handshake carrying one access across clocks
-=================== ================== ==================================================
+==================== ================== ==================================================
+Module               Clock              Function
+==================== ================== ==================================================
+``ingress``          core, front gate   Input registers, symbol framing, tone coding,
+                                        window lookup, buffer writes, descriptor
+``tone_buffer``      core               Two banks of three 512x32 macros
+``fit_engine``       front gate         Monitor products, per-notch accumulators, solve,
+                                        residual, coefficient store
+``impulse_detector`` front, stats gate  Pilot error energy, 16-symbol statistics
+``erasure_unit``     stats gate         Decision, warm-up, erasure log
+``reconstruction``   recon gate         Descriptor queue, leakage subtraction, output
+``reg_file``         core               Registers, counters, table port arbitration
+``ahb_slave``        ahb                AHB-Lite protocol, wait states, responses
+``bus_bridge``       core and ahb       Handshake carrying one access across clocks
+==================== ================== ==================================================
 
 The wrappers ``sram_512x32``, ``sram_1024x8``, ``clock_gate``, ``sync_2ff``
 and ``reset_sync`` hold every macro, clock gate and synchronizer.
@@ -95,8 +95,8 @@ The rules below decide which beats belong to a symbol.
    ``CTRL.ENABLE`` is set and either no symbol has been accepted since reset
    or at least 1,562 cycles have passed since the last accepted ``in_sos``.
    Any other beat with ``in_sos`` high is dropped and counted in
-   ``DROP_SOS``, and so is every later beat up to the next accepted
-   ``in_sos``; those beats are counted in ``DROP_BEATS``.
+   ``DROP_SOS`` only. Every later beat up to the next accepted ``in_sos`` is
+   dropped too and counted in ``DROP_BEATS``.
 2. The accepted beat has index 0. Each following beat without ``in_sos``
    takes the next index. A beat sampled 1,100 or more cycles after the first
    beat, or a beat after index 1,023, is dropped and counted in
@@ -192,7 +192,7 @@ since the last warm-up restart, h(0) (newest) to h(15). When all 16 are
 present:
 
 * MEAN = floor(sum h(i) / 16),
-* MAD = floor(sum |h(i) - MEAN| / 16).
+* MAD = floor(sum abs(h(i) - MEAN) / 16).
 
 ``STATUS.WARMUP`` is set while fewer than 16 are present.
 
@@ -292,7 +292,7 @@ Offset Name             Access Reset        Fields
 0x000  CTRL             RW     0x00000000   [0] ENABLE, [1] IRQ_EN
 0x004  COMMAND          W      0            [0] STATS_RESTART (write 1), reads 0
 0x008  STATUS           R/W1C  0x00000001   [0] WARMUP (read only), [1] RUN_LIMIT
-0x00C  PILOT_AMP        RW     0x00000200   [10:0] pilot amplitude P
+0x00C  PILOT_AMP        RW     0x00000200   [10:0] pilot amplitude P, unsigned
 0x010  K_PILOT          RW     0x00000030   [7:0] multiple, 5.3 unsigned
 0x014  K_RESID          RW     0x00000030   [7:0] multiple, 5.3 unsigned
 0x018  ABS_PILOT        RW     0xFFFFFFFF   [31:0] warm-up pilot threshold
@@ -314,7 +314,8 @@ Offset Name             Access Reset        Fields
 0x104  NOTCH_1 ...      RW     0            as NOTCH_0, at 0x100 + 4n
 ====== ================ ====== ============ ========================================
 
-A LENGTH of 0 matches no beat, and a LENGTH above 64 is taken as 64. All
+A LENGTH of 0 matches no beat, and a LENGTH above 64 is taken as 64 but
+reads back as written. All
 counters wrap at 2^16. ``NOTCH_BUSY`` bit n is set while slot n is enabled in
 ``NOTCH_n``, or enabled in the sample of a symbol that is open, being solved,
 waiting or being sent.
@@ -384,10 +385,10 @@ The bridge is reset as follows.
 * After a reset, each half accepts a new toggle from the other only after it
   has seen the other half's toggle at its reset value. A request or an answer
   that was in flight is never repeated.
-* An access that is in flight, or arrives, while the AHB side sees the core in
-  reset ends with ERROR. An access that arrives while the core is in reset
-  waits for it, and ends with ERROR if the core is still in reset after 64
-  ``ahb_clk`` cycles.
+* An access that has been sent to the core half when the AHB side sees the
+  core reset ends with ERROR. An access that arrives while the core is in
+  reset waits for it, and ends with ERROR if the core is still in reset after
+  64 ``ahb_clk`` cycles.
 * While ``ahb_rst_n`` is asserted the core keeps processing with its current
   registers. A core access that was pending when the AHB reset arrived is
   either completed whole or dropped whole.
@@ -446,3 +447,363 @@ Each gated unit raises its enable output or busy flag whenever any of its
 flip-flops must change or capture, including the cycle in which an ungated
 input first needs it. The gate enable is combinational from ungated registers
 and the unit's own busy registers.
+
+9 Latency budget
+----------------
+
+The latency of section 5.1 is budgeted step by step below, counted from the
+edge that samples the last beat of a symbol.
+
+====================================================== ==================== ==================
+Step                                                   Unit                 Cycles
+====================================================== ==================== ==================
+Input register and tone coding                         ``ingress``          2
+Basis word read and transport                          ``fit_engine``       3
+Monitor products and accumulation                      ``fit_engine``       3
+Solve and residual, one slot every two cycles          ``fit_engine``       2 ``NOTCHES`` + 8
+Residual sum, comparison and flag                      ``erasure_unit``     3
+Output register                                        ``reconstruction``   1
+Total                                                                       2 ``NOTCHES`` + 20
+====================================================== ==================== ==================
+
+A slot takes two cycles because its two inverse Gram words come through port 1
+of ``u_basis`` one word a cycle. Over the accepted range of ``NOTCHES`` the
+totals and the cycles left under the 52-cycle bound are these.
+
+=========== ====== ====== ====== ====== ====== ====== ======
+``NOTCHES`` 6      7      8      9      10     11     12
+=========== ====== ====== ====== ====== ====== ====== ======
+Total       32     34     36     38     40     42     44
+Spare       20     18     16     14     12     10     8
+=========== ====== ====== ====== ====== ====== ====== ======
+
+The 8 spare cycles at 12 slots are kept for registers that long wires add on
+this path, so at most 8 such registers can be added whatever ``NOTCHES`` is
+chosen. The solve, residual and decision all lie inside the bound and cannot be
+pipelined across symbols. Reconstruction starts reading the buffer and the
+basis words before the decision, and the solve takes the enabled slots in order
+of window start, so the coefficients of the first window reach the
+reconstruction multipliers in time. The latency at the chosen ``NOTCHES`` is
+measured by the workload run and recorded in the run table.
+
+10 Floorplan
+------------
+
+10.1 Outline
+~~~~~~~~~~~~
+
+Utilization is the synthesized standard-cell area over the core area outside
+the macros. The requirements say that the macros take most of the die, which
+holds only if they are not counted inside the 44%. A project script measures
+it, because the sign-off utilization figure includes the macros.
+
+The macro area follows from the macro sizes below.
+
+======================================= ===== ================== ==============
+Macro                                   Count Size (um)          Area (um2)
+======================================= ===== ================== ==============
+``sky130_sram_2kbyte_1rw1r_32x512_8``   7     683.1 x 416.54     1,991,769
+``sky130_sram_1kbyte_1rw1r_8x1024_8``   2     455.3 x 446.46     406,546
+Total                                   9                        2,398,316
+======================================= ===== ================== ==============
+
+With A the cell area of the first synthesis, the core area is
+2,398,316 + A / 0.44 um2. The aspect ratio W:H stays within 1.30 to 1.40 and
+is bounded by two needs. A row of three banks must keep two gaps of at least
+50 um, so W >= 3 x 683.1 + 2 x 50 = 2,149.3 um. The central band must hold the
+tallest island with a sub-band of about 150 um above and below it, so
+H >= 2 x 416.54 + 446.46 + 2 x 150 = 1,579.5 um. At the planned cell area the
+first bound gives W:H >= 1.351 and the second W:H <= 1.371, and 1.37 is
+planned.
+
+The outline is fixed at RTL freeze from the measured A. The planned figures
+below are estimates from the plan's cell area, not from a run.
+
+======================== =============================== ================== ==========================
+Quantity                 Formula                         Planned (estimate) Measured at RTL freeze
+======================== =============================== ================== ==========================
+Cell area A              first synthesis                 450,000 um2        to be filled at RTL freeze
+Core area                2,398,316 + A / 0.44            3,421,043 um2      to be filled at RTL freeze
+Aspect ratio W:H         within the bounds above         1.37               to be filled at RTL freeze
+Core width W             sqrt(core area x W:H)           2,164.9 um         to be filled at RTL freeze
+Core height H            core area / W                   1,580.2 um         to be filled at RTL freeze
+Gap between banks        (W - 3 x 683.1) / 2             57.8 um            to be filled at RTL freeze
+Central band             H - 2 x 416.54                  747.1 um           to be filled at RTL freeze
+Sub-band                 (central band - 446.46) / 2     150.3 um           to be filled at RTL freeze
+Macro share of core      2,398,316 / core area           70.1%              to be filled at RTL freeze
+======================== =============================== ================== ==========================
+
+Note that an outline of exactly 4:3 would leave gaps of 43.2 um at the planned
+area. The gap bound rises as A falls. Below A = 438,500 um2 the sub-bands
+become narrower than 150 um, and below A = 396,600 um2 no ratio up to 1.40
+keeps both gaps at 50 um at 44% utilization.
+
+10.2 Macros
+~~~~~~~~~~~
+
+Each macro has port 0 on its bottom edge and the lower part of its left edge,
+and port 1 on its top and right edges. The banks lie in two rows along the long
+edges, flush with the core edge, with port 0 facing the central band. The
+tables are islands in the middle of the band. The placement is listed below.
+
+=================== ================================= ===================== ===================================
+Instance            Place                             Orientation           Port facing
+=================== ================================= ===================== ===================================
+``u_bank_b0`` to    North row, west to east           R0 or MY              Port 0 down, to the central band
+``u_bank_b2``
+``u_bank_a0`` to    South row, west to east           R180 or MX            Port 0 up, to the central band
+``u_bank_a2``
+``u_tone_map``      Band, west island                 from the pin rule     Port 1 to ingress at the west end
+``u_basis``         Band, middle island               from the pin rule     Port 1 to the upper sub-band (fit
+                                                                            engine), port 0 to the lower
+``u_erasure_map``   Band, east island                 from the pin rule     Port 0 to the upper sub-band
+=================== ================================= ===================== ===================================
+
+The floorplan script finds the macros by name, takes the orientation that meets
+the facing rule from their pin positions, and places them on the
+manufacturing grid. It adds a halo around each macro and a placement blockage
+wherever a gap is too narrow for tap rows. The unused port 1 pins of the banks
+and of ``u_erasure_map`` are tied off through the gaps and the die margin.
+
+Ingress sits at the west end of the band and reconstruction at its east end.
+The upper sub-band holds the bank B port registers, the fit engine, the AHB
+slave, the bridge, the registers, the detector and the erasure unit. The lower
+sub-band holds the bank A port registers, the basis port 0 registers and the
+read path to reconstruction. Signals route on met1 to met4, and met5 carries
+only the power grid.
+
+10.3 Pins
+~~~~~~~~~
+
+Pins are grouped by interface on the edges below. The order along each edge is
+the hand-off pin order given in the interface datasheet, section 9.
+
+================================ ===== ============ ==============================================
+Interface                        Edge  Layer        Place
+================================ ===== ============ ==============================================
+Tone input, ``scan_in``,         West  met3         Over the central band
+``scan_en``, ``test_mode``
+``core_clk``, ``core_rst_n``     West  met3         Mid-height
+Tone output, ``scan_out``        East  met3         Over the central band
+AHB-Lite slave with ``ahb_clk``  North met2, met4   Gap between ``u_bank_b1`` and ``u_bank_b2``,
+and ``ahb_rst_n``                                   nearest the AHB logic
+Supply                           none  met5         Power grid straps over the core
+================================ ===== ============ ==============================================
+
+The project's floorplan check in CI tests the placed design against this
+section: utilization, keep-outs, pin sides, macro orientation, gaps, scan
+chains and routing layers.
+
+11 Clocks, power and test
+-------------------------
+
+11.1 Clock tree
+~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the west edge at mid-height and runs about 1.1 mm on a
+trunk to a root near the die center. The three clock gates (``u_gate_front``,
+``u_gate_recon`` and ``u_gate_stats``) sit next to the root. The ungated
+group has its own branch from the root, with a buffer in place of the gate so
+that it is balanced in depth with the gated branches, and a first beat is
+never lost while a gate opens. The groups are these.
+
+==================== ==============================================================================
+Branch               Sinks
+==================== ==============================================================================
+``u_gate_front``     ``ingress`` past its input registers and framing, ``fit_engine``, the front
+                     part of ``impulse_detector``
+``u_gate_recon``     ``reconstruction``
+``u_gate_stats``     Statistics of ``impulse_detector``, ``erasure_unit``
+Ungated              Input registers, framing, gate enables, ``reg_file``, core half of
+                     ``bus_bridge``, ``tone_buffer``, table port registers, macro clock pins
+==================== ==============================================================================
+
+The tree must stay within 0.6 ns of skew and 3.5 ns of insertion delay at the
+slow corner with 5% derates. The insertion budget below uses the figures of
+review finding R10 for the trunk (0.63 ns/mm), the root (0.40 ns), the gate
+(0.54 ns) and a distribution level (0.5 ns). The farthest sinks are at the ends
+of the central band, about 1.08 mm along and 0.37 mm across from the root, so
+three distribution levels cover them.
+
+====================== ========================================================= ==============
+Level                  Basis                                                     Insertion (ns)
+====================== ========================================================= ==============
+Trunk                  1.1 mm at 0.63 ns/mm                                      0.69
+Root                   Root buffer                                               0.40
+Gate                   Clock gate, or its matching buffer on the ungated branch  0.54
+Distribution           Three levels over up to 1.45 mm                           1.50
+Late derate            5% of 3.13 ns                                             0.16
+Margin                                                                           0.21
+Total                  Limit                                                     3.50
+====================== ========================================================= ==============
+
+The skew comes from the part of the tree below the root, 2.04 ns of unshared
+path. Its budget is below.
+
+================================================================ =========
+Share                                                            Skew (ns)
+================================================================ =========
+Derates on 2.04 ns of unshared path, 5% early and 5% late        0.20
+Gate against the matching buffer of the ungated branch           0.10
+Leaf imbalance of the distribution                               0.20
+Margin                                                           0.10
+Total                                                            0.60
+================================================================ =========
+
+Both budgets are estimates. The macro clock-pin loads in them rest on the
+typical-only SRAM views. A trial tree on the placed floorplan confirms the
+budget before RTL freeze, and the skew and insertion report of the first routed
+run measures it at the slow corner with derates.
+
+``ahb_clk`` enters through the north gap and drives only the AHB slave and the
+AHB half of the bridge, so its tree is small. Its insertion delay counts
+against the 9 ns left inside for the AHB outputs and is kept short for that
+reason.
+
+With a minimum input delay of 0 ns, data at a west input reaches its input
+register before the clock does, which has passed the trunk, root, balance
+buffer and distribution. The tone and AHB inputs will therefore take hold
+buffers at the fast corner. These count in the hold share of section 12.3.
+
+11.2 Power
+~~~~~~~~~~
+
+Standard-cell power with no upstream symbols must be within 15% of full load,
+measured on the testbench's TDD frame. Full load P_full is the standard-cell
+power over the upstream slot of the frame, with symbols back to back, and idle
+power P_idle is that over the rest of the frame. The figure is
+P_idle / P_full <= 0.15, from the activity of the workload run. The measured
+value is to be filled in from that run.
+
+The gates at the root stop the front, reconstruction and statistics groups at
+idle, except for the few cycles of a table access. At idle only the trunk, the
+root, the ungated branch with its flip-flops and the clock pins of the gates
+and macros keep switching, so the ungated group is kept to the sinks listed in
+11.1.
+
+Static IR drop must be within 3% of the supply on each rail, taking 5 mW for
+each 512x32 macro and 3 mW for each 1024x8 macro. The seven 512x32 macros draw
+35 mW and the two 1024x8 macros 6 mW, 41 mW in all (25.6 mA at 1.60 V), on top
+of the standard cells at the workload's activity. The grid has met1 rails in
+the rows, met4 straps over the logic and met5 straps over the whole core. The
+met5 straps are joined to every macro's met4 supply ring, and the supply enters
+over the met5 straps as block pins. Strap width and pitch are set in the power
+grid script and are checked by the static IR analysis of the sign-off.
+
+11.3 Scan
+~~~~~~~~~
+
+Eight scan chains are stitched by location after placement, from
+``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. A chain
+never mixes the two clock domains. Chain 0 holds the ``ahb_clk`` flip-flops,
+and chains 1 to 7 share the ``core_clk`` flip-flops with lengths equal to
+within one. No chain ends on the first stage of a synchronizer, so that no
+output port carries a signal that can be metastable in functional mode.
+
+In shift mode (``scan_en`` and ``test_mode`` high) both clocks run at 40 ns
+(25 MHz), ``test_mode`` opens every clock gate and bypasses the reset
+synchronizers, and both resets are held high. The scan ports have 16 ns of
+input and output delay in that mode. The project's scan shift simulation
+passes a pattern through every chain.
+
+12 Size
+-------
+
+12.1 Derivation
+~~~~~~~~~~~~~~~
+
+The cell count is derived unit by unit from the datapath widths of section 2
+and the units of section 1.1. The rates below are used. The multiplier rate
+comes from review finding R3, where twelve 16 x 27 solve multipliers were
+about 13,000 cells.
+
+======================================================= ================
+Item                                                    Cells
+======================================================= ================
+Two-stage multiplier, per partial-product bit           2.5
+Squarer, per partial-product bit after folding          2.5
+Adder, subtractor or comparator, per bit                3
+Register bit with its load enable                       2
+Register bit with load enable and read multiplexer      3
+======================================================= ================
+
+The fixed part, which does not depend on ``NOTCHES``, is estimated below.
+
+========================== ============================================================ ========
+Unit                       Main datapath                                                Cells
+========================== ============================================================ ========
+``ingress``                57-bit input register, 82-bit beat register, 154-bit buffer  1,190
+                           write packing, 65 bits of framing and descriptor, window
+                           priority and 9-bit basis address
+``tone_buffer``            Port registers (43 bits) and read capture (32 bits) at six   1,580
+                           macros, 96-bit bank multiplexer register, 96-bit transport
+                           registers on the write and read buses
+Table ports                Port and capture registers of the three tables (192 bits),   530
+                           arbitration
+``fit_engine``             Eight 8 x 12 monitor products (1,920), four 12-bit energy    11,810
+                           squarers (780), accumulation adders (900), four 16 x 27
+                           solve multipliers with shift and saturation (5,020), two
+                           16 x 27 residual multipliers with sum and clamp (2,580),
+                           basis and Gram pipeline (610)
+``impulse_detector``       Four 13-bit reference subtractors and squarers with a        3,270
+                           saturating sum (1,400), 16 x 32-bit history (1,020), 36-bit
+                           running sum (290), sequential MAD (560)
+``erasure_unit``           One 8 x 32 threshold multiplier used for both thresholds in  1,780
+                           turn, four 32-bit comparisons, counters and last values
+``reconstruction``         Eight 16 x 8 leakage multipliers, four 24-bit sums, four     4,140
+                           13-bit subtract-and-saturate stages, 470 bits of pipeline
+                           and output registers
+``reg_file``               102 bits of fixed registers, three 16-bit counters, read     1,110
+                           multiplexer, bus interface
+``ahb_slave``,             185 bits in the two halves, handshake and timeout            570
+``bus_bridge``
+Wrappers                   Clock gates and synchronizers                                40
+Fixed part                                                                              26,020
+========================== ============================================================ ========
+
+Each notch slot adds the cells below. A slot holds 312 register bits.
+
+=========================================================== ======== ========
+Item                                                        Bits     Cells
+=========================================================== ======== ========
+``NOTCH_n`` register                                        27       80
+Sample in ``ingress``                                       27       50
+Two-entry descriptor queue in ``reconstruction``            54       140
+Window match in ``ingress``                                 n/a      110
+Window match in ``reconstruction``                          n/a      110
+Accumulators S1, S2 (27 + 27 bits each) and E (32 bits)     140      420
+Coefficients A and B (16 + 16 bits each)                    64       190
+Slot use and ``NOTCH_BUSY``                                 n/a      10
+Per slot                                                    312      1,110
+=========================================================== ======== ========
+
+12.2 Choice of NOTCHES
+~~~~~~~~~~~~~~~~~~~~~~
+
+The count is about 26,000 + 1,100 ``NOTCHES`` cells. ``NOTCHES`` is set within
+6 to 12 to bring the first synthesis's count nearest 37,000, using its
+measured fixed part and growth per slot. The estimated counts and the
+measurement are these.
+
+================================ ================================ ================================
+Case                             ``NOTCHES``                      Cells
+================================ ================================ ================================
+Estimate                         6                                32,600
+Estimate (planned)               8                                34,800
+Estimate                         10                               37,000
+Estimate                         12                               39,200
+Measured at first synthesis      pending the first synthesis      pending the first synthesis
+================================ ================================ ================================
+
+On this estimate 10 slots come nearest 37,000. The plan's cell area of
+450,000 um2 corresponds to 37,000 cells at about 12.2 um2 each.
+
+12.3 Hold buffers
+~~~~~~~~~~~~~~~~~
+
+Hold buffers must stay under 8% of cell area after the kit update, which bans
+the ``dlygate4sd`` cells. A ``dlygate4sd3_1`` (1.09 ns, 10 um2) is replaced by
+2.27 ``dlymetal6s6s_1`` cells (0.48 ns, 12.5 um2 each), 2.84 times the area. A
+base share h becomes 2.84 h / (1 + 1.84 h) after the update, which reaches 8%
+at h = 2.97%. The base design therefore aims at 2.5% (6.8% after the update).
+The hold-buffer share report measures it on the base and on the ECO database.

@@ -1,0 +1,193 @@
+=====================================
+Fluting-INC impulse and RFI canceller
+=====================================
+
+Design review
+=============
+
+1 Findings
+----------
+
+The plan was reviewed before design work by working concrete cases through
+it. Rows R1 to R11 come from that review and rows S1 to S5 from a second pass
+over the plan. Every finding held for the plan, and the plan and the
+specification were changed as stated. Severity is high where the design would
+corrupt data, hang or miss a target, and medium where it would degrade a
+result or leave a target without margin.
+
+The findings are listed below. A row is closed only by a passing run recorded
+in the run table. In the last column ``test=NAME`` names a testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - With back-to-back symbols, symbol n streams out from cycle 1,053 to
+       2,076 after its first beat, but the bank, DTU index and windows
+       switched at the ``in_sos`` of symbol n+1 (cycle 1,562). The rest of
+       symbol n was read from the wrong bank with a changed ``out_dtu``.
+     - high
+     - Separate write and read bank selects. A descriptor queued at the last
+       beat carries the read bank, DTU index and the windows sampled at
+       ``in_sos``, and reconstruction and the log take every per-symbol value
+       from it (specification, sections 4.1 and 8.2).
+     - ``test=r1_bank_switch``
+   * - R2
+     - Tables loaded after reset with no symbols flowing never reached the
+       macros, because their port registers sat in stopped clock groups, so
+       ``ahb_hreadyout`` stayed low. Erasure-map reads between upstream slots
+       waited about 39,000 cycles.
+     - high
+     - ``reg_file`` is ungated, and a pending table access opens the gate of
+       the group that drives the port until its data is captured. Wait
+       states are bounded (specification, section 7.1).
+     - ``test=r2_tables_idle``
+   * - R3
+     - The two inverse Gram words of a slot come through basis port 1 at one
+       word a cycle, so a solve of one notch a cycle could not be fed (30
+       cycles instead of 18 at 12 notches). The twelve solve multipliers it
+       needed also distorted the size estimate.
+     - medium
+     - One notch every two cycles with four solve and two residual
+       multipliers. The latency row is 2 ``NOTCHES`` + 8, for a total of
+       2 ``NOTCHES`` + 20 (specification, section 9).
+     - ``test=workload`` (latency at the chosen ``NOTCHES``),
+       ``test=r3_all_notches``
+   * - R4
+     - With one of 16 pilots inside a notch window and an interferer 20 dB
+       above the per-pilot error floor, the pilot error rose about six times
+       its mean while the residual stayed low. Every symbol was erased, and
+       erased symbols never update the statistics.
+     - medium
+     - Pilots inside any enabled window are left out of the pilot error
+       (specification, section 4.5).
+     - ``test=r4_interferer``
+   * - R5
+     - With gaps allowed anywhere in the period, the last beat of symbol n
+       could come at cycle 1,561 and the first of n+1 at 1,562. Symbol n+1
+       then cleared the accumulators during the solve of n, shared basis
+       port 1 with it and replaced the windows n still used.
+     - high
+     - A symbol closes at most 1,100 cycles after its first beat, which
+       leaves at least 462 idle cycles for solve and decision. Windows travel
+       in the descriptor. A symbol that misses the limit closes incomplete,
+       is sent erased and is counted (specification, section 3).
+     - ``test=r5_gap_limit``
+   * - R6
+     - After reset the history is empty, so mean and deviation are zero and
+       the first symbol is erased. It never enters the statistics, and
+       neither does any later symbol. A lasting 3 dB step of the noise floor
+       locks the statistics the same way.
+     - high
+     - Absolute thresholds until 16 symbols are accepted. An erase run
+       longer than ``RUN_LIMIT`` sets status, raises ``ahb_irq`` and restarts
+       the warm-up. Reset values are fixed (specification, sections 4.7 and
+       6.2).
+     - ``test=r6_warmup``
+   * - R7
+     - Each bridge half was reset only by its own domain. A core reset during
+       a write repeated a write already answered with ERROR, an AHB reset
+       after an odd number of accesses left the toggles unequal and hung the
+       next access, and a transfer in the first cycle after ``ahb_rst_n`` was
+       lost behind a reset synchronizer.
+     - high
+     - Both halves are reset by both resets, the other domain's through a
+       ``reset_sync`` in their own clock. ``ahb_rst_n`` is timed as a
+       synchronous input with no synchronizer in the slave. An access to the
+       core in reset waits and ends with ERROR after 64 ``ahb_clk`` cycles
+       (specification, section 7.3).
+     - ``test=r7_resets`` (each reset alone during a read and during a
+       write, and an access in the first cycle after each reset)
+   * - R8
+     - An ``in_sos`` after 700 beats dropped the open symbol with no solve,
+       output or log entry, leaving a stale erasure-map entry. A missing
+       ``in_sos`` let beats 1,024 and 1,025 overwrite word 0 of the bank
+       being read.
+     - medium
+     - A symbol closes at its 1,024th beat and later beats are dropped and
+       counted. A short symbol closes 1,100 cycles after its first beat and
+       is solved, sent with its missing tones zero and ``out_erase`` set, and
+       logged. An early ``in_sos`` no longer closes it (see S1).
+     - ``test=r8_framing`` (short symbol, long symbol, missing ``in_sos``)
+   * - R9
+     - Counting the macros inside the 44% gave a core of 6.38 mm2 in which
+       the macros were 37.6%, while the requirements say the macros take
+       most of the die.
+     - high
+     - Utilization is standard-cell area over the core area outside the
+       macros, measured by a project script. The outline follows from it
+       (specification, section 10.1).
+     - floorplan check in CI, placed layout picture
+   * - R10
+     - On the first plan's 2.9 mm die the tree came to 3.86 ns of insertion
+       (1.46 mm trunk 0.92 ns, root 0.40 ns, gate 0.54 ns, four levels over
+       2 mm 2.0 ns), 4.05 ns with the 5% late derate. Derates on 2.5 ns of
+       unshared path took about 0.25 ns of the 0.6 ns skew.
+     - high
+     - The smaller die of R9 with a trunk of about 1.1 mm, the ungated group
+       on its own branch balanced with the gated ones, and a level-by-level
+       budget confirmed by a trial tree before RTL freeze (specification,
+       section 11.1).
+     - skew and insertion report on the first routed run, slow corner with
+       derates
+   * - R11
+     - The kit update bans ``dlygate4sd``. Its replacement by
+       ``dlymetal6s6s_1`` cells costs about 2.8 times the area, so a base
+       design with hold buffers near 8% of cell area would break the limit
+       after the ECO.
+     - medium
+     - Base hold repair is kept under about 3% of cell area. The break-even
+       is 2.97%, so the base flow aims at 2.5% (specification, section
+       12.3).
+     - hold-buffer share report on the base and on the ECO database
+   * - S1
+     - A short symbol corrupted a good neighbour that was sent unerased. An
+       early ``in_sos`` closed the short symbol and moved writing to a bank
+       still being read, and the new solve overwrote the single coefficient
+       store.
+     - high
+     - A symbol closes only at its 1,024th beat or 1,100 cycles after its
+       first beat. Any ``in_sos`` within 1,562 cycles of the last accepted
+       one is dropped with its beats and counted (specification, section 3).
+     - ``test=r8_framing``, with the neighbour checked exact and unerased
+   * - S2
+     - A core reset shorter than the bridge timeout during an AHB access left
+       ``ahb_hreadyout`` low for good, or answered OKAY for a write that was
+       lost.
+     - high
+     - An access in flight when the AHB side sees the core in reset ends with
+       ERROR (specification, section 7.3).
+     - ``test=r7_resets``
+   * - S3
+     - ``ahb_rst_n`` cleared bridge flip-flops of the core half
+       asynchronously while the core logic they drive was running, so a
+       table write could land at a mixed address.
+     - high
+     - The other domain's reset reaches each bridge half through a
+       ``reset_sync`` and a ``sync_2ff`` as a synchronous clear. A pending
+       access completes or drops whole, and the AHB-half data registers have
+       no reset (specification, section 7.3).
+     - ``test=r7_resets`` with the tables read back, and the clock-domain
+       crossing check of the sign-off (structure only, because simulation
+       cannot show the glitch)
+   * - S4
+     - Moving a notch during traffic mixed old and new tables in one symbol.
+     - medium
+     - ``NOTCH_BUSY`` for each slot, and the procedure of the specification,
+       section 6.3.
+     - ``test=notch_move`` (a slot moved during traffic)
+   * - S5
+     - ``u_bank_a0`` oriented MY put its port 0 pins against the south core
+       edge instead of the central band.
+     - medium
+     - Every south-row bank is oriented so that its port 0 edge faces the
+       central band (R180 or MX, chosen by the floorplan script from the pin
+       positions). The floorplan check tests it (specification, section
+       10.2).
+     - floorplan check in CI, placed layout picture
