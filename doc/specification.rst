@@ -435,7 +435,9 @@ the next accepted symbol.
 coefficient store are valid. ``pe_valid`` pulses once per closed symbol with
 ``pe``. The erasure unit pulses ``decision_valid`` with ``decision_erase``
 once both have arrived. ``coef_data`` is {B_Q, B_I, A_Q, A_I} of slot
-``coef_sel``, one cycle after ``coef_sel`` changes. ``stats_push`` enters the
+``coef_sel``, selected combinationally from the coefficient store, and is
+sampled by reconstruction at the end of the cycle in which ``coef_sel`` is
+presented. ``stats_push`` enters the
 last ``pe`` into the statistics, and ``stats_restart`` empties them.
 ``stat_ready``, ``stat_mean`` and ``stat_mad`` are valid at least 20 cycles
 after a push or restart.
