@@ -68,6 +68,7 @@ module fluting #(
     wire detect_front_busy;
     wire detect_stats_busy;
     wire erasure_clock_en;
+    wire recon_request;
 
     reset_sync u_core_reset (
         .clk       (core_clk),
@@ -76,8 +77,11 @@ module fluting #(
         .rst_out_n (core_rst_sync_n)
     );
 
-    assign front_clock_en = ingress_clock_en | fit_busy | detect_front_busy;
-    assign stats_clock_en = erasure_clock_en | detect_stats_busy;
+    // Gated groups also run while the core is in reset, so that every flop
+    // sees a clock edge with its reset asserted, whatever its start state
+    assign front_clock_en = ingress_clock_en | fit_busy | detect_front_busy | !core_rst_sync_n;
+    assign recon_clock_en = recon_request | !core_rst_sync_n;
+    assign stats_clock_en = erasure_clock_en | detect_stats_busy | !core_rst_sync_n;
 
     clock_gate u_gate_front (
         .clk       (core_clk),
@@ -452,7 +456,7 @@ module fluting #(
         .out_tone1_i    (out_tone1_i),
         .out_tone1_q    (out_tone1_q),
         .recon_used     (recon_used),
-        .clock_en       (recon_clock_en)
+        .clock_en       (recon_request)
     );
 
     reg_file #(
