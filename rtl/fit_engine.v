@@ -23,6 +23,8 @@ module fit_engine #(
     // Basis table port 1
     output reg                   basis_csb,
     output reg  [8:0]            basis_addr,
+    output wire                  basis_next_csb,
+    output wire [8:0]            basis_next_addr,
     input  wire [31:0]           basis_dout,
 
     // Results
@@ -358,6 +360,10 @@ module fit_engine #(
     // ------------------------------------------------------------------------
     // Basis port 1
     // ------------------------------------------------------------------------
+
+    // Next read, for the write hold-off of port 0
+    assign basis_next_csb  = issuing ? ~step_enable : ~fit_beat;
+    assign basis_next_addr = issuing ? 9'd480 + {4'd0, step} : beat_basis_addr;
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin

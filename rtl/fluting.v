@@ -128,6 +128,8 @@ module fluting #(
     wire       tmap1_csb;
     wire [9:0] tmap1_addr;
     wire [7:0] tmap1_dout;
+    wire       tmap1_next_csb;
+    wire [9:0] tmap1_next_addr;
 
     // Basis table ports
     wire        basis0_csb;
@@ -138,6 +140,8 @@ module fluting #(
     wire        basis1_csb;
     wire [8:0]  basis1_addr;
     wire [31:0] basis1_dout;
+    wire        basis1_next_csb;
+    wire [8:0]  basis1_next_addr;
 
     // Erasure map port
     wire       emap0_csb;
@@ -302,6 +306,8 @@ module fluting #(
         .cfg_notch       (cfg_notch),
         .tmap_csb        (tmap1_csb),
         .tmap_addr       (tmap1_addr),
+        .tmap_next_csb   (tmap1_next_csb),
+        .tmap_next_addr  (tmap1_next_addr),
         .tmap_dout       (tmap1_dout),
         .buf_wr_en       (buf_wr_en),
         .buf_wr_bank     (buf_wr_bank),
@@ -359,6 +365,8 @@ module fluting #(
         .snap_notch      (snap_notch),
         .basis_csb       (basis1_csb),
         .basis_addr      (basis1_addr),
+        .basis_next_csb  (basis1_next_csb),
+        .basis_next_addr (basis1_next_addr),
         .basis_dout      (basis1_dout),
         .fit_done        (fit_done),
         .resid_sum       (resid_sum),
@@ -500,6 +508,8 @@ module fluting #(
         .tmap0_dout        (tmap0_dout),
         .tmap1_csb         (tmap1_csb),
         .tmap1_addr        (tmap1_addr),
+        .tmap1_next_csb    (tmap1_next_csb),
+        .tmap1_next_addr   (tmap1_next_addr),
         .basis0_csb        (basis0_csb),
         .basis0_web        (basis0_web),
         .basis0_addr       (basis0_addr),
@@ -507,6 +517,8 @@ module fluting #(
         .basis0_dout       (basis0_dout),
         .basis1_csb        (basis1_csb),
         .basis1_addr       (basis1_addr),
+        .basis1_next_csb   (basis1_next_csb),
+        .basis1_next_addr  (basis1_next_addr),
         .basis_rd_en       (basis_rd_en),
         .basis_rd_addr     (basis_rd_addr),
         .emap0_csb         (emap0_csb),

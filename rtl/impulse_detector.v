@@ -158,6 +158,7 @@ module impulse_detector (
     wire [31:0] oldest;
     wire [31:0] mean;
     wire [32:0] difference;
+    wire [31:0] difference_reverse;
     wire [31:0] deviation;
     wire [35:0] deviation_total;
     wire [35:0] pushed_sum;
@@ -165,8 +166,11 @@ module impulse_detector (
 
     assign oldest     = history[511:480];
     assign mean       = history_sum[35:4];
-    assign difference = {1'b0, oldest} - {1'b0, mean};
-    assign deviation  = difference[32] ? (32'd0 - difference[31:0]) : difference[31:0];
+    // Both differences are formed side by side to keep one carry chain
+    // ahead of the sum
+    assign difference         = {1'b0, oldest} - {1'b0, mean};
+    assign difference_reverse = mean - oldest;
+    assign deviation          = difference[32] ? difference_reverse : difference[31:0];
     assign deviation_total = deviation_sum + {4'd0, deviation};
 
     // A restart in the same cycle as a push empties the history first

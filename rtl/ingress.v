@@ -25,6 +25,8 @@ module ingress #(
     // Tone map port 1
     output reg                   tmap_csb,
     output reg  [9:0]            tmap_addr,
+    output wire                  tmap_next_csb,
+    output wire [9:0]            tmap_next_addr,
     input  wire [7:0]            tmap_dout,
 
     // Tone buffer write
@@ -135,6 +137,10 @@ module ingress #(
     assign close_now   = (accept_beat & (desc_count == SYMBOL_BEATS - 11'd1)) | timeout;
     assign take        = accept_sos | accept_beat;
     assign take_index  = accept_sos ? 10'd0 : desc_count[9:0];
+
+    // Next tone-map read, for the write hold-off of port 0
+    assign tmap_next_csb  = ~take;
+    assign tmap_next_addr = take_index;
 
     // ------------------------------------------------------------------------
     // Framing state

@@ -51,6 +51,8 @@ module reg_file #(
     input  wire [7:0]            tmap0_dout,
     input  wire                  tmap1_csb,
     input  wire [9:0]            tmap1_addr,
+    input  wire                  tmap1_next_csb,
+    input  wire [9:0]            tmap1_next_addr,
 
     // Basis table
     output reg                   basis0_csb,
@@ -60,6 +62,8 @@ module reg_file #(
     input  wire [31:0]           basis0_dout,
     input  wire                  basis1_csb,
     input  wire [8:0]            basis1_addr,
+    input  wire                  basis1_next_csb,
+    input  wire [8:0]            basis1_next_addr,
     input  wire                  basis_rd_en,
     input  wire [8:0]            basis_rd_addr,
 
@@ -264,22 +268,26 @@ module reg_file #(
     // Tone map port 0
     // ========================================================================
 
-    // The port-1 read of the same cycle gets no defined value, so a write
-    // that met one stays on the pins for another cycle and only a clean
-    // cycle counts.
-    wire tone_map_clash = !tmap0_csb && !tmap0_web && !tmap1_csb && (tmap1_addr == tmap0_addr);
-    wire tone_map_start = bus_req && in_tone_map;
+    // A port-1 read of the entry being written gets no defined value, so a
+    // write waits while the reader's pins hold that entry now or will hold it
+    // at the next edge. The present pins stand in while the reader's gate is
+    // closed.
+    reg  tone_map_waiting;
+    wire tone_map_request = (bus_req && in_tone_map) || tone_map_waiting;
+    wire tone_map_hit_now = !tmap1_csb && (tmap1_addr == bus_addr[9:0]);
+    wire tone_map_hit_next = !tmap1_next_csb && (tmap1_next_addr == bus_addr[9:0]);
+    wire tone_map_clash   = bus_write && (tone_map_hit_now || tone_map_hit_next);
+    wire tone_map_start   = tone_map_request && !tone_map_clash;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tmap0_csb <= 1'b1;
-            tmap0_web <= 1'b1;
-        end else if (tone_map_start) begin
-            tmap0_csb <= 1'b0;
-            tmap0_web <= !bus_write;
-        end else if (!tone_map_clash) begin
-            tmap0_csb <= 1'b1;
-            tmap0_web <= 1'b1;
+            tmap0_csb        <= 1'b1;
+            tmap0_web        <= 1'b1;
+            tone_map_waiting <= 1'b0;
+        end else begin
+            tone_map_waiting <= tone_map_request && tone_map_clash;
+            tmap0_csb        <= !tone_map_start;
+            tmap0_web        <= !(tone_map_start && bus_write);
         end
     end
 
@@ -291,7 +299,7 @@ module reg_file #(
     end
 
     wire tone_map_read  = !tmap0_csb && tmap0_web;
-    wire tone_map_wrote = !tmap0_csb && !tmap0_web && !tone_map_clash;
+    wire tone_map_wrote = !tmap0_csb && !tmap0_web;
 
     // ========================================================================
     // Basis table port 0
@@ -300,9 +308,11 @@ module reg_file #(
     // Reconstruction reads pass through one register stage and always win
     reg  basis_waiting;
     reg  basis_on_pins;
-    wire basis_clash   = basis_on_pins && !basis0_web && !basis1_csb && (basis1_addr == basis0_addr);
-    wire basis_pending = (bus_req && in_basis) || basis_waiting || basis_clash;
-    wire basis_start   = basis_pending && !basis_rd_en;
+    wire basis_hit_now  = !basis1_csb && (basis1_addr == bus_addr[8:0]);
+    wire basis_hit_next = !basis1_next_csb && (basis1_next_addr == bus_addr[8:0]);
+    wire basis_clash    = bus_write && (basis_hit_now || basis_hit_next);
+    wire basis_pending  = (bus_req && in_basis) || basis_waiting;
+    wire basis_start    = basis_pending && !basis_rd_en && !basis_clash;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -311,7 +321,7 @@ module reg_file #(
             basis_on_pins <= 1'b0;
             basis_waiting <= 1'b0;
         end else begin
-            basis_waiting <= basis_pending && basis_rd_en;
+            basis_waiting <= basis_pending && !basis_start;
             basis_on_pins <= basis_start;
             if (basis_rd_en) begin
                 basis0_csb <= 1'b0;
@@ -339,7 +349,7 @@ module reg_file #(
     end
 
     wire basis_read  = basis_on_pins && basis0_web;
-    wire basis_wrote = basis_on_pins && !basis0_web && !basis_clash;
+    wire basis_wrote = basis_on_pins && !basis0_web;
 
     // ========================================================================
     // Erasure map port 0
