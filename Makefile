@@ -23,12 +23,12 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal -Irtl -Itb/models $(RTL_FILES) $(MODEL_FILES) --top-module fluting
 
 cases:
-	$(PYTHON) tests/generate_cases.py tests/cases
+	$(PYTHON) tests/generate_cases.py
 
 # The committed cases must equal a fresh run of their generator
 cases-check:
 	rm -rf build/cases-check
-	$(PYTHON) tests/generate_cases.py build/cases-check
+	$(PYTHON) tests/generate_cases.py --out build/cases-check
 	diff -r tests/cases build/cases-check
 
 check:

@@ -64,7 +64,8 @@
       "+test=r7_core_reset",
       "+test=r7_ahb_reset",
       "+test=r8_framing",
-      "+test=notch_move"
+      "+test=notch_move",
+      "+test=r9_limits"
     ]
   },
   "spec": "doc/specification.rst",

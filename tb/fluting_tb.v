@@ -506,6 +506,7 @@ module fluting_tb;
     reg         flag_no_wait;
     reg         flag_after_core_reset;
     reg         flag_exact;
+    reg         flag_min_wait;
     integer     release_cycle;
     integer     deadline_cycle;
     integer     now;
@@ -593,6 +594,7 @@ module fluting_tb;
             flag_no_wait          = op_flags[0];
             flag_after_core_reset = op_flags[1];
             flag_exact            = op_flags[2];
+            flag_min_wait         = op_flags[3];
 
             // release
             if (op_kind == OP_CORE_RESET) begin
@@ -640,7 +642,9 @@ module fluting_tb;
                     end else begin
                         good = (result == RESULT_OKAY);
                     end
-                    if (!good || ahb_waits > op_maxwait)
+                    // With flag bit 3, alt holds the fewest wait states allowed. An access
+                    // that must wait out a core reset is checked from both sides this way.
+                    if (!good || ahb_waits > op_maxwait || (flag_min_wait && ahb_waits < op_alt))
                         report_access;
                 end
 

@@ -40,6 +40,7 @@ OP_CONFIG       = 12
 FLAG_NO_WAIT          = 1
 FLAG_AFTER_CORE_RESET = 2
 FLAG_EXACT            = 4
+FLAG_MIN_WAIT         = 8
 
 AFTER_PREVIOUS  = 0xFFFFFFFF
 RESET_CORE      = 1
@@ -1165,12 +1166,238 @@ def notch_move():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Limits of the arithmetic
+# ----------------------------------------------------------------------------
+
+FULL_SCALE      = 2047
+LIMIT_PILOT_AMP = 0x7FF
+
+
+class Limits:
+    """Slot roles and symbol shapes of r9_limits.
+
+    Slots 0 to 2 are real notches at high basis addresses. Slot 3 has b1 alone
+    in its first half and b2 alone in its second, with g11 = 32767 and
+    g22 = -32768, so loud input in the first half drives its residual below 0
+    and in the second above 2^32-1. Slots 4 to 7 have zero inverse Gram words,
+    so their residual equals their energy.
+    """
+
+    def __init__(self, rng):
+        self.rng = rng
+        fit = [Slot(120, 64, 416, 2 * 120 + 64, float(rng.uniform(-0.4, 0.4))),
+               Slot(320, 32, 200, 2 * 320 + 32, float(rng.uniform(-0.4, 0.4))),
+               Slot(500, 32, 383, 2 * 500 + 31, float(rng.uniform(-0.4, 0.4)))]
+        self.plan = Plan(rng, fit + [None] * (NOTCHES - len(fit)))
+        self.fit = [0, 1, 2]
+
+        # clamp slot
+        clamp = Slot(700, 64, 232, 0, 0.0)
+        half = clamp.length // 2
+        clamp.words = [0x007F007F] * half + [0x7F007F00] * half
+        clamp.gram = (0x00007FFF, 0x00008000, 0)
+        self.plan.slots[3] = clamp
+        self.clamp = 3
+
+        # energy slots
+        self.energy = []
+        for number, (start, base) in enumerate(((20, 0), (220, 64), (400, 128), (580, 296))):
+            slot = Slot(start, 64, base, 0, 0.0)
+            slot.words = [int(word) for word in rng.integers(0, 1 << 32, 64, dtype=np.int64)]
+            slot.gram = (0, 0, 0)
+            self.plan.slots[4 + number] = slot
+            self.energy.append(4 + number)
+
+        # tone classes
+        windows = {}
+        for index, slot in enumerate(self.plan.slots):
+            if slot is not None:
+                for beat in range(slot.start, slot.start + slot.length):
+                    assert beat not in windows
+                    windows[beat] = index
+        codes = self.plan.codes
+        self.pilots = []
+        for tone in range(2048):
+            slot = windows.get(tone // 2)
+            junk = int(rng.integers(0, 4)) << 2
+            if slot in self.fit:
+                continue
+            if slot is not None:
+                codes[tone] = fm.CLASS_MONITOR | junk
+            elif tone < 32 or tone >= 2040:
+                codes[tone] = fm.CLASS_MASKED | junk
+            elif tone % 3 == 0:
+                codes[tone] = fm.CLASS_PILOT | junk
+                self.pilots.append(tone)
+            else:
+                codes[tone] = fm.CLASS_DATA | junk
+
+    def tones_of(self, slot_index):
+        slot = self.plan.slots[slot_index]
+        return range(2 * slot.start, 2 * (slot.start + slot.length))
+
+    def reference(self, tone):
+        code = self.plan.codes[tone]
+        return (-LIMIT_PILOT_AMP if code & 4 else LIMIT_PILOT_AMP,
+                -LIMIT_PILOT_AMP if code & 8 else LIMIT_PILOT_AMP)
+
+    def symbol(self, sources, energy=None, clamp=None, fit="normal", pilots="near"):
+        """One symbol as 1,024 beats, shaped window by window."""
+        rng = self.rng
+        interferers = draw(sources) if fit == "normal" else None
+        beats = make_symbol(rng, self.plan, interferers=interferers, pilot_amp=LIMIT_PILOT_AMP)
+        tones = np.array(beats, dtype=np.int64).reshape(2048, 2)
+
+        def full_scale(count):
+            return rng.choice(np.array([-2048, FULL_SCALE]), (count, 2))
+
+        # energy windows
+        for slot in self.energy:
+            span = self.tones_of(slot)
+            if energy == "random":
+                tones[span.start:span.stop] = full_scale(len(span))
+            elif energy is not None:
+                tones[span.start:span.stop] = energy
+
+        # clamp window, loud in one half only
+        span = self.tones_of(self.clamp)
+        middle = span.start + len(span) // 2
+        tones[span.start:span.stop] = 0
+        if clamp == "low":
+            tones[span.start:middle] = (FULL_SCALE, FULL_SCALE)
+        elif clamp == "high":
+            tones[middle:span.stop] = (FULL_SCALE, FULL_SCALE)
+
+        # fit windows
+        for slot in self.fit:
+            span = self.tones_of(slot)
+            if fit == "zero":
+                tones[span.start:span.stop] = 0
+            elif fit == "loud":
+                tones[span.start:span.stop] = full_scale(len(span))
+
+        # pilots opposite their reference point, all or up to just below 2^32-1
+        total = 0
+        for tone in self.pilots:
+            ref_i, ref_q = self.reference(tone)
+            far = (-2048 if ref_i > 0 else FULL_SCALE, -2048 if ref_q > 0 else FULL_SCALE)
+            if pilots == "far":
+                tones[tone] = far
+            elif pilots == "edge":
+                error = (far[0] - ref_i) ** 2 + (far[1] - ref_q) ** 2
+                if total + error <= fm.MAX32:
+                    tones[tone] = far
+                    total += error
+                else:
+                    tones[tone] = (ref_i, ref_q)
+        return [tuple(int(v) for v in tones[2 * p].tolist() + tones[2 * p + 1].tolist()) for p in range(1024)]
+
+
+def r9_limits():
+    case = Case("r9_limits", 121)
+    rng = case.rng
+    assert NOTCHES >= 8, "r9_limits needs eight slots"
+    limits = Limits(rng)
+    plan = limits.plan
+    registers = {fm.PILOT_AMP: LIMIT_PILOT_AMP, fm.K_PILOT: 0xFF, fm.K_RESID: 0xFF,
+                 fm.ABS_PILOT: fm.MAX32, fm.ABS_RESID: fm.MAX32, fm.RUN_LIMIT: 8}
+    begin(case, plan, limits=registers, extra_basis=[(500, 0x3C5A9617)])
+    sources = {n: Interferer(rng, rng.uniform(300, 700)) for n in limits.fit}
+
+    # symbol shapes, with 5 and 8 incomplete at an odd beat count
+    shapes = [
+        dict(),
+        dict(energy=(-2048, -2048), fit="zero", pilots="far"),
+        dict(energy=(FULL_SCALE, FULL_SCALE), fit="zero", pilots="edge"),
+        dict(clamp="low"),
+        dict(clamp="high", pilots="far"),
+        dict(energy="random", beats=337),
+        dict(energy="random", fit="loud", pilots="far"),
+        dict(),
+        dict(pilots="far", beats=1023),
+    ]
+    # Half of the sixteen warm-up PE values are saturated, so MEAN and MAD both
+    # come near 2^31 and K = 0xFF pushes TP and TR past 2^32-1.
+    for index in range(9, 18):
+        shapes.append(dict(pilots="far") if index % 2 else dict())
+    shapes += [
+        dict(energy=(-2048, -2048), pilots="far"),
+        dict(energy=(-2048, -2048)),
+        dict(pilots="far"),
+        dict(clamp="high", pilots="far"),
+    ]
+    starts = starts_from(200, len(shapes))
+    closes = []
+    for index, (start, shape) in enumerate(zip(starts, shapes)):
+        shape = dict(shape)
+        count = shape.pop("beats", fm.BEATS)
+        beats = limits.symbol(sources, **shape)[:count]
+        case.send(start, beats, (0x60 + index) & 0x7F)
+        closes.append(start + (fm.BEATS - 1 if count == fm.BEATS else fm.SPAN_LIMIT))
+
+    def after(index, extra=100):
+        return closes[index] + extra
+
+    for index in range(len(shapes)):
+        case.reg_read(fm.LAST_PILOT, at=after(index))
+        case.reg_read(fm.LAST_RESID)
+        if index == 17:
+            case.reg_read(fm.STATUS)
+            case.reg_read(fm.PILOT_MEAN)
+            case.reg_read(fm.PILOT_MAD)
+
+        # thresholds below the limit for one symbol each
+        if index == 18:
+            case.reg_write(fm.K_RESID, 0x04)
+        if index == 19:
+            case.reg_write(fm.K_RESID, 0xFF)
+            case.reg_write(fm.K_PILOT, 0x04)
+        if index == 20:
+            case.reg_write(fm.K_PILOT, 0xFF)
+    for offset in (fm.SYMBOL_COUNT, fm.ERASED_COUNT, fm.INCOMPLETE, fm.STATUS, fm.PILOT_MEAN, fm.PILOT_MAD):
+        case.reg_read(offset)
+
+    # accesses that arrive well inside a long core reset
+    # The slave must hold each one for the 64 ahb_clk cycles of the bridge
+    # timeout, two cycles either side, and then answer ERROR with no effect.
+    reset_at = closes[-1] + OUTPUT_LATENCY + fm.BEATS + 400
+    timeout = int(AHB_RATIO * (64 + 16)) + 8
+    case.op(OP_CORE_RESET, at=reset_at, reset=(RESET_CORE, 0, 320), flags=FLAG_EXACT | FLAG_NO_WAIT)
+    case.op(OP_READ_ERROR, fm.REG_BASE + fm.PILOT_AMP, at=reset_at + 20, flags=FLAG_MIN_WAIT, alt=64 - 2,
+            maxwait=64 + 2, budget=timeout, modelled=False)
+    case.op(OP_WRITE_ERROR, fm.BASIS_BASE + 4 * 500, 0xC3A569E1, flags=FLAG_MIN_WAIT, alt=64 - 2,
+            maxwait=64 + 2, budget=timeout, modelled=False)
+    case.read(fm.BASIS_BASE + 4 * 500, flags=FLAG_AFTER_CORE_RESET, maxwait=40)
+    case.reg_read(fm.PILOT_AMP, critical=False)
+    words = [500]
+    for slot in range(NOTCHES):
+        words += [word for word, _ in plan.basis_writes(slot)][::16]
+    complete(case, readback=[fm.BASIS_BASE + 4 * word for word in words])
+
+    # intended limits reached
+    outputs = case.model.outputs
+    check_erasures(case, [5, 8, 19, 20])
+    assert outputs[1].rsum == fm.MAX32 and outputs[1].pe == fm.MAX32
+    assert fm.MAX32 - 2 ** 22 < outputs[2].rsum < fm.MAX32, outputs[2].rsum
+    assert fm.MAX32 - 2 ** 26 < outputs[2].pe < fm.MAX32, outputs[2].pe
+    assert outputs[3].rsum < 2 ** 24 and outputs[4].rsum == fm.MAX32 and outputs[6].rsum == fm.MAX32
+    assert outputs[3].coef[limits.clamp] == (32767, 32767, 0, 0)
+    for index in (18, 21):
+        assert outputs[index].pe == fm.MAX32 and outputs[index].rsum == fm.MAX32
+    return case
+
+
 RUNS = [workload, r1_bank_switch, r2_idle_tables, r3_all_notches, r4_interferer, r5_gap_limit,
-        r6_warmup, r7_core_reset, r7_ahb_reset, r8_framing, notch_move]
+        r6_warmup, r7_core_reset, r7_ahb_reset, r8_framing, notch_move, r9_limits]
 
 
 def main():
+    global CASES
     names = sys.argv[1:]
+    if names[:1] == ["--out"]:
+        CASES = names[1]
+        names = names[2:]
     for run in RUNS:
         if names and run.__name__ not in names:
             continue
