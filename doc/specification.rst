@@ -453,40 +453,42 @@ and the unit's own busy registers.
 9 Latency budget
 ----------------
 
-The latency of section 5.1 is budgeted step by step below, counted from the
-edge that samples the last beat of a symbol.
+The latency of section 5.1 is built up step by step below, counted from the
+edge that samples the last beat of a symbol. Each row gives the cycle at which
+the step's result is registered.
 
 ====================================================== ==================== ==================
-Step                                                   Unit                 Cycles
+Step                                                   Unit                 Cycle
 ====================================================== ==================== ==================
-Input register and tone coding                         ``ingress``          2
-Basis word read and transport                          ``fit_engine``       3
-Monitor products and accumulation                      ``fit_engine``       3
-Solve and residual, one slot every two cycles          ``fit_engine``       2 ``NOTCHES`` + 8
-Residual sum, comparison and flag                      ``erasure_unit``     3
-Output register                                        ``reconstruction``   1
-Total                                                                       2 ``NOTCHES`` + 20
+Input register, tone map read, beat on the beat stream ``ingress``          3
+Symbol close                                           ``ingress``          4
+Basis word, monitor products and accumulation          ``fit_engine``       about 8
+Solve and residual of slot n, two cycles a slot        ``fit_engine``       14 + 2n
+Residual sum and fit done                              ``fit_engine``       2 ``NOTCHES`` + 16
+Thresholds compared, decision                          ``erasure_unit``     2 ``NOTCHES`` + 17
+Buffer and basis reads, leakage, first output beat     ``reconstruction``   2 ``NOTCHES`` + 25
 ====================================================== ==================== ==================
 
 A slot takes two cycles because its two inverse Gram words come through port 1
-of ``u_basis`` one word a cycle. Over the accepted range of ``NOTCHES`` the
-totals and the cycles left under the 52-cycle bound are these.
+of ``u_basis`` one word a cycle, so the solve uses four 16 x 27 multipliers and
+the residual two. Slots are solved in slot order. The thresholds of the
+decision are formed while the fit is solved, because the statistics change only
+at a decision, and reconstruction starts its reads in the cycle after the
+decision.
+
+The totals over the accepted range of ``NOTCHES`` and the cycles left under the
+52-cycle bound are these.
 
 =========== ====== ====== ====== ====== ====== ====== ======
 ``NOTCHES`` 6      7      8      9      10     11     12
 =========== ====== ====== ====== ====== ====== ====== ======
-Total       32     34     36     38     40     42     44
-Spare       20     18     16     14     12     10     8
+Total       37     39     41     43     45     47     49
+Spare       15     13     11     9      7      5      3
 =========== ====== ====== ====== ====== ====== ====== ======
 
-The 8 spare cycles at 12 slots are kept for registers that long wires add on
-this path, so at most 8 such registers can be added whatever ``NOTCHES`` is
-chosen. The solve, residual and decision all lie inside the bound and cannot be
-pipelined across symbols. Reconstruction starts reading the buffer and the
-basis words before the decision, and the solve takes the enabled slots in order
-of window start, so the coefficients of the first window reach the
-reconstruction multipliers in time. The latency at the chosen ``NOTCHES`` is
-measured by the workload run and recorded in the run table.
+The workload run measured 37 cycles at 6 slots, 41 at 8 and 49 at 12 (runs
+bench-n6, bench-n8 and bench-n12 in the run table). The solve, residual and
+decision all lie inside the bound and cannot be pipelined across symbols.
 
 10 Floorplan
 ------------

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fluting #(
-    parameter NOTCHES = 8
+    parameter NOTCHES = 6
 ) (
     // Core clock and reset
     input  wire        core_clk,

@@ -1172,50 +1172,70 @@ def notch_move():
 
 FULL_SCALE      = 2047
 LIMIT_PILOT_AMP = 0x7FF
+SUM_GROUP       = 4
+SPARE_WORD      = 511
+
+# (start beat, basis base) of the 64-beat energy windows, then of the short ones
+ENERGY_WINDOWS  = ((20, 0), (220, 64), (400, 128), (580, 296))
+SHORT_WINDOWS   = tuple((800 + 24 * n, 192 + 8 * n) for n in range(5))
+SHORT_LENGTH    = 8
 
 
 class Limits:
     """Slot roles and symbol shapes of r9_limits.
 
-    Slots 0 to 2 are real notches at high basis addresses. Slot 3 has b1 alone
-    in its first half and b2 alone in its second, with g11 = 32767 and
-    g22 = -32768, so loud input in the first half drives its residual below 0
-    and in the second above 2^32-1. Slots 4 to 7 have zero inverse Gram words,
-    so their residual equals their energy.
+    Slots 0 and 1 are real notches whose basis bases 415 and 391 both have
+    bits 7 and 8 set. Slot 2 has b1 alone in its first half and b2 alone in
+    its second, with g11 = 32767 and g22 = -32768, so loud input in the first
+    half drives its residual below 0 and in the second above 2^32-1. The other
+    slots have zero inverse Gram words, so their residual equals their energy.
+
+    Four 64-beat windows form the sum group, whose residuals pass 2^32-1 only
+    together. With six slots the clamp slot takes the fourth place: its input
+    then sums to almost nothing per half, which keeps its residual just above
+    its energy and far from either clamp. Slots past the fourth long window
+    get 8-beat windows and stay quiet.
     """
 
     def __init__(self, rng):
+        assert 6 <= NOTCHES <= 3 + len(ENERGY_WINDOWS) + len(SHORT_WINDOWS), \
+            "r9_limits needs 6 to 12 slots, not %d" % NOTCHES
         self.rng = rng
-        fit = [Slot(120, 64, 416, 2 * 120 + 64, float(rng.uniform(-0.4, 0.4))),
-               Slot(320, 32, 200, 2 * 320 + 32, float(rng.uniform(-0.4, 0.4))),
-               Slot(500, 32, 383, 2 * 500 + 31, float(rng.uniform(-0.4, 0.4)))]
+        fit = [Slot(120, 64, 415, 2 * 120 + 64, float(rng.uniform(-0.4, 0.4))),
+               Slot(320, 24, 391, 2 * 320 + 24, float(rng.uniform(-0.4, 0.4)))]
         self.plan = Plan(rng, fit + [None] * (NOTCHES - len(fit)))
-        self.fit = [0, 1, 2]
+        self.fit = [0, 1]
 
         # clamp slot
         clamp = Slot(700, 64, 232, 0, 0.0)
         half = clamp.length // 2
         clamp.words = [0x007F007F] * half + [0x7F007F00] * half
         clamp.gram = (0x00007FFF, 0x00008000, 0)
-        self.plan.slots[3] = clamp
-        self.clamp = 3
+        self.plan.slots[2] = clamp
+        self.clamp = 2
 
-        # energy slots
+        # energy slots, long ones first
+        windows = [(start, base, 64) for start, base in ENERGY_WINDOWS]
+        windows += [(start, base, SHORT_LENGTH) for start, base in SHORT_WINDOWS]
         self.energy = []
-        for number, (start, base) in enumerate(((20, 0), (220, 64), (400, 128), (580, 296))):
-            slot = Slot(start, 64, base, 0, 0.0)
-            slot.words = [int(word) for word in rng.integers(0, 1 << 32, 64, dtype=np.int64)]
+        for index in range(3, NOTCHES):
+            start, base, length = windows[index - 3]
+            slot = Slot(start, length, base, 0, 0.0)
+            slot.words = [int(word) for word in rng.integers(0, 1 << 32, length, dtype=np.int64)]
             slot.gram = (0, 0, 0)
-            self.plan.slots[4 + number] = slot
-            self.energy.append(4 + number)
+            self.plan.slots[index] = slot
+            self.energy.append(index)
+        self.group = [n for n in self.energy if self.plan.slots[n].length == 64][:SUM_GROUP]
+        if len(self.group) < SUM_GROUP:
+            self.group.append(self.clamp)
+        assert len(self.group) == SUM_GROUP
 
         # tone classes
         windows = {}
         for index, slot in enumerate(self.plan.slots):
-            if slot is not None:
-                for beat in range(slot.start, slot.start + slot.length):
-                    assert beat not in windows
-                    windows[beat] = index
+            for beat in range(slot.start, slot.start + slot.length):
+                assert beat not in windows
+                windows[beat] = index
         codes = self.plan.codes
         self.pilots = []
         for tone in range(2048):
@@ -1252,15 +1272,23 @@ class Limits:
         def full_scale(count):
             return rng.choice(np.array([-2048, FULL_SCALE]), (count, 2))
 
-        # energy windows
-        for slot in self.energy:
+        # sum group
+        if energy is not None and self.clamp in self.group:
+            assert clamp is None, "the clamp slot is in the sum group"
+            clamp = "even"
+        for slot in self.group:
             span = self.tones_of(slot)
+            if slot == self.clamp:
+                continue
             if energy == "random":
                 tones[span.start:span.stop] = full_scale(len(span))
             elif energy is not None:
                 tones[span.start:span.stop] = energy
 
-        # clamp window, loud in one half only
+        # clamp window
+        # In "even" the first half alternates +-2047 and sums to 0, the second
+        # alternates 2047 and -2048 and sums to -32 per part. B saturates at
+        # 32767 against S2, so R = E + 2,080,705.
         span = self.tones_of(self.clamp)
         middle = span.start + len(span) // 2
         tones[span.start:span.stop] = 0
@@ -1268,6 +1296,10 @@ class Limits:
             tones[span.start:middle] = (FULL_SCALE, FULL_SCALE)
         elif clamp == "high":
             tones[middle:span.stop] = (FULL_SCALE, FULL_SCALE)
+        elif clamp == "even":
+            for tone in span:
+                low = -FULL_SCALE if tone < middle else -2048
+                tones[tone] = (FULL_SCALE, FULL_SCALE) if tone % 2 == 0 else (low, low)
 
         # fit windows
         for slot in self.fit:
@@ -1293,16 +1325,39 @@ class Limits:
                     tones[tone] = (ref_i, ref_q)
         return [tuple(int(v) for v in tones[2 * p].tolist() + tones[2 * p + 1].tolist()) for p in range(1024)]
 
+    def residuals(self, beats, coef):
+        """Residual of every slot before its clamp, from the beats and the solved coefficients."""
+        raw = []
+        for index, slot in enumerate(self.plan.slots):
+            s1 = [0, 0]
+            s2 = [0, 0]
+            energy = 0
+            for offset, beat in enumerate(range(slot.start, min(slot.start + slot.length, len(beats)))):
+                word = slot.words[offset]
+                for lane in range(2):
+                    if self.plan.codes[2 * beat + lane] & 3 != fm.CLASS_MONITOR:
+                        continue
+                    b1 = fm.signed(word >> (16 * lane), 8)
+                    b2 = fm.signed(word >> (16 * lane + 8), 8)
+                    y = beats[beat][2 * lane:2 * lane + 2]
+                    for part in range(2):
+                        s1[part] += b1 * y[part]
+                        s2[part] += b2 * y[part]
+                        energy += y[part] * y[part]
+            a_i, a_q, b_i, b_q = coef[index]
+            raw.append(energy - ((a_i * s1[0] + a_q * s1[1] + b_i * s2[0] + b_q * s2[1]) >> 7))
+        return raw
+
 
 def r9_limits():
     case = Case("r9_limits", 121)
     rng = case.rng
-    assert NOTCHES >= 8, "r9_limits needs eight slots"
     limits = Limits(rng)
     plan = limits.plan
     registers = {fm.PILOT_AMP: LIMIT_PILOT_AMP, fm.K_PILOT: 0xFF, fm.K_RESID: 0xFF,
                  fm.ABS_PILOT: fm.MAX32, fm.ABS_RESID: fm.MAX32, fm.RUN_LIMIT: 8}
-    begin(case, plan, limits=registers, extra_basis=[(500, 0x3C5A9617)])
+    assert SPARE_WORD >= 480 + 2 * NOTCHES
+    begin(case, plan, limits=registers, extra_basis=[(SPARE_WORD, 0x3C5A9617)])
     sources = {n: Interferer(rng, rng.uniform(300, 700)) for n in limits.fit}
 
     # symbol shapes, with 5 and 8 incomplete at an odd beat count
@@ -1329,23 +1384,25 @@ def r9_limits():
     ]
     starts = starts_from(200, len(shapes))
     closes = []
+    sent = []
     for index, (start, shape) in enumerate(zip(starts, shapes)):
         shape = dict(shape)
         count = shape.pop("beats", fm.BEATS)
         beats = limits.symbol(sources, **shape)[:count]
         case.send(start, beats, (0x60 + index) & 0x7F)
         closes.append(start + (fm.BEATS - 1 if count == fm.BEATS else fm.SPAN_LIMIT))
+        sent.append(beats)
 
     def after(index, extra=100):
         return closes[index] + extra
 
+    statistics = []
     for index in range(len(shapes)):
         case.reg_read(fm.LAST_PILOT, at=after(index))
         case.reg_read(fm.LAST_RESID)
         if index == 17:
             case.reg_read(fm.STATUS)
-            case.reg_read(fm.PILOT_MEAN)
-            case.reg_read(fm.PILOT_MAD)
+            statistics = [case.reg_read(fm.PILOT_MEAN), case.reg_read(fm.PILOT_MAD)]
 
         # thresholds below the limit for one symbol each
         if index == 18:
@@ -1366,23 +1423,47 @@ def r9_limits():
     case.op(OP_CORE_RESET, at=reset_at, reset=(RESET_CORE, 0, 320), flags=FLAG_EXACT | FLAG_NO_WAIT)
     case.op(OP_READ_ERROR, fm.REG_BASE + fm.PILOT_AMP, at=reset_at + 20, flags=FLAG_MIN_WAIT, alt=64 - 2,
             maxwait=64 + 2, budget=timeout, modelled=False)
-    case.op(OP_WRITE_ERROR, fm.BASIS_BASE + 4 * 500, 0xC3A569E1, flags=FLAG_MIN_WAIT, alt=64 - 2,
+    case.op(OP_WRITE_ERROR, fm.BASIS_BASE + 4 * SPARE_WORD, 0xC3A569E1, flags=FLAG_MIN_WAIT, alt=64 - 2,
             maxwait=64 + 2, budget=timeout, modelled=False)
-    case.read(fm.BASIS_BASE + 4 * 500, flags=FLAG_AFTER_CORE_RESET, maxwait=40)
+    case.read(fm.BASIS_BASE + 4 * SPARE_WORD, flags=FLAG_AFTER_CORE_RESET, maxwait=40)
     case.reg_read(fm.PILOT_AMP, critical=False)
-    words = [500]
+    words = [SPARE_WORD]
     for slot in range(NOTCHES):
         words += [word for word, _ in plan.basis_writes(slot)][::16]
     complete(case, readback=[fm.BASIS_BASE + 4 * word for word in words])
 
     # intended limits reached
     outputs = case.model.outputs
+    raw = [limits.residuals(beats, output.coef) for beats, output in zip(sent, outputs)]
     check_erasures(case, [5, 8, 19, 20])
+
+    # sum of unclamped residuals, then just below the limit
     assert outputs[1].rsum == fm.MAX32 and outputs[1].pe == fm.MAX32
+    assert all(0 <= r < fm.MAX32 for r in raw[1]) and sum(raw[1]) > fm.MAX32, raw[1]
     assert fm.MAX32 - 2 ** 22 < outputs[2].rsum < fm.MAX32, outputs[2].rsum
     assert fm.MAX32 - 2 ** 26 < outputs[2].pe < fm.MAX32, outputs[2].pe
-    assert outputs[3].rsum < 2 ** 24 and outputs[4].rsum == fm.MAX32 and outputs[6].rsum == fm.MAX32
+
+    # one slot clamped at 0, then at 2^32-1
+    assert raw[3][limits.clamp] < 0 and outputs[3].rsum < 2 ** 24
     assert outputs[3].coef[limits.clamp] == (32767, 32767, 0, 0)
+    assert raw[4][limits.clamp] > fm.MAX32 and outputs[4].rsum == fm.MAX32
+    assert outputs[6].rsum == fm.MAX32
+
+    # high bases under non-zero coefficients change the output
+    for slot in limits.fit:
+        assert plan.slots[slot].base & 0x180 == 0x180
+        for index in (0, 7):
+            assert any(outputs[index].coef[slot])
+            span = range(plan.slots[slot].start, plan.slots[slot].start + plan.slots[slot].length)
+            assert any(outputs[index].beats[p] != sent[index][p] for p in span)
+
+    # incomplete symbols
+    for index in (5, 8):
+        assert outputs[index].incomplete and len(sent[index]) % 2 == 1
+
+    # TP and TR past the limit before the clamp
+    mean, mad = (op.data for op in statistics)
+    assert mean + ((0xFF * mad) >> 3) > fm.MAX32, (mean, mad)
     for index in (18, 21):
         assert outputs[index].pe == fm.MAX32 and outputs[index].rsum == fm.MAX32
     return case
