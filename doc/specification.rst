@@ -463,15 +463,17 @@ Step                                                   Unit                 Cycl
 Input register, tone map read, beat on the beat stream ``ingress``          3
 Symbol close                                           ``ingress``          4
 Basis word, monitor products and accumulation          ``fit_engine``       about 8
-Solve and residual of slot n, two cycles a slot        ``fit_engine``       14 + 2n
-Residual sum and fit done                              ``fit_engine``       2 ``NOTCHES`` + 16
-Thresholds compared, decision                          ``erasure_unit``     2 ``NOTCHES`` + 17
-Buffer and basis reads, leakage, first output beat     ``reconstruction``   2 ``NOTCHES`` + 25
+Solve and residual of slot n, two cycles a slot        ``fit_engine``       15 + 2n
+Residual sum and fit done                              ``fit_engine``       2 ``NOTCHES`` + 17
+Thresholds compared, decision                          ``erasure_unit``     2 ``NOTCHES`` + 18
+Buffer and basis reads, leakage, first output beat     ``reconstruction``   2 ``NOTCHES`` + 26
 ====================================================== ==================== ==================
 
 A slot takes two cycles because its two inverse Gram words come through port 1
 of ``u_basis`` one word a cycle, so the solve uses four 16 x 27 multipliers and
-the residual two. Slots are solved in slot order. The thresholds of the
+the residual two. The multiplier factors are registered once more after the
+table word arrives, which costs one cycle and keeps the phase select and the
+wire from ``u_basis`` out of the multiplier stage. Slots are solved in slot order. The thresholds of the
 decision are formed while the fit is solved, because the statistics change only
 at a decision, and reconstruction starts its reads in the cycle after the
 decision.
@@ -482,12 +484,12 @@ The totals over the accepted range of ``NOTCHES`` and the cycles left under the
 =========== ====== ====== ====== ====== ====== ====== ======
 ``NOTCHES`` 6      7      8      9      10     11     12
 =========== ====== ====== ====== ====== ====== ====== ======
-Total       37     39     41     43     45     47     49
-Spare       15     13     11     9      7      5      3
+Total       38     40     42     44     46     48     50
+Spare       14     12     10     8      6      4      2
 =========== ====== ====== ====== ====== ====== ====== ======
 
-The workload run measured 37 cycles at 6 slots, 41 at 8 and 49 at 12 (runs
-bench-n6, bench-n8 and bench-n12 in the run table). The solve, residual and
+The workload run measured 38 cycles at 6 slots and 50 at 12 (runs bench-n6
+and bench-n12 in the run table). The solve, residual and
 decision all lie inside the bound and cannot be pipelined across symbols.
 
 10 Floorplan

@@ -283,10 +283,12 @@ module fit_engine #(
     end
 
     // Stage tags: req (port request), sel (accumulator read), op (operands
-    // and table word), part and sum (solve multipliers), coef, rpart and
-    // rprod (residual multipliers), rout (residual)
+    // and table word), mul (multiplier inputs), part and sum (solve
+    // multipliers), coef, rpart and rprod (residual multipliers), rout
+    // (residual)
     reg       req_valid;
     reg       op_valid;
+    reg       mul_valid;
     reg       part_valid;
     reg       sum_valid;
     reg       coef_valid;
@@ -295,11 +297,13 @@ module fit_engine #(
     reg       rout_valid;
     reg [3:0] req_slot;
     reg [3:0] op_slot;
+    reg [3:0] mul_slot;
     reg [3:0] part_slot;
     reg [3:0] sum_slot;
     reg [2:0] req_flags;
     reg [2:0] sel_flags;
     reg [2:0] op_flags;
+    reg [2:0] mul_flags;
     reg [2:0] part_flags;
     reg [2:0] sum_flags;
     reg [2:0] coef_flags;
@@ -309,6 +313,7 @@ module fit_engine #(
 
     // Flags: [0] phase, [1] slot enabled, [2] last step
     wire op_phase     = op_flags[0];
+    wire mul_phase    = mul_flags[0];
     wire sum_phase    = sum_flags[0];
     wire sum_enable   = sum_flags[1];
     wire rprod_phase  = rprod_flags[0];
@@ -321,6 +326,7 @@ module fit_engine #(
             req_valid   <= 1'b0;
             sel_valid   <= 1'b0;
             op_valid    <= 1'b0;
+            mul_valid   <= 1'b0;
             part_valid  <= 1'b0;
             sum_valid   <= 1'b0;
             coef_valid  <= 1'b0;
@@ -331,7 +337,8 @@ module fit_engine #(
             req_valid   <= issuing;
             sel_valid   <= req_valid;
             op_valid    <= sel_valid;
-            part_valid  <= op_valid;
+            mul_valid   <= op_valid;
+            part_valid  <= mul_valid;
             sum_valid   <= part_valid;
             coef_valid  <= sum_valid;
             rpart_valid <= coef_valid;
@@ -344,12 +351,14 @@ module fit_engine #(
         req_slot    <= step[4:1];
         sel_slot    <= req_slot;
         op_slot     <= sel_slot;
-        part_slot   <= op_slot;
+        mul_slot    <= op_slot;
+        part_slot   <= mul_slot;
         sum_slot    <= part_slot;
         req_flags   <= {step == LAST_STEP, step_enable, step[0]};
         sel_flags   <= req_flags;
         op_flags    <= sel_flags;
-        part_flags  <= op_flags;
+        mul_flags   <= op_flags;
+        part_flags  <= mul_flags;
         sum_flags   <= part_flags;
         coef_flags  <= sum_flags;
         rpart_flags <= coef_flags;
@@ -390,6 +399,7 @@ module fit_engine #(
     reg        [31:0] op_energy;
     reg        [15:0] gram_12;
     reg        [4:0]  gram_shift;
+    reg        [4:0]  sum_shift;
     wire signed [15:0] gram_first;
     wire signed [15:0] gram_second;
 
@@ -413,6 +423,33 @@ module fit_engine #(
     assign gram_first  = op_phase ? gram_12 : basis_dout[15:0];
     assign gram_second = op_phase ? basis_dout[15:0] : basis_dout[31:16];
 
+    // Multiplier inputs
+    // The phase select fans out to every factor bit and the table word comes
+    // from the macro's side of the band, so both end at a register here and
+    // each multiplier starts from flip-flops.
+    reg signed [15:0] mul_gram_first;
+    reg signed [15:0] mul_gram_second;
+    reg signed [26:0] mul_s1_i;
+    reg signed [26:0] mul_s1_q;
+    reg signed [26:0] mul_s2_i;
+    reg signed [26:0] mul_s2_q;
+    reg        [31:0] mul_energy;
+
+    always @(posedge gclk) begin
+        mul_gram_first  <= gram_first;
+        mul_gram_second <= gram_second;
+        mul_s1_i        <= op_s1_i;
+        mul_s1_q        <= op_s1_q;
+        mul_s2_i        <= op_s2_i;
+        mul_s2_q        <= op_s2_q;
+        mul_energy      <= op_energy;
+    end
+
+    // The next slot's shift arrives while this slot's phase 1 is summed
+    always @(posedge gclk) begin
+        sum_shift <= gram_shift;
+    end
+
     // Multiplier m: 0 first x S1_I, 1 second x S2_I, 2 first x S1_Q,
     // 3 second x S2_Q. The 27-bit factor splits into a signed high part of
     // 13 bits and an unsigned low part of 14 bits.
@@ -420,14 +457,14 @@ module fit_engine #(
     wire signed [26:0] solve_factor_sum  [0:3];
     wire signed [42:0] solve_product     [0:3];
 
-    assign solve_factor_gram[0] = gram_first;
-    assign solve_factor_gram[1] = gram_second;
-    assign solve_factor_gram[2] = gram_first;
-    assign solve_factor_gram[3] = gram_second;
-    assign solve_factor_sum[0]  = op_s1_i;
-    assign solve_factor_sum[1]  = op_s2_i;
-    assign solve_factor_sum[2]  = op_s1_q;
-    assign solve_factor_sum[3]  = op_s2_q;
+    assign solve_factor_gram[0] = mul_gram_first;
+    assign solve_factor_gram[1] = mul_gram_second;
+    assign solve_factor_gram[2] = mul_gram_first;
+    assign solve_factor_gram[3] = mul_gram_second;
+    assign solve_factor_sum[0]  = mul_s1_i;
+    assign solve_factor_sum[1]  = mul_s2_i;
+    assign solve_factor_sum[2]  = mul_s1_q;
+    assign solve_factor_sum[3]  = mul_s2_q;
 
     generate
         for (index = 0; index < 4; index = index + 1) begin : g_solve_multiplier
@@ -454,9 +491,9 @@ module fit_engine #(
     reg        [31:0] sum_energy;
 
     always @(posedge gclk) begin
-        part_pair_i <= op_phase ? op_s2_i : op_s1_i;
-        part_pair_q <= op_phase ? op_s2_q : op_s1_q;
-        part_energy <= op_energy;
+        part_pair_i <= mul_phase ? mul_s2_i : mul_s1_i;
+        part_pair_q <= mul_phase ? mul_s2_q : mul_s1_q;
+        part_energy <= mul_energy;
         sum_i       <= solve_product[0] + solve_product[1];
         sum_q       <= solve_product[2] + solve_product[3];
         sum_pair_i  <= part_pair_i;
@@ -474,8 +511,8 @@ module fit_engine #(
     wire        [15:0] limited_q;
     wire        [31:0] coefficient;
 
-    assign shifted_i = sum_i >>> gram_shift;
-    assign shifted_q = sum_q >>> gram_shift;
+    assign shifted_i = sum_i >>> sum_shift;
+    assign shifted_q = sum_q >>> sum_shift;
 
     assign limited_i = (shifted_i[43:15] == {29{shifted_i[43]}}) ? shifted_i[15:0] : (shifted_i[43] ? 16'h8000 : 16'h7fff);
     assign limited_q = (shifted_q[43:15] == {29{shifted_q[43]}}) ? shifted_q[15:0] : (shifted_q[43] ? 16'h8000 : 16'h7fff);
@@ -599,7 +636,7 @@ module fit_engine #(
 
     assign busy = acc1_valid | acc2_valid | acc3_valid | mul1_valid | mul2_valid
                 | close_delay1 | close_delay2 | issuing
-                | req_valid | sel_valid | op_valid | part_valid | sum_valid
+                | req_valid | sel_valid | op_valid | mul_valid | part_valid | sum_valid
                 | coef_valid | rpart_valid | rprod_valid | rout_valid | fit_done;
 
 endmodule
