@@ -165,8 +165,8 @@ module fit_engine #(
     // Slot accumulators
     // ------------------------------------------------------------------------
 
-    // One read multiplexer serves both the accumulation and the solve, which
-    // never overlap.
+    // Each slot adds its own beats, so no multiplexer sits in the
+    // accumulation loop. The read multiplexer serves the solve only.
     reg                  sel_valid;
     reg  [3:0]           sel_slot;
     wire [3:0]           read_slot;
@@ -177,14 +177,9 @@ module fit_engine #(
     wire signed [26:0]   read_s2_i;
     wire signed [26:0]   read_s2_q;
     wire        [31:0]   read_energy;
-    wire signed [26:0]   next_s1_i;
-    wire signed [26:0]   next_s1_q;
-    wire signed [26:0]   next_s2_i;
-    wire signed [26:0]   next_s2_q;
-    wire        [31:0]   next_energy;
     wire                 clear_slots;
 
-    assign read_slot = sel_valid ? sel_slot : mul2_notch;
+    assign read_slot = sel_slot;
 
     always @(*) begin
         read_state = {SLOT_BITS{1'b0}};
@@ -199,12 +194,6 @@ module fit_engine #(
     assign read_s2_i   = read_state[80:54];
     assign read_s2_q   = read_state[107:81];
     assign read_energy = read_state[139:108];
-
-    assign next_s1_i   = read_s1_i + beat_s1_i;
-    assign next_s1_q   = read_s1_q + beat_s1_q;
-    assign next_s2_i   = read_s2_i + beat_s2_i;
-    assign next_s2_q   = read_s2_q + beat_s2_q;
-    assign next_energy = read_energy + beat_energy;
 
     assign clear_slots = beat_valid & beat_first;
 
@@ -227,11 +216,11 @@ module fit_engine #(
                     sum_s2_q   <= 27'sd0;
                     sum_energy <= 32'd0;
                 end else if (update) begin
-                    sum_s1_i   <= next_s1_i;
-                    sum_s1_q   <= next_s1_q;
-                    sum_s2_i   <= next_s2_i;
-                    sum_s2_q   <= next_s2_q;
-                    sum_energy <= next_energy;
+                    sum_s1_i   <= sum_s1_i + beat_s1_i;
+                    sum_s1_q   <= sum_s1_q + beat_s1_q;
+                    sum_s2_i   <= sum_s2_i + beat_s2_i;
+                    sum_s2_q   <= sum_s2_q + beat_s2_q;
+                    sum_energy <= sum_energy + beat_energy;
                 end
             end
 

@@ -109,12 +109,11 @@ module impulse_detector (
     // Symbol pilot error
     // ------------------------------------------------------------------------
 
-    reg  [31:0] error_sum;
-    wire [32:0] error_total;
+    // The sum is wide enough for 1,024 beats, so it never wraps and its
+    // saturation stays out of the accumulation loop
+    reg  [36:0] error_sum;
     reg         close_delay1;
     reg         close_delay2;
-
-    assign error_total = {1'b0, error_sum} + {7'd0, beat_error};
 
     always @(posedge gclk_front or negedge rst_n) begin
         if (!rst_n) begin
@@ -124,7 +123,7 @@ module impulse_detector (
             close_delay1 <= 1'b0;
             close_delay2 <= 1'b0;
             pe_valid     <= 1'b0;
-            error_sum    <= 32'd0;
+            error_sum    <= 37'd0;
         end else begin
             error_valid  <= |tone_pilot;
             part_valid   <= error_valid;
@@ -133,14 +132,14 @@ module impulse_detector (
             close_delay2 <= close_delay1;
             pe_valid     <= close_delay2;
             if (beat_valid & beat_first)
-                error_sum <= 32'd0;
+                error_sum <= 37'd0;
             else if (sum_valid)
-                error_sum <= error_total[32] ? 32'hffffffff : error_total[31:0];
+                error_sum <= error_sum + {11'd0, beat_error};
         end
     end
 
     // The sum holds until the next symbol's first beat, long after the push
-    assign pe = error_sum;
+    assign pe = (|error_sum[36:32]) ? 32'hffffffff : error_sum[31:0];
 
     // ------------------------------------------------------------------------
     // History
