@@ -46,6 +46,49 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 # ------------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ------------------------------------------------------------------------------
+
+# The AHB reset is released synchronously by the fabric and is timed as an
+# AHB input, so it takes the AHB budget of the specification
+[[timing.port]]
+name     = "ahb_rst_n"
+modes    = ["func", "shift"]
+input_ns = [0.0, 11.0]
+driver   = "sky130_fd_sc_hd__buf_2"
+load_ff  = 10
+
+# The functional ports keep their functional budgets while the tester shifts
+[[timing.port]]
+name     = "in_*"
+modes    = ["shift"]
+input_ns = [0.0, 5.3]
+driver   = "sky130_fd_sc_hd__buf_2"
+load_ff  = 10
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+output_ns = [0.0, 6.0]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ahb_h*"
+modes     = ["shift"]
+input_ns  = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "ahb_irq"
+modes     = ["shift"]
+output_ns = [0.0, 11.0]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 20
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,107 @@
+# ==============================================================================
+# config.mk  OpenROAD flow settings for fluting on sky130hd
+# ==============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = fluting
+export DESIGN_NICKNAME = fluting
+export PLATFORM        = sky130hd
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export FLUTING_FLOW   = $(PROJECT_DIR)/flow
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The flow times the functional clocks with scan_en and test_mode free.
+# It copies the SDC into its results, so the folder is named, and the scan
+# and tree steps read the original again by its own name.
+export SDC_FILE            = $(PROJECT_DIR)/constraints/fluting_func.sdc
+export FLUTING_SDC         = $(SDC_FILE)
+export FLUTING_CONSTRAINTS = $(PROJECT_DIR)/constraints
+export FLUTING_TEST_FREE   = 1
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# Run-time copies of the SRAM views, made by flow/sram_views.tcl
+export FLUTING_VIEWS ?= $(PROJECT_DIR)/build/flow/views
+
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_KIT    = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIBS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(FLUTING_VIEWS)/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(FLUTING_VIEWS)/$(m)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(m).gds)
+
+# The SRAMs have a typical view only, which both corners take
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Delay-oriented ABC script, plain adders and no ABC pass inside synth: on
+# sky130hd the stock adder map gives slow ripple chains
+export ABC_AREA       = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS     = -noabc
+
+# ABC sees only the typical library. The slow corner is about 1.95 times
+# slower, so 13.333 ns there is near 6.5 ns at typical after margins.
+export ABC_CLOCK_PERIOD_IN_PS = 6500
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/post_floorplan.tcl
+export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/pins.tcl
+export TAPCELL_TCL         = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/check_grid.tcl
+
+export PWR_NETS_VOLTAGES = vccd1 1.8
+export GND_NETS_VOLTAGES = vssd1 0.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+
+# Left to itself, port buffering picks clkdlybuf4s15_1, a delay cell
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 1
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/padding.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/check_place.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the tree, so timing repair runs after the SDC is
+# read again with the tree in place
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/padding.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl

@@ -1,0 +1,106 @@
+# ==============================================================================
+# macros.tcl  SRAM placement from the data flow
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc find_macro {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*${name}.*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macros: [llength $found] macros match $name"
+    }
+    return [lindex $found 0]
+}
+
+# Lower left corner in database units, on the 5 nm manufacturing grid
+proc put_macro {inst x y orient} {
+    set grid 5
+    $inst setOrient $orient
+    $inst setLocation [expr {$x / $grid * $grid}] [expr {$y / $grid * $grid}]
+    $inst setPlacementStatus FIRM
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    puts [format "Macro %-32s %-4s at %9.3f %9.3f" [$inst getName] $orient \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Highest top edge at or below y that lies 1.2 um above a 6.9 um routing tile
+# line. Global routing overflowed at SRAM top edges 2.5 um or more above one.
+proc tile_top {y} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set tile [expr {round(6.9 * $dbu)}]
+    set offset [expr {round(1.2 * $dbu)}]
+    return [expr {($y - $offset) / $tile * $tile + $offset}]
+}
+
+# ------------------------------------------------------------------------------
+# Buffer banks
+# ------------------------------------------------------------------------------
+
+# Banks lie flush with the long core edges, port 0 (bottom edge and lower
+# left edge) towards the central band and the left-edge pins towards a gap.
+# The outline puts each bank top on the routing tile rule already.
+set bank_b0 [find_macro u_bank_b0]
+set bank_width  [[$bank_b0 getMaster] getWidth]
+set bank_height [[$bank_b0 getMaster] getHeight]
+set middle [expr {([$core xMin] + [$core xMax] - $bank_width) / 2}]
+set north  [expr {[$core yMax] - $bank_height}]
+set south  [$core yMin]
+
+put_macro $bank_b0                 [$core xMin]                   $north MY
+put_macro [find_macro u_bank_b1]   $middle                        $north R0
+put_macro [find_macro u_bank_b2]   [expr {[$core xMax] - $bank_width}] $north R0
+put_macro [find_macro u_bank_a0]   [$core xMin]                   $south R180
+put_macro [find_macro u_bank_a1]   $middle                        $south MX
+put_macro [find_macro u_bank_a2]   [expr {[$core xMax] - $bank_width}] $south MX
+
+# ------------------------------------------------------------------------------
+# Tables
+# ------------------------------------------------------------------------------
+
+# Islands in the band, west to east in the order of the stream: tone map
+# beside ingress, basis between the fit engine above and the read path
+# below, erasure map beside the erasure unit and reconstruction. Equal
+# channels keep room at both ends for ingress and reconstruction.
+set tone_map     [find_macro u_tone_map]
+set basis        [find_macro u_basis]
+set erasure_map  [find_macro u_erasure_map]
+
+set table_width 0
+foreach inst [list $tone_map $basis $erasure_map] {
+    incr table_width [[$inst getMaster] getWidth]
+}
+set channel [expr {([$core dx] - $table_width) / 4}]
+set band_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+
+set x [expr {[$core xMin] + $channel}]
+foreach {inst orient} [list $tone_map R180 $basis R0 $erasure_map MX] {
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set top [tile_top [expr {$band_middle + $height / 2}]]
+    put_macro $inst $x [expr {$top - $height}] $orient
+    set x [expr {$x + $width + $channel}]
+}
+
+# ------------------------------------------------------------------------------
+# Channels between banks
+# ------------------------------------------------------------------------------
+
+# The placer fills narrow channels between SRAMs with logic and global
+# routing then overflows at their mouths, so they get soft blockages.
+set narrow [expr {100 * $dbu}]
+foreach {west east} [list u_bank_b0 u_bank_b1 u_bank_b1 u_bank_b2 u_bank_a0 u_bank_a1 u_bank_a1 u_bank_a2] {
+    set left  [[find_macro $west] getBBox]
+    set right [[find_macro $east] getBBox]
+    if {[$right xMin] - [$left xMax] < $narrow} {
+        set blockage [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+        $blockage setSoft
+    }
+}

@@ -1,0 +1,43 @@
+#!/bin/sh
+# ==============================================================================
+# ci.sh  Continuous integration steps and their tally
+# ==============================================================================
+
+cores=${CI_CORES:-12}
+passed=0
+failed=0
+missed=""
+
+mkdir -p build/ci
+
+step() {
+    name=$1
+    shift
+    echo "=== $name: $*"
+    start=$(date +%s)
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        verdict=PASS
+    else
+        failed=$((failed + 1))
+        missed="$missed $name"
+        verdict=FAIL
+    fi
+    tail -n 15 "build/ci/$name.log"
+    echo "=== $name: $verdict in $(( $(date +%s) - start )) s"
+}
+
+# Sources and testbench
+step cases    make --no-print-directory cases-check
+step lint     make --no-print-directory lint
+step function signoff run signoff/fluting.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j "$cores"
+step fourstate make --no-print-directory fourstate
+
+# Flow through global placement, with its own checks
+step flow     make --no-print-directory flow-ci FLOW_CORES="$cores"
+step early    signoff run signoff/fluting.toml --early build/flow/work/results/sky130hd/fluting/base/3_place.odb --out build/signoff/ci-early -j "$cores"
+
+echo
+[ -n "$missed" ] && echo "failed steps:$missed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
