@@ -44,10 +44,11 @@ in the run table. In the last column ``test=NAME`` names a testbench run.
        ``ahb_hreadyout`` stayed low. Erasure-map reads between upstream slots
        waited about 39,000 cycles.
      - high
-     - ``reg_file`` is ungated, and a pending table access opens the gate of
-       the group that drives the port until its data is captured. Wait
-       states are bounded (specification, section 7.1).
-     - ``test=r2_tables_idle``
+     - Every table port that AHB shares is driven from port registers in
+       ``reg_file``, which is on the ungated branch, so a table access needs
+       no gate to open. Wait states are bounded at 12 (specification,
+       section 7.1).
+     - ``test=r2_idle_tables``
    * - R3
      - The two inverse Gram words of a slot come through basis port 1 at one
        word a cycle, so a solve of one notch a cycle could not be fed (30
@@ -55,8 +56,8 @@ in the run table. In the last column ``test=NAME`` names a testbench run.
        needed also distorted the size estimate.
      - medium
      - One notch every two cycles with four solve and two residual
-       multipliers. The latency row is 2 ``NOTCHES`` + 8, for a total of
-       2 ``NOTCHES`` + 20 (specification, section 9).
+       multipliers. The implemented latency is 2 ``NOTCHES`` + 26, 50 cycles
+       at 12 slots (specification, section 9).
      - ``test=workload`` (latency at the chosen ``NOTCHES``),
        ``test=r3_all_notches``
    * - R4
@@ -102,8 +103,9 @@ in the run table. In the last column ``test=NAME`` names a testbench run.
        synchronous input with no synchronizer in the slave. An access to the
        core in reset waits and ends with ERROR after 64 ``ahb_clk`` cycles
        (specification, section 7.3).
-     - ``test=r7_resets`` (each reset alone during a read and during a
-       write, and an access in the first cycle after each reset)
+     - ``test=r7_core_reset`` and ``test=r7_ahb_reset`` (each reset alone
+       during a read and during a write, and an access in the first cycle
+       after each reset)
    * - R8
      - An ``in_sos`` after 700 beats dropped the open symbol with no solve,
        output or log entry, leaving a stale erasure-map entry. A missing
@@ -163,7 +165,7 @@ in the run table. In the last column ``test=NAME`` names a testbench run.
      - high
      - An access in flight when the AHB side sees the core in reset ends with
        ERROR (specification, section 7.3).
-     - ``test=r7_resets``
+     - ``test=r7_core_reset``
    * - S3
      - ``ahb_rst_n`` cleared bridge flip-flops of the core half
        asynchronously while the core logic they drive was running, so a
@@ -173,7 +175,7 @@ in the run table. In the last column ``test=NAME`` names a testbench run.
        ``reset_sync`` and a ``sync_2ff`` as a synchronous clear. A pending
        access completes or drops whole, and the AHB-half data registers have
        no reset (specification, section 7.3).
-     - ``test=r7_resets`` with the tables read back, and the clock-domain
+     - ``test=r7_ahb_reset`` with the tables read back, and the clock-domain
        crossing check of the sign-off (structure only, because simulation
        cannot show the glitch)
    * - S4
@@ -186,8 +188,7 @@ in the run table. In the last column ``test=NAME`` names a testbench run.
      - ``u_bank_a0`` oriented MY put its port 0 pins against the south core
        edge instead of the central band.
      - medium
-     - Every south-row bank is oriented so that its port 0 edge faces the
-       central band (R180 or MX, chosen by the floorplan script from the pin
-       positions). The floorplan check tests it (specification, section
-       10.2).
+     - Every south-row bank is turned R180 or MX so that its port 0 edge
+       faces the central band, and the floorplan check reads the placed pin
+       positions to confirm the side (specification, section 10.2).
      - floorplan check in CI, placed layout picture

@@ -555,19 +555,20 @@ tables are islands in the middle of the band. The placement is listed below.
 =================== ================================= ===================== ===================================
 Instance            Place                             Orientation           Port facing
 =================== ================================= ===================== ===================================
-``u_bank_b0`` to    North row, west to east           R0 or MY              Port 0 down, to the central band
+``u_bank_b0`` to    North row, west to east           MY, R0, R0            Port 0 down, to the central band
 ``u_bank_b2``
-``u_bank_a0`` to    South row, west to east           R180 or MX            Port 0 up, to the central band
+``u_bank_a0`` to    South row, west to east           R180, MX, MX          Port 0 up, to the central band
 ``u_bank_a2``
-``u_tone_map``      Band, west island                 from the pin rule     Port 1 to ingress at the west end
-``u_basis``         Band, middle island               from the pin rule     Port 1 to the upper sub-band (fit
+``u_tone_map``      Band, west island                 R180                  Port 1 to ingress at the west end
+``u_basis``         Band, middle island               R0                    Port 1 to the upper sub-band (fit
                                                                             engine), port 0 to the lower
-``u_erasure_map``   Band, east island                 from the pin rule     Port 0 to the upper sub-band
+``u_erasure_map``   Band, east island                 MX                    Port 0 to the upper sub-band
 =================== ================================= ===================== ===================================
 
-The floorplan script finds the macros by name, takes the orientation that meets
-the facing rule from their pin positions, and places them on the
-manufacturing grid. It adds a halo around each macro and a placement blockage
+The floorplan script finds the macros by name, gives each the orientation in
+the table, and places them on the manufacturing grid. The floorplan check
+reads the placed pin positions and confirms that every port 0 side faces the
+band. It adds a halo around each macro and a placement blockage
 wherever a gap is too narrow for tap rows. The unused port 1 pins of the banks
 and of ``u_erasure_map`` are tied off through the gaps and the die margin.
 

@@ -1,0 +1,38 @@
+=========
+Run table
+=========
+
+Every run that decided something is listed below, with its record. Timing is
+setup at the slow corner (ss, 1.60 V, 100 C) in mode ``func``, with scan
+flip-flops and clock gates in, 5% derates and 0.4 ns uncertainty, from the
+flow's placement parasitics and ideal clocks. Hold, overflow and DRC columns
+are empty until the stages that give them have run. Cell area is synthesized
+standard-cell area; the SRAM macros add 2,398,316 um2. All figures rest on the
+typical-only SRAM views and are estimates where they involve the macros.
+
+============ ======== ========= ======= ======== ========== ======== ========== ====== ======== ===== ======================
+Run          Commit   Stage     Slots   Cells    Area um2   WNS ns   TNS ns     Hold   Overflow DRC   Record
+============ ======== ========= ======= ======== ========== ======== ========== ====== ======== ===== ======================
+synth-v0     (a)      place     8       96,918   589,867    -0.13    -0.21                          synth-settings
+synth-v1     d342e3b  place     8       61,905   527,362    -5.79    -3,398.64                      synth-settings
+synth-v2     d342e3b  place     8       45,714   500,406    -11.71   -6,262.44                      synth-settings
+place-n6     342e810  place     6       92,713   563,286    -0.96    -7.34                          place-n6
+place-n6b    66fc2ce  place     6       92,713   563,286    -2.99    -260.78                        place-n6
+place-n6c    67ffcd3  place     6       PENDING  PENDING    PENDING  PENDING                        place-n6
+============ ======== ========= ======= ======== ========== ======== ========== ====== ======== ===== ======================
+
+(a) The work tree just before commit e73b8ac, with the then current front-end
+units.
+
+The function runs are these.
+
+============== ======== ========================================================== =====================
+Run            Commit   Result                                                     Record
+============== ======== ========================================================== =====================
+lead-check     48672be  lock, design, bench PASS (eleven runs, zero start fixed)   bench-zero-start
+lead-mutants   af09963  mutants PASS: 26 of 30, control 16 of 20                   mutants
+lead-mutants6  342e810  coverage PASS (97.4% lines, 97.4% branches), mutants PASS  mutants
+bench-n6       67ffcd3  twelve runs PASS, latency 38 cycles, 2.000 tones per cycle
+bench-n12      66fc2ce  workload and r3 at NOTCHES = 12: latency 50 cycles
+fourstate      ec36180  no unknown control output after reset (104,393 edges)      fourstate
+============== ======== ========================================================== =====================
