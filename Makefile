@@ -11,7 +11,7 @@ MODEL_FILES = $(sort $(wildcard tb/models/*.v))
 
 include flow/Makefile.inc
 
-.PHONY: all lint cases cases-check check mutants fourstate ci signoff clean
+.PHONY: all lint cases cases-check check mutants fourstate scan-check scan-shift ci signoff clean
 
 all: check
 
@@ -39,6 +39,23 @@ mutants:
 
 fourstate:
 	sh scripts/fourstate.sh build/fourstate
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chains traced from each scan_out back to its scan_in against the stitched order
+scan-check: flow-place
+	mkdir -p build/scan-check
+	FLUTING_ODB=$(FLOW_RESULT)/3_place.odb FLUTING_SCAN_CHAINS=$(FLOW_RESULT)/scan_chains.txt \
+		FLUTING_NETLIST=build/scan-check/netlist.v \
+		openroad -exit -no_init -no_splash scripts/scan_shift_trace.tcl > build/scan-check/trace.log 2>&1 \
+		|| { tail -n 20 build/scan-check/trace.log; exit 1; }
+	grep "^Chain" build/scan-check/trace.log
+
+# Pattern shifted through every chain of the placed netlist
+scan-shift: flow-place
+	sh scripts/scan_shift.sh $(FLOW_RESULT)/3_place.odb $(FLOW_RESULT)/scan_chains.txt build/scan-shift
 
 # ------------------------------------------------------------------------------
 # Continuous integration

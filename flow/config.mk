@@ -82,6 +82,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/check_place.tcl
 

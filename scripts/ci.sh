@@ -35,6 +35,7 @@ step fourstate make --no-print-directory fourstate
 
 # Flow through global placement, with its own checks
 step flow     make --no-print-directory flow-ci FLOW_CORES="$cores"
+step scan     make --no-print-directory scan-check FLOW_CORES="$cores"
 step early    signoff run signoff/fluting.toml --early build/flow/work/results/sky130hd/fluting/base/3_place.odb --out build/signoff/ci-early -j "$cores"
 
 echo
