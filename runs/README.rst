@@ -18,7 +18,7 @@ synth-v1     d342e3b  place     8       61,905   527,362    -5.79    -3,398.64  
 synth-v2     d342e3b  place     8       45,714   500,406    -11.71   -6,262.44                      synth-settings
 place-n6     342e810  place     6       92,713   563,286    -0.96    -7.34                          place-n6
 place-n6b    66fc2ce  place     6       92,713   563,286    -2.99    -260.78                        place-n6
-place-n6c    67ffcd3  place     6       PENDING  PENDING    PENDING  PENDING                        place-n6
+place-n6c    67ffcd3  place     6       99,646   595,532    +0.54    0.00                           place-n6
 ============ ======== ========= ======= ======== ========== ======== ========== ====== ======== ===== ======================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end

@@ -67,6 +67,20 @@ with the saturation on the way out. Run ``place-n6c`` repeats the placement.
 Figure              place-n6     place-n6b    place-n6c
 =================== ============ ============ ============
 Commit              342e810      66fc2ce      67ffcd3
-WNS (ns)            -0.96        -2.99        see table
-TNS (ns)            -7.34        -260.78      see table
+Cells (synthesis)   92,713       92,713       99,646
+WNS (ns)            -0.96        -2.99        +0.54
+TNS (ns)            -7.34        -260.78      0.00
 =================== ============ ============ ============
+
+The per-slot adders cost about 6,900 cells. Placed timing of place-n6c meets
+setup at the slow corner with +0.54 ns of worst slack. The floorplan check on
+it met every target::
+
+    core width                                          2236.98 um
+    core height                                         1686.40 um
+    utilization outside macros (42 to 45)                  43.3 %    ok
+    core aspect W:H (1.30 to 1.40)                        1.326      ok
+    gap u_bank_a0 to u_bank_a1 (at least 50)               93.8 um   ok
+    Floorplan check: every target met
+
+Hold, clock tree and routing were not run in these trials.
