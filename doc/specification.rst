@@ -523,21 +523,24 @@ first bound gives W:H >= 1.351 and the second W:H <= 1.371, and 1.37 is
 planned.
 
 The outline is fixed at RTL freeze from the measured A. The planned figures
-below are estimates from the plan's cell area, not from a run.
+below are estimates from the plan's cell area, not from a run. The trial
+column is the floorplan script's outline on the synthesis of run place-n6c
+(6 slots), whose core the script rounds up to the placement grid. It is not
+yet the frozen outline.
 
-======================== =============================== ================== ==========================
-Quantity                 Formula                         Planned (estimate) Measured at RTL freeze
-======================== =============================== ================== ==========================
-Cell area A              first synthesis                 450,000 um2        to be filled at RTL freeze
-Core area                2,398,316 + A / 0.44            3,421,043 um2      to be filled at RTL freeze
-Aspect ratio W:H         within the bounds above         1.37               to be filled at RTL freeze
-Core width W             sqrt(core area x W:H)           2,164.9 um         to be filled at RTL freeze
-Core height H            core area / W                   1,580.2 um         to be filled at RTL freeze
-Gap between banks        (W - 3 x 683.1) / 2             57.8 um            to be filled at RTL freeze
-Central band             H - 2 x 416.54                  747.1 um           to be filled at RTL freeze
-Sub-band                 (central band - 446.46) / 2     150.3 um           to be filled at RTL freeze
-Macro share of core      2,398,316 / core area           70.1%              to be filled at RTL freeze
-======================== =============================== ================== ==========================
+======================== =============================== ================== ==================
+Quantity                 Formula                         Planned (estimate) Trial (place-n6c)
+======================== =============================== ================== ==================
+Cell area A              first synthesis                 450,000 um2        595,532 um2
+Core area                2,398,316 + A / 0.44            3,421,043 um2      3,772,443 um2
+Aspect ratio W:H         within the bounds above         1.37               1.326
+Core width W             sqrt(core area x W:H)           2,164.9 um         2,236.98 um
+Core height H            core area / W                   1,580.2 um         1,686.40 um
+Gap between banks        (W - 3 x 683.1) / 2             57.8 um            93.8 um
+Central band             H - 2 x 416.54                  747.1 um           853.3 um
+Sub-band                 (central band - 446.46) / 2     150.3 um           203.4 um
+Macro share of core      2,398,316 / core area           70.1%              63.6%
+======================== =============================== ================== ==================
 
 Note that an outline of exactly 4:3 would leave gaps of 43.2 um at the planned
 area. The gap bound rises as A falls. Below A = 438,500 um2 the sub-bands
@@ -799,11 +802,18 @@ Estimate                         6                                32,600
 Estimate (planned)               8                                34,800
 Estimate                         10                               37,000
 Estimate                         12                               39,200
-Measured at first synthesis      pending the first synthesis      pending the first synthesis
+Measured at first synthesis      8                                96,918
+Measured at first synthesis      6                                92,713
+Measured after the timing fixes  6                                99,646
 ================================ ================================ ================================
 
-On this estimate 10 slots come nearest 37,000. The plan's cell area of
-450,000 um2 corresponds to 37,000 cells at about 12.2 um2 each.
+The measured counts are 2.5 to 3 times the estimate. The synthesis that meets
+timing at the slow corner maps adders and multipliers through and-inverter
+graphs into many NAND2 and inverter cells (33,946 NAND2 and 13,341 inverters
+at 8 slots), while a synthesis with the kit's adder map gave 45,714 cells but
+missed setup by 11.7 ns at placement. Each slot adds about 2,100 cells, so no
+value from 6 to 12 comes near 37,000, and ``NOTCHES`` is set to 6, the value
+nearest it. The cell area at 6 slots is 595,532 um2, about 6.0 um2 a cell.
 
 12.3 Hold buffers
 ~~~~~~~~~~~~~~~~~
