@@ -83,4 +83,23 @@ Other targets: `make check` (lock, design and bench only), `make mutants`,
 
 ## Open items
 
-OPEN_ITEMS
+The design has been taken through placement only. These items are open.
+
+* Clock tree, routing, fill and GDS have not been run on the full design, so
+  hold at ss and ff, clock skew and insertion, the hold-buffer share, static
+  IR drop, idle against full-load power, DRC and LVS have no figures yet. The
+  full `signoff run` (and `make signoff`) has not been run, so no
+  `signoff/pending` rows exist yet; its misses will be listed there.
+* RTL freeze is not declared, and the outline in the specification is a trial
+  one (section 10.1).
+* The cell count, 99,646 at 6 slots, is 2.7 times the 37,000 estimate. The
+  only synthesis tried that meets timing maps arithmetic into many small
+  cells (record synth-settings).
+* Eight mutants survive (record mutants). Four lie in the second entry of the
+  reconstruction descriptor queue, which no legal input fills under the
+  framing rules; the others change nothing that a port shows from a zero
+  start.
+* The same-address hold-off of a table write against a port-1 read
+  (specification, section 7.2) is not observable in the testbench, because
+  the macro models return the old word on a collision.
+* The kit update and its ECO have not been started.
