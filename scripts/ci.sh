@@ -30,7 +30,7 @@ step() {
 # Sources and testbench
 step cases    make --no-print-directory cases-check
 step lint     make --no-print-directory lint
-step function signoff run signoff/fluting.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j "$cores"
+step function signoff run signoff/fluting.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$cores"
 step fourstate make --no-print-directory fourstate
 
 # Flow through global placement, with its own checks

@@ -5,10 +5,14 @@
 include = "signoff/fluting.limits.toml"
 design  = "design.json"
 
+# The flow's results; another run's folder can be given with -D results=...
+[vars]
+results = "build/flow/work/results/sky130hd/fluting/base"
+
 [files]
-synth = "build/flow/work/results/sky130hd/fluting/base/1_2_yosys.v"
-odb   = "build/flow/work/results/sky130hd/fluting/base/6_final.odb"
-gds   = "build/flow/work/results/sky130hd/fluting/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -26,14 +30,24 @@ sdc  = ["constraints/fluting_shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
-# Quiet models with the kit's pins and timing, so long runs print nothing
+# Quiet models with the kit's pins and timing, so long runs print nothing.
+# The LEFs are the run-time copies with antenna gate areas on the inputs,
+# which the layout was made with.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+# The SRAM views ask for 0.04 ns transitions on address and mask pins, which
+# no cell of the kit drives; these pins are held to the SDC's limit instead
+[[timing.macro_pin]]
+name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAM views' 0.04 ns transition limit is met by no cell of the kit"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -44,6 +58,33 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bus_bridge.request_toggle", "u_bus_bridge.answer_toggle", "u_reg_file.irq"]
+reason = "bridge request and answer toggles and the interrupt level, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bus_bridge.request_write", "u_bus_bridge.request_addr", "u_bus_bridge.request_wdata",
+          "u_bus_bridge.answer_rdata", "u_bus_bridge.answer_error"]
+reason = "held stable while the toggle crosses and captured only after the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through a reset_sync in each clock that it resets"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ahb_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets while it shifts"
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the locked ones

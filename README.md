@@ -57,7 +57,7 @@ The test command is `make ci`, which runs these steps and ends with a
 |------|---------|----------------|
 | cases | `make cases-check` | the committed test cases equal a fresh run of `tests/generate_cases.py` |
 | lint | `make lint` | Verilator lint of the RTL |
-| function | `signoff run signoff/fluting.toml --only lock,design,bench,mutants` | locked limits, design description, the twelve testbench runs, mutation score |
+| function | `signoff run signoff/fluting.toml --only lock,design,bench,coverage,mutants` | locked limits, design description, the twelve testbench runs, coverage, mutation score |
 | fourstate | `make fourstate` | Icarus run with no unknown control output after reset |
 | flow | `make flow-ci` | synthesis, floorplan and placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply, then the floorplan check |
 | early | `signoff run signoff/fluting.toml --early <placed database>` | constraints and taps on the placed database |
