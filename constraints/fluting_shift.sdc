@@ -18,18 +18,20 @@ source [file join $constraints_dir fluting_common.tcl]
 # Scan ports
 # ------------------------------------------------------------------------------
 
-# A chain stays in one clock domain, so each scan port is timed against both
-# shift clocks, which the tester drives in phase. scan_en is held by case
-# analysis here and carries the budget only as a scan port.
+# A chain stays in one clock domain, so each scan port is timed against the
+# clock of its chain: chains 0 to 6 in the core domain, chain 7 in the AHB
+# domain. scan_en is held by case analysis here and carries the budget only
+# as a scan port.
 set scan_core [at_mean_arrival core_clk]
 set scan_ahb  [at_mean_arrival ahb_clk]
-set scan_inputs [get_ports scan_* -filter "direction == input"]
+set scan_core_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_input_delay  {*}$scan_core -max 16.0 $scan_inputs
-set_input_delay  {*}$scan_core -min 0.0  $scan_inputs
-set_input_delay  {*}$scan_ahb  -max 16.0 $scan_inputs -add_delay
-set_input_delay  {*}$scan_ahb  -min 0.0  $scan_inputs -add_delay
-set_output_delay {*}$scan_core -max 16.0 [get_ports scan_out*]
-set_output_delay {*}$scan_core -min 0.0  [get_ports scan_out*]
-set_output_delay {*}$scan_ahb  -max 16.0 [get_ports scan_out*] -add_delay
-set_output_delay {*}$scan_ahb  -min 0.0  [get_ports scan_out*] -add_delay
+set_input_delay  {*}$scan_core -max 16.0 $scan_core_inputs
+set_input_delay  {*}$scan_core -min 0.0  $scan_core_inputs
+set_output_delay {*}$scan_core -max 16.0 $scan_core_outputs
+set_output_delay {*}$scan_core -min 0.0  $scan_core_outputs
+set_input_delay  {*}$scan_ahb  -max 16.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$scan_ahb  -min 0.0  [get_ports {scan_in[7]}]
+set_output_delay {*}$scan_ahb  -max 16.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$scan_ahb  -min 0.0  [get_ports {scan_out[7]}]

@@ -99,6 +99,22 @@ input_ns = [0.0, 11.0]
 driver   = "sky130_fd_sc_hd__buf_2"
 load_ff  = 10
 
+# In functional mode the scan ports carry functional data that nothing
+# samples, with the budgets of the interfaces beside them
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 5.3]
+driver   = "sky130_fd_sc_hd__buf_2"
+load_ff  = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 6.0]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 10
+
 # The functional ports keep their functional budgets while the tester shifts
 [[timing.port]]
 name     = "in_*"
