@@ -10,16 +10,17 @@ are empty until the stages that give them have run. Cell area is synthesized
 standard-cell area; the SRAM macros add 2,398,316 um2. All figures rest on the
 typical-only SRAM views and are estimates where they involve the macros.
 
-============ ======== ========= ======= ======== ========== ======== ========== ====== ======== ===== ======================
-Run          Commit   Stage     Slots   Cells    Area um2   WNS ns   TNS ns     Hold   Overflow DRC   Record
-============ ======== ========= ======= ======== ========== ======== ========== ====== ======== ===== ======================
-synth-v0     (a)      place     8       96,918   589,867    -0.13    -0.21                          synth-settings
-synth-v1     d342e3b  place     8       61,905   527,362    -5.79    -3,398.64                      synth-settings
-synth-v2     d342e3b  place     8       45,714   500,406    -11.71   -6,262.44                      synth-settings
-place-n6     342e810  place     6       92,713   563,286    -0.96    -7.34                          place-n6
-place-n6b    66fc2ce  place     6       92,713   563,286    -2.99    -260.78                        place-n6
-place-n6c    67ffcd3  place     6       99,646   595,532    +0.54    0.00                           place-n6
-============ ======== ========= ======= ======== ========== ======== ========== ====== ======== ===== ======================
+=========== ======== ====== ====== ======= ========= ======= ========== ===== ========= ==== ==================
+Run         Commit   Stage  Slots  Cells   Area um2  WNS ns  TNS ns     Hold  Overflow  DRC  Record
+=========== ======== ====== ====== ======= ========= ======= ========== ===== ========= ==== ==================
+synth-v0    (a)      place  8      96,918  589,867   -0.13   -0.21                           synth-settings
+synth-v1    d342e3b  place  8      61,905  527,362   -5.79   -3,398.64                       synth-settings
+synth-v2    d342e3b  place  8      45,714  500,406   -11.71  -6,262.44                       synth-settings
+place-n6    342e810  place  6      92,713  563,286   -0.96   -7.34                           place-n6
+place-n6b   66fc2ce  place  6      92,713  563,286   -2.99   -260.78                         place-n6
+place-n6c   67ffcd3  place  6      99,646  595,532   +0.54   0.00                            place-n6
+ci-e4382a1  e4382a1  place  6      99,646  595,532   +0.50   0.00                            ci-clean-checkout
+=========== ======== ====== ====== ======= ========= ======= ========== ===== ========= ==== ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
 units.
@@ -30,9 +31,13 @@ The function runs are these.
 Run            Commit   Result                                                     Record
 ============== ======== ========================================================== =====================
 lead-check     48672be  lock, design, bench PASS (eleven runs, zero start fixed)   bench-zero-start
-lead-mutants   af09963  mutants PASS: 26 of 30, control 16 of 20                   mutants
+lead-mutants   e73b8ac  mutants FAIL: 24 of 30; PASS at af09963 with r9_limits      mutants
 lead-mutants6  342e810  coverage PASS (97.4% lines, 97.4% branches), mutants PASS  mutants
 bench-n6       67ffcd3  twelve runs PASS, latency 38 cycles, 2.000 tones per cycle
 bench-n12      66fc2ce  workload and r3 at NOTCHES = 12: latency 50 cycles
 fourstate      ec36180  no unknown control output after reset (104,393 edges)      fourstate
+scan-hook      6f9402d  eight chains traced, shift simulation SCAN PASS            scan-chains
+ci-b5e5c00     b5e5c00  clean-checkout CI: 6 passed, 0 failed                       ci-clean-checkout
+ci-e4382a1     e4382a1  clean-checkout CI: flow and early FAIL on scan ports        ci-clean-checkout
+ci-0ea066c     0ea066c  clean-checkout CI: PENDING                                  ci-clean-checkout
 ============== ======== ========================================================== =====================

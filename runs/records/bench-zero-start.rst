@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Testbench from a zero start: first table write
-=============================================
+==============================================
 
 Run ``lead-check`` (``signoff run signoff/fluting.toml --only lock,design,bench``)
 at commit 48672be, with the twelve-run testbench then at eleven runs.

@@ -28,9 +28,9 @@ recorded in [runs/](runs/README.rst).
 |--------|---------------|----------|--------------|
 | Throughput | 2 tones per cycle | 2.000 tones per cycle | bench-n6 (67ffcd3) |
 | Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots, 50 at 12 | bench-n6 (67ffcd3), bench-n12 (66fc2ce) |
-| Core clock, ss 1.60 V 100 C | 13.333 ns, placed WNS no worse than -0.67 ns | worst setup slack +0.54 ns, TNS 0 | place-n6c (67ffcd3) |
+| Core clock, ss 1.60 V 100 C | 13.333 ns, placed WNS no worse than -0.67 ns | worst setup slack +0.54 ns, TNS 0; +0.50 ns with the chains stitched | place-n6c (67ffcd3), ci-e4382a1 (e4382a1) |
 | AHB clock | 20 ns, asynchronous | met at placement, crossings bounded by set_max_delay | place-n6c (67ffcd3) |
-| Scan shift | 40 ns | setup +15.35 ns, hold +0.136 ns, ideal clocks | scan stitching run, records pending |
+| Scan shift | 40 ns, eight chains | 7 core chains of 991 or 992 flops, 1 AHB chain of 118; shift simulation passes; setup +15.35 ns, hold +0.136 ns with ideal clocks | scan-hook (6f9402d) |
 | Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | SDC from the mean clock arrival; sign-off sdc check PASS | lead-early (b5e5c00) |
 | Pin edges | tones in west, out east, AHB north | floorplan check PASS | place-n6c (67ffcd3) |
 | Outline | near 4:3 at 44% starting utilization | core 2236.98 x 1686.40 um (1.326), die 2257.22 x 1715.56 um, 43.3% | place-n6c (67ffcd3) |
