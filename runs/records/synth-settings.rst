@@ -8,13 +8,13 @@ constraints, to choose the synthesis settings for the 13.333 ns clock at the
 slow corner. Runs ``synth-v0`` (the flow's settings, in ``build/flow``),
 ``synth-v1`` and ``synth-v2`` (``build/lead``), at commits e73b8ac to d342e3b.
 
-========== ============================================ ======== ============== =========== ===========
-Run        Settings                                     Cells    Cell area um2  Placed WNS  Placed TNS
-========== ============================================ ======== ============== =========== ===========
-synth-v0   ABC_AREA = 1, no adder map, SYNTH_ARGS -noabc 96,918   589,867        -0.13 ns    -0.21 ns
-synth-v1   ABC_AREA = 0, no adder map, -noabc           61,905   527,362        -5.79 ns    -3,398 ns
-synth-v2   ABC_AREA = 0, kit adder map, stock arguments 45,714   500,406        -11.71 ns   -6,262 ns
-========== ============================================ ======== ============== =========== ===========
+========= ============================================== ======= ============== =========== ===========
+Run       Settings                                       Cells   Cell area um2  Placed WNS  Placed TNS
+========= ============================================== ======= ============== =========== ===========
+synth-v0  ABC_AREA = 1, no adder map, SYNTH_ARGS -noabc  96,918  589,867        -0.13 ns    -0.21 ns
+synth-v1  ABC_AREA = 0, no adder map, -noabc             61,905  527,362        -5.79 ns    -3,398 ns
+synth-v2  ABC_AREA = 0, kit adder map, stock arguments   45,714  500,406        -11.71 ns   -6,262 ns
+========= ============================================== ======= ============== =========== ===========
 
 In synth-v1 the failing endpoints were 945 in ``fit_engine`` (worst -5.79 ns,
 first stage of a solve multiplier), 85 in ``impulse_detector`` (-4.38 ns), 99
