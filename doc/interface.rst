@@ -225,6 +225,8 @@ Register, or table port with no stream use   At most 12
 Basis table while reconstruction reads it    At most 12, plus up to 64 x ``NOTCHES`` core
                                              cycles (42.7 x ``NOTCHES`` ``ahb_clk`` cycles)
 Erasure map in the cycle of a log write      At most 12, plus 1 core cycle
+First transfer after ``ahb_rst_n`` is        At most 24, because the bridge arms 8 ``ahb_clk``
+released                                     cycles after the reset ends
 While the core is in reset                   See 7.5
 ============================================ ===================================================
 
@@ -449,11 +451,12 @@ left by cycle 2,176.
 7.2 One address on the two ports of a macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An AHB write on port 0 to the address that port 1 reads in the same cycle is
-held off by one cycle, because the macro gives no defined read value then.
-The port 1 read returns the contents before the write, the write lands in the
-next cycle, and the AHB transfer ends with OKAY one core cycle later than it
-would have. This applies to the tone map (against ingress) and to the basis
+An AHB write on port 0 is not issued in a cycle in which port 1 reads the
+same address, because the macro gives no defined read value then. It waits
+while the reader's port pins hold that address or will hold it at the next
+edge, which is one cycle in normal traffic. The port 1 read returns the
+contents before the write, and the AHB transfer ends with OKAY that much
+later. This applies to the tone map (against ingress) and to the basis
 table (against the fit engine).
 
 The tables are not sampled per symbol. A tone map write applies from the first

@@ -344,7 +344,10 @@ until the core answers. Read data is on ``ahb_hrdata`` in the cycle in which
 rejected for its size or alignment ends with ERROR without crossing.
 
 With no stream use of the port it needs, a transfer completes with at most 12
-wait states.
+wait states. The first transfer after ``ahb_rst_n`` is released takes at most
+24, because each half of the bridge arms only after the other's toggle is
+seen at its reset value and the AHB half waits 8 cycles for the core half to
+clear.
 
 7.2 Table port sharing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -360,8 +363,10 @@ Basis port 0        reconstruction reads     64 x NOTCHES core cycles
 Erasure map port 0  erasure log writes       1 core cycle
 =================== ======================== ==================================
 
-A write on port 0 while port 1 reads the same address in the same cycle is
-held off by one cycle, because the macro gives no defined read value then.
+A write on port 0 is not issued in a cycle in which port 1 reads the same
+address, because the macro gives no defined read value then. It waits while
+the reader's pins hold that address or will hold it at the next edge, which
+is one cycle in normal traffic.
 Port 1 of the tone map is read by ingress and port 1 of the basis table by the
 fit engine. An AHB read of the erasure map in the cycle of a log write to the
 same entry returns the new entry.
