@@ -20,6 +20,7 @@ place-n6    342e810  place  6      92,713  563,286   -0.96   -7.34              
 place-n6b   66fc2ce  place  6      92,713  563,286   -2.99   -260.78                         place-n6
 place-n6c   67ffcd3  place  6      99,646  595,532   +0.54   0.00                            place-n6
 ci-e4382a1  e4382a1  place  6      99,646  595,532   +0.50   0.00                            ci-clean-checkout
+ci-0ea066c  0ea066c  place  6      99,646  595,532   +0.50   0.00                            ci-clean-checkout
 =========== ======== ====== ====== ======= ========= ======= ========== ===== ========= ==== ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -39,5 +40,5 @@ fourstate      ec36180  no unknown control output after reset (104,393 edges)   
 scan-hook      6f9402d  eight chains traced, shift simulation SCAN PASS            scan-chains
 ci-b5e5c00     b5e5c00  clean-checkout CI: 6 passed, 0 failed                       ci-clean-checkout
 ci-e4382a1     e4382a1  clean-checkout CI: flow and early FAIL on scan ports        ci-clean-checkout
-ci-0ea066c     0ea066c  clean-checkout CI: PENDING                                  ci-clean-checkout
+ci-0ea066c     0ea066c  clean-checkout CI: 7 passed, 0 failed (42 minutes)         ci-clean-checkout
 ============== ======== ========================================================== =====================

@@ -21,5 +21,32 @@ with 8 threads.
 
 The lock check was not applicable in this clone, because the locked limits
 are compared with a folder beside the checkout that the clone did not have.
-Later commits add the scan-chain trace and coverage to CI; their clean-clone
-run is recorded in the run table.
+Run ``ci-e4382a1``, the next clean-clone run, added coverage and the
+scan-chain trace, with the chains now stitched in the flow. It failed::
+
+    Error: check_constraints.tcl, 92 check_constraints: 16 unconstrained endpoints
+    fail paths: 1 of 14 exceptions match no path in any mode: set_false_path at constraints/fluting_func.sdc:23
+    fail input_delay/func: 8 inputs have no set_input_delay: scan_in[0], ...
+    fail output_delay/func: 8 outputs have no set_output_delay: scan_out[0], ...
+
+With the chains stitched, the functional SDC's false path to ``scan_out``
+matched no path that sign-off accepts, ``scan_in`` had no input delay, and
+the shift SDC timed every scan port against both clocks, which made paths
+from ``ahb_clk`` to ``core_clk`` that the flow's check refuses. Commit
+0ea066c times each scan port against the clock of its chain in both modes.
+
+Run ``ci-0ea066c`` on that commit, with ``CI_CORES=10`` and no kit or flow
+variables in the environment, passed::
+
+    === cases: PASS in 12 s
+    === lint: PASS in 0 s
+    === function: PASS in 225 s
+    === fourstate: PASS in 10 s
+    === flow: PASS in 1986 s
+    === scan: PASS in 7 s
+    === early: PASS in 97 s
+    7 passed, 0 failed
+
+It took 42 minutes, 33 of them in the flow, while another run shared the
+machine. Placed timing with the chains stitched had +0.50 ns of worst setup
+slack and no negative endpoint.
