@@ -90,10 +90,15 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/check_place.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# The three gates, and an always-open one for the ungated registers and
+# SRAMs, go beside a root buffer at the die centre before the tree is built
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_gates.tcl
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 150
+
 # Port budgets follow the tree, so timing repair runs after the SDC is
 # read again with the tree in place
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/padding.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
@@ -106,3 +111,17 @@ export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
+
+# Antennas are repaired once, with a ratio margin, after global routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_antennas.tcl
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+
+# Metal fill streams through a run-time copy of the KLayout technology,
+# made by flow/final_layers.tcl, which maps it to the kit's fill layers
+export USE_FILL                   = 1
+override export KLAYOUT_TECH_FILE = $(FLUTING_VIEWS)/sky130hd_fill.lyt
+export POST_FINAL_REPORT_TCL      = $(PROJECT_DIR)/flow/final_report.tcl

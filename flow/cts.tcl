@@ -1,14 +1,17 @@
 # ==============================================================================
-# cts.tcl  Constraints and repair after the clock tree
+# cts.tcl  Constraints and timing repair after the clock tree
 # ==============================================================================
 
-# The port budgets count from the mean clock arrival, which exists only now.
-# The flow's own copy of the SDC is gone at this step, so the original is
-# read again by its own name.
+# Port budgets count from the mean clock arrival, which exists only now.
+# SDC_FILE is unset at this step, so the original is read by its own name.
 set ::clock_tree_built 1
 source $::env(FLUTING_SDC)
 estimate_parasitics -placement
 
+# Setup and hold at both corners, with HOLD_SLACK_MARGIN
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+estimate_parasitics -placement
+source $::env(FLUTING_FLOW)/corner_slack.tcl
