@@ -10,21 +10,23 @@ are empty until the stages that give them have run. Cell area is synthesized
 standard-cell area; the SRAM macros add 2,398,316 um2. All figures rest on the
 typical-only SRAM views and are estimates where they involve the macros.
 
-=========== ======== ====== ====== ======= ========= ======= ========== ===== ========= ==== ==================
-Run         Commit   Stage  Slots  Cells   Area um2  WNS ns  TNS ns     Hold  Overflow  DRC  Record
-=========== ======== ====== ====== ======= ========= ======= ========== ===== ========= ==== ==================
-synth-v0    (a)      place  8      96,918  589,867   -0.13   -0.21                           synth-settings
-synth-v1    d342e3b  place  8      61,905  527,362   -5.79   -3,398.64                       synth-settings
-synth-v2    d342e3b  place  8      45,714  500,406   -11.71  -6,262.44                       synth-settings
-place-n6    342e810  place  6      92,713  563,286   -0.96   -7.34                           place-n6
-place-n6b   66fc2ce  place  6      92,713  563,286   -2.99   -260.78                         place-n6
-place-n6c   67ffcd3  place  6      99,646  595,532   +0.54   0.00                            place-n6
-ci-e4382a1  e4382a1  place  6      99,646  595,532   +0.50   0.00                            ci-clean-checkout
-ci-0ea066c  0ea066c  place  6      99,646  595,532   +0.50   0.00                            ci-clean-checkout
-=========== ======== ====== ====== ======= ========= ======= ========== ===== ========= ==== ==================
+============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ==== ==================
+Run            Commit   Stage   Slots  Cells   Area um2  WNS ns  TNS ns     Hold ns  Overflow  DRC  Record
+============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ==== ==================
+synth-v0       (a)      place   8      96,918  589,867   -0.13   -0.21                              synth-settings
+synth-v1       d342e3b  place   8      61,905  527,362   -5.79   -3,398.64                          synth-settings
+synth-v2       d342e3b  place   8      45,714  500,406   -11.71  -6,262.44                          synth-settings
+place-n6       342e810  place   6      92,713  563,286   -0.96   -7.34                              place-n6
+place-n6b      66fc2ce  place   6      92,713  563,286   -2.99   -260.78                            place-n6
+place-n6c      67ffcd3  place   6      99,646  595,532   +0.54   0.00                               place-n6
+ci-e4382a1     e4382a1  place   6      99,646  595,532   +0.50   0.00                               ci-clean-checkout
+ci-0ea066c     0ea066c  place   6      99,646  595,532   +0.50   0.00                               ci-clean-checkout
+backend-trial  640a525  groute  6      99,646  595,532   -0.735  -1.496     +0.10    11,207         backend-trial
+============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ==== ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
-units.
+units. The back-end trial's timing is after the clock tree, with placement
+parasitics: setup at the slow corner and hold at the fast one.
 
 The function runs are these.
 

@@ -35,9 +35,9 @@ recorded in [runs/](runs/README.rst).
 | Pin edges | tones in west, out east, AHB north | floorplan check PASS | place-n6c (67ffcd3) |
 | Outline | near 4:3 at 44% starting utilization | core 2236.98 x 1686.40 um (1.326), die 2257.22 x 1715.56 um, 43.3% | place-n6c (67ffcd3) |
 | Cells | about 37,000, `NOTCHES` 6 to 12 | 99,646 at `NOTCHES` = 6 (92,713 at the first synthesis) | place-n6c (67ffcd3), place-n6 (342e810) |
-| Routing layers | signals met1 to met4, grid met4 and met5 | set in the flow; not yet routed | - |
-| Core clock tree | skew 0.6 ns, insertion 3.5 ns | not yet built | - |
-| Hold | met at ss and ff, buffers under 8% of cell area | not yet repaired | - |
+| Routing layers | signals met1 to met4, grid met4 and met5 | set in the flow; global route fails with 11,207 overflow | backend-trial (640a525) |
+| Core clock tree | skew 0.6 ns, insertion 3.5 ns | trial tree: skew 1.709 ns, insertion 4.719 ns (miss) | backend-trial (640a525) |
+| Hold | met at ss and ff, buffers under 8% of cell area | after the trial tree: +0.10 ns at ff, buffers 0.41% of cell area; not routed | backend-trial (640a525) |
 | Static IR drop | within 3% per rail | not yet run | - |
 | Idle power | within 15% of full load | not yet run | - |
 | Function | testbench, coverage 90%, mutants | 12 runs PASS; 97.4% lines, 97.4% branches; mutants 26 of 30 and 16 of 20 | lead-check, lead-mutants6 (342e810) |
@@ -83,13 +83,21 @@ Other targets: `make check` (lock, design and bench only), `make mutants`,
 
 ## Open items
 
-The design has been taken through placement only. These items are open.
+The design has been taken through placement, and a trial clock tree and
+global route. These items are open.
 
-* Clock tree, routing, fill and GDS have not been run on the full design, so
-  hold at ss and ff, clock skew and insertion, the hold-buffer share, static
-  IR drop, idle against full-load power, DRC and LVS have no figures yet. The
-  full `signoff run` (and `make signoff`) has not been run, so no
-  `signoff/pending` rows exist yet; its misses will be listed there.
+* The trial clock tree misses both limits (insertion 4.72 ns, skew 1.71 ns at
+  the slow corner), so the level-by-level budget of the specification is not
+  confirmed. It needs about four levels under each root gate and a balanced,
+  hand-built top (record backend-trial).
+* Global routing stops with 11,207 overflow over the basis and erasure-map
+  islands; the floorplan must change before detailed routing. Three paths
+  from `ahb_rst_n` into the bridge's core-side reset synchronizer miss their
+  set_max_delay bound by up to 0.735 ns after the tree.
+* Detailed routing, fill, GDS, static IR drop, idle against full-load power,
+  DRC, LVS and the full `signoff run` (with `make signoff`) have not run, so
+  no `signoff/pending` rows exist yet; the misses of the first full run will
+  be listed there.
 * RTL freeze is not declared, and the outline in the specification is a trial
   one (section 10.1).
 * The cell count, 99,646 at 6 slots, is 2.7 times the 37,000 estimate. The
@@ -102,4 +110,6 @@ The design has been taken through placement only. These items are open.
 * The same-address hold-off of a table write against a port-1 read
   (specification, section 7.2) is not observable in the testbench, because
   the macro models return the old word on a collision.
+* CI takes 30 to 42 minutes, over the 20-minute aim; timing-driven global
+  placement is most of it.
 * The kit update and its ECO have not been started.
