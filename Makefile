@@ -58,6 +58,22 @@ scan-shift: flow-place
 	sh scripts/scan_shift.sh $(FLOW_RESULT)/3_place.odb $(FLOW_RESULT)/scan_chains.txt build/scan-shift
 
 # ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+
+# Rebuilds the level to GDS, runs every check of the sign-off command, then
+# the project's own scripts. The stages after placement start from the
+# previous stage's results, so a clean build runs them in this order.
+signoff:
+	$(MAKE) --no-print-directory flow-place FLOW_CORES=$(CORES)
+	$(MAKE) --no-print-directory flow-cts FLOW_CORES=$(CORES)
+	$(MAKE) --no-print-directory flow-route FLOW_CORES=$(CORES)
+	$(MAKE) --no-print-directory flow-final FLOW_CORES=$(CORES)
+	$(MAKE) --no-print-directory flow-gds FLOW_CORES=$(CORES)
+	signoff run signoff/fluting.toml --out build/signoff/fluting -j $(CORES)
+	$(MAKE) --no-print-directory scan-shift fourstate flow-check-floorplan flow-clock-tree flow-hold-buffers
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
