@@ -40,7 +40,8 @@ bench-n6       67ffcd3  twelve runs PASS, latency 38 cycles, 2.000 tones per cyc
 bench-n12      66fc2ce  workload and r3 at NOTCHES = 12: latency 50 cycles
 fourstate      ec36180  no unknown control output after reset (104,393 edges)      fourstate
 scan-hook      6f9402d  eight chains traced, shift simulation SCAN PASS            scan-chains
-ci-b5e5c00     b5e5c00  clean-checkout CI: 6 passed, 0 failed                       ci-clean-checkout
-ci-e4382a1     e4382a1  clean-checkout CI: flow and early FAIL on scan ports        ci-clean-checkout
-ci-0ea066c     0ea066c  clean-checkout CI: 7 passed, 0 failed (42 minutes)         ci-clean-checkout
+ci-b5e5c00     b5e5c00  CI in a clone (build linked): 6 passed, 0 failed           ci-clean-checkout
+ci-e4382a1     e4382a1  CI in a clone (build linked): flow and early FAIL           ci-clean-checkout
+ci-0ea066c     0ea066c  CI in a clone (build linked): 7 passed, 0 failed           ci-clean-checkout
+ci-57f15e0     57f15e0  CI from an empty build folder: PENDING                      ci-clean-checkout
 ============== ======== ========================================================== =====================

@@ -3,8 +3,15 @@ CI from a clean checkout
 =============================================
 
 Run ``ci-b5e5c00``: ``bash .ci/run`` in a fresh clone of commit b5e5c00, with
-an empty ``HOME``, ``CI=true`` and ``CI_CORES=8``, on this machine. The run
-ended::
+an empty ``HOME``, ``CI=true`` and ``CI_CORES=8``, on this machine.
+
+Note that the clones of runs ci-b5e5c00, ci-e4382a1 and ci-0ea066c were not
+clean builds: the first commit had tracked the link from ``build`` to the
+shared cache folder, so each clone built into that folder, where earlier
+results lay. Their flow steps ran from synthesis, because the cloned sources
+were newer than every result, but other files of earlier builds were present.
+Commit 57f15e0 stops tracking the link, and run ci-57f15e0 below is the first
+run from an empty build folder. The run ended::
 
     === cases: PASS in 11 s
     === lint: PASS in 0 s
