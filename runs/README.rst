@@ -43,5 +43,5 @@ scan-hook      6f9402d  eight chains traced, shift simulation SCAN PASS         
 ci-b5e5c00     b5e5c00  CI in a clone (build linked): 6 passed, 0 failed           ci-clean-checkout
 ci-e4382a1     e4382a1  CI in a clone (build linked): flow and early FAIL           ci-clean-checkout
 ci-0ea066c     0ea066c  CI in a clone (build linked): 7 passed, 0 failed           ci-clean-checkout
-ci-57f15e0     57f15e0  CI from an empty build folder: PENDING                      ci-clean-checkout
+ci-57f15e0     57f15e0  CI from an empty build folder: 7 passed, 0 failed          ci-clean-checkout
 ============== ======== ========================================================== =====================

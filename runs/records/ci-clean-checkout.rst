@@ -57,3 +57,18 @@ variables in the environment, passed::
 It took 42 minutes, 33 of them in the flow, while another run shared the
 machine. Placed timing with the chains stitched had +0.50 ns of worst setup
 slack and no negative endpoint.
+
+Run ``ci-57f15e0``, on commit 57f15e0 in a fresh clone with no build folder,
+an empty ``HOME``, no kit or flow variables in the environment and
+``CI_CORES=12``, was the first from an empty build folder. It passed::
+
+    === cases: PASS in 10 s
+    === lint: PASS in 1 s
+    === function: PASS in 147 s
+    === fourstate: PASS in 6 s
+    === flow: PASS in 1895 s
+    === scan: PASS in 7 s
+    === early: PASS in 106 s
+    7 passed, 0 failed
+
+It took about 36 minutes, 32 of them in the flow.
