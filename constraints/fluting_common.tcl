@@ -122,8 +122,9 @@ set_false_path -hold -from [get_clocks core_clk] -to $irq_first_stage
 # ------------------------------------------------------------------------------
 
 # The AHB reset reaches the core half's reset synchronizer, a crossing like
-# the toggles, bounded the same way.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports ahb_rst_n] -to [get_clocks core_clk]
+# the toggles. Its arrival already counts the 11 ns input delay from the AHB
+# edge, so the bound adds that to one core period for the wire itself.
+set_max_delay [expr {$core_period + 11.0}] -ignore_clock_latency -from [get_ports ahb_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports ahb_rst_n] -to [get_clocks core_clk]
 
 # core_rst_n is asynchronous and is asserted asynchronously in both domains.

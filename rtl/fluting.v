@@ -57,6 +57,7 @@ module fluting #(
     // ------------------------------------------------------------------------
 
     wire core_rst_sync_n;
+    wire clk_free;
     wire clk_front;
     wire clk_recon;
     wire clk_stats;
@@ -71,7 +72,7 @@ module fluting #(
     wire recon_request;
 
     reset_sync u_core_reset (
-        .clk       (core_clk),
+        .clk       (clk_free),
         .rst_in_n  (core_rst_n),
         .test_mode (test_mode),
         .rst_out_n (core_rst_sync_n)
@@ -82,6 +83,16 @@ module fluting #(
     assign front_clock_en = ingress_clock_en | fit_busy | detect_front_busy | !core_rst_sync_n;
     assign recon_clock_en = recon_request | !core_rst_sync_n;
     assign stats_clock_en = erasure_clock_en | detect_stats_busy | !core_rst_sync_n;
+
+    // The ungated registers and the SRAMs take their clock through a gate
+    // that is always open, so that their branch matches the gated ones in
+    // cells and starts at the same point of the tree
+    clock_gate u_gate_free (
+        .clk       (core_clk),
+        .enable    (1'b1),
+        .test_mode (test_mode),
+        .gclk      (clk_free)
+    );
 
     clock_gate u_gate_front (
         .clk       (core_clk),
@@ -245,7 +256,7 @@ module fluting #(
     // ------------------------------------------------------------------------
 
     sram_1024x8 u_tone_map (
-        .clk   (core_clk),
+        .clk   (clk_free),
         .rst_n (core_rst_sync_n),
         .csb0  (tmap0_csb),
         .web0  (tmap0_web),
@@ -258,7 +269,7 @@ module fluting #(
     );
 
     sram_512x32 u_basis (
-        .clk   (core_clk),
+        .clk   (clk_free),
         .rst_n (core_rst_sync_n),
         .csb0  (basis0_csb),
         .web0  (basis0_web),
@@ -273,7 +284,7 @@ module fluting #(
     sram_1024x8 #(
         .USE_PORT1 (0)
     ) u_erasure_map (
-        .clk   (core_clk),
+        .clk   (clk_free),
         .rst_n (core_rst_sync_n),
         .csb0  (emap0_csb),
         .web0  (emap0_web),
@@ -292,7 +303,7 @@ module fluting #(
     ingress #(
         .NOTCHES (NOTCHES)
     ) u_ingress (
-        .clk             (core_clk),
+        .clk             (clk_free),
         .gclk            (clk_front),
         .rst_n           (core_rst_sync_n),
         .in_valid        (in_valid),
@@ -336,7 +347,7 @@ module fluting #(
     );
 
     tone_buffer u_tone_buffer (
-        .clk     (core_clk),
+        .clk     (clk_free),
         .rst_n   (core_rst_sync_n),
         .wr_en   (buf_wr_en),
         .wr_bank (buf_wr_bank),
@@ -351,7 +362,7 @@ module fluting #(
     fit_engine #(
         .NOTCHES (NOTCHES)
     ) u_fit_engine (
-        .clk             (core_clk),
+        .clk             (clk_free),
         .gclk            (clk_front),
         .rst_n           (core_rst_sync_n),
         .beat_valid      (beat_valid),
@@ -376,7 +387,7 @@ module fluting #(
     );
 
     impulse_detector u_impulse_detector (
-        .clk           (core_clk),
+        .clk           (clk_free),
         .gclk_front    (clk_front),
         .gclk_stats    (clk_stats),
         .rst_n         (core_rst_sync_n),
@@ -399,7 +410,7 @@ module fluting #(
     );
 
     erasure_unit u_erasure_unit (
-        .clk               (core_clk),
+        .clk               (clk_free),
         .gclk              (clk_stats),
         .rst_n             (core_rst_sync_n),
         .sym_close         (sym_close),
@@ -436,7 +447,7 @@ module fluting #(
     reconstruction #(
         .NOTCHES (NOTCHES)
     ) u_reconstruction (
-        .clk            (core_clk),
+        .clk            (clk_free),
         .gclk           (clk_recon),
         .rst_n          (core_rst_sync_n),
         .sym_close      (sym_close),
@@ -470,7 +481,7 @@ module fluting #(
     reg_file #(
         .NOTCHES (NOTCHES)
     ) u_reg_file (
-        .clk               (core_clk),
+        .clk               (clk_free),
         .rst_n             (core_rst_sync_n),
         .bus_req           (bus_req),
         .bus_write         (bus_write),
@@ -533,7 +544,7 @@ module fluting #(
     );
 
     bus_bridge u_bus_bridge (
-        .core_clk       (core_clk),
+        .core_clk       (clk_free),
         .core_rst_n     (core_rst_n),
         .core_rst_sync_n(core_rst_sync_n),
         .ahb_clk        (ahb_clk),
