@@ -58,6 +58,7 @@ module fluting #(
 
     wire core_rst_sync_n;
     wire clk_free;
+    wire clk_regs;
     wire clk_front;
     wire clk_recon;
     wire clk_stats;
@@ -70,6 +71,8 @@ module fluting #(
     wire detect_stats_busy;
     wire erasure_clock_en;
     wire recon_request;
+    wire regs_write;
+    wire regs_clock_en;
 
     reset_sync u_core_reset (
         .clk       (clk_free),
@@ -92,6 +95,16 @@ module fluting #(
         .enable    (1'b1),
         .test_mode (test_mode),
         .gclk      (clk_free)
+    );
+
+    // Configuration registers change only on a register write
+    assign regs_clock_en = regs_write | !core_rst_sync_n;
+
+    clock_gate u_gate_regs (
+        .clk       (core_clk),
+        .enable    (regs_clock_en),
+        .test_mode (test_mode),
+        .gclk      (clk_regs)
     );
 
     clock_gate u_gate_front (
@@ -256,44 +269,47 @@ module fluting #(
     // ------------------------------------------------------------------------
 
     sram_1024x8 u_tone_map (
-        .clk   (clk_free),
-        .rst_n (core_rst_sync_n),
-        .csb0  (tmap0_csb),
-        .web0  (tmap0_web),
-        .addr0 (tmap0_addr),
-        .din0  (tmap0_din),
-        .dout0 (tmap0_dout),
-        .csb1  (tmap1_csb),
-        .addr1 (tmap1_addr),
-        .dout1 (tmap1_dout)
+        .clk       (clk_free),
+        .rst_n     (core_rst_sync_n),
+        .test_mode (test_mode),
+        .csb0      (tmap0_csb),
+        .web0      (tmap0_web),
+        .addr0     (tmap0_addr),
+        .din0      (tmap0_din),
+        .dout0     (tmap0_dout),
+        .csb1      (tmap1_csb),
+        .addr1     (tmap1_addr),
+        .dout1     (tmap1_dout)
     );
 
     sram_512x32 u_basis (
-        .clk   (clk_free),
-        .rst_n (core_rst_sync_n),
-        .csb0  (basis0_csb),
-        .web0  (basis0_web),
-        .addr0 (basis0_addr),
-        .din0  (basis0_din),
-        .dout0 (basis0_dout),
-        .csb1  (basis1_csb),
-        .addr1 (basis1_addr),
-        .dout1 (basis1_dout)
+        .clk       (clk_free),
+        .rst_n     (core_rst_sync_n),
+        .test_mode (test_mode),
+        .csb0      (basis0_csb),
+        .web0      (basis0_web),
+        .addr0     (basis0_addr),
+        .din0      (basis0_din),
+        .dout0     (basis0_dout),
+        .csb1      (basis1_csb),
+        .addr1     (basis1_addr),
+        .dout1     (basis1_dout)
     );
 
     sram_1024x8 #(
         .USE_PORT1 (0)
     ) u_erasure_map (
-        .clk   (clk_free),
-        .rst_n (core_rst_sync_n),
-        .csb0  (emap0_csb),
-        .web0  (emap0_web),
-        .addr0 (emap0_addr),
-        .din0  (emap0_din),
-        .dout0 (emap0_dout),
-        .csb1  (1'b1),
-        .addr1 (10'd0),
-        .dout1 ()
+        .clk       (clk_free),
+        .rst_n     (core_rst_sync_n),
+        .test_mode (test_mode),
+        .csb0      (emap0_csb),
+        .web0      (emap0_web),
+        .addr0     (emap0_addr),
+        .din0      (emap0_din),
+        .dout0     (emap0_dout),
+        .csb1      (1'b1),
+        .addr1     (10'd0),
+        .dout1     ()
     );
 
     // ------------------------------------------------------------------------
@@ -347,16 +363,17 @@ module fluting #(
     );
 
     tone_buffer u_tone_buffer (
-        .clk     (clk_free),
-        .rst_n   (core_rst_sync_n),
-        .wr_en   (buf_wr_en),
-        .wr_bank (buf_wr_bank),
-        .wr_addr (buf_wr_addr),
-        .wr_data (buf_wr_data),
-        .rd_en   (buf_rd_en),
-        .rd_bank (buf_rd_bank),
-        .rd_addr (buf_rd_addr),
-        .rd_data (buf_rd_data)
+        .clk       (clk_free),
+        .rst_n     (core_rst_sync_n),
+        .test_mode (test_mode),
+        .wr_en     (buf_wr_en),
+        .wr_bank   (buf_wr_bank),
+        .wr_addr   (buf_wr_addr),
+        .wr_data   (buf_wr_data),
+        .rd_en     (buf_rd_en),
+        .rd_bank   (buf_rd_bank),
+        .rd_addr   (buf_rd_addr),
+        .rd_data   (buf_rd_data)
     );
 
     fit_engine #(
@@ -482,7 +499,9 @@ module fluting #(
         .NOTCHES (NOTCHES)
     ) u_reg_file (
         .clk               (clk_free),
+        .gclk              (clk_regs),
         .rst_n             (core_rst_sync_n),
+        .write_clock_en    (regs_write),
         .bus_req           (bus_req),
         .bus_write         (bus_write),
         .bus_addr          (bus_addr),

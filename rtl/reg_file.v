@@ -6,7 +6,9 @@ module reg_file #(
     parameter NOTCHES = 8
 ) (
     input  wire                  clk,
+    input  wire                  gclk,
     input  wire                  rst_n,
+    output wire                  write_clock_en,
 
     // Register bus
     input  wire                  bus_req,
@@ -129,7 +131,10 @@ module reg_file #(
     reg        ctrl_irq_en;
     reg        status_run_limit;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Registers that change only on a register write run on the gated clock
+    assign write_clock_en = register_write;
+
+    always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_enable    <= 1'b0;
             ctrl_irq_en   <= 1'b0;
@@ -187,7 +192,7 @@ module reg_file #(
         for (slot = 0; slot < NOTCHES; slot = slot + 1) begin : g_notch
             reg [26:0] fields;
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge gclk or negedge rst_n) begin
                 if (!rst_n)
                     fields <= 27'd0;
                 else if (register_write && at_notch && (index[3:0] == slot))

@@ -7,6 +7,7 @@ module sram_1024x8 #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     input  wire        csb0,
     input  wire        web0,
@@ -66,12 +67,22 @@ module sram_1024x8 #(
         end
     end
 
-    always @(posedge clk) begin
+    // The read data registers take a clock edge only after a read
+    wire read_clk;
+
+    clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read0_pending | read1_pending),
+        .test_mode (test_mode),
+        .gclk      (read_clk)
+    );
+
+    always @(posedge read_clk) begin
         if (read0_pending)
             dout0 <= macro_dout0;
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (read1_pending)
             dout1 <= macro_dout1;
     end

@@ -5,6 +5,7 @@
 module tone_buffer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     // Write from ingress
     input  wire        wr_en,
@@ -79,91 +80,97 @@ module tone_buffer (
     sram_512x32 #(
         .USE_PORT1 (0)
     ) u_bank_a0 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .csb0  (a_csb),
-        .web0  (a_web),
-        .addr0 (a_addr),
-        .din0  (a_din[31:0]),
-        .dout0 (a_dout[31:0]),
-        .csb1  (1'b1),
-        .addr1 (9'd0),
-        .dout1 ()
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .csb0      (a_csb),
+        .web0      (a_web),
+        .addr0     (a_addr),
+        .din0      (a_din[31:0]),
+        .dout0     (a_dout[31:0]),
+        .csb1      (1'b1),
+        .addr1     (9'd0),
+        .dout1     ()
     );
 
     sram_512x32 #(
         .USE_PORT1 (0)
     ) u_bank_a1 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .csb0  (a_csb),
-        .web0  (a_web),
-        .addr0 (a_addr),
-        .din0  (a_din[63:32]),
-        .dout0 (a_dout[63:32]),
-        .csb1  (1'b1),
-        .addr1 (9'd0),
-        .dout1 ()
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .csb0      (a_csb),
+        .web0      (a_web),
+        .addr0     (a_addr),
+        .din0      (a_din[63:32]),
+        .dout0     (a_dout[63:32]),
+        .csb1      (1'b1),
+        .addr1     (9'd0),
+        .dout1     ()
     );
 
     sram_512x32 #(
         .USE_PORT1 (0)
     ) u_bank_a2 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .csb0  (a_csb),
-        .web0  (a_web),
-        .addr0 (a_addr),
-        .din0  (a_din[95:64]),
-        .dout0 (a_dout[95:64]),
-        .csb1  (1'b1),
-        .addr1 (9'd0),
-        .dout1 ()
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .csb0      (a_csb),
+        .web0      (a_web),
+        .addr0     (a_addr),
+        .din0      (a_din[95:64]),
+        .dout0     (a_dout[95:64]),
+        .csb1      (1'b1),
+        .addr1     (9'd0),
+        .dout1     ()
     );
 
     sram_512x32 #(
         .USE_PORT1 (0)
     ) u_bank_b0 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .csb0  (b_csb),
-        .web0  (b_web),
-        .addr0 (b_addr),
-        .din0  (b_din[31:0]),
-        .dout0 (b_dout[31:0]),
-        .csb1  (1'b1),
-        .addr1 (9'd0),
-        .dout1 ()
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .csb0      (b_csb),
+        .web0      (b_web),
+        .addr0     (b_addr),
+        .din0      (b_din[31:0]),
+        .dout0     (b_dout[31:0]),
+        .csb1      (1'b1),
+        .addr1     (9'd0),
+        .dout1     ()
     );
 
     sram_512x32 #(
         .USE_PORT1 (0)
     ) u_bank_b1 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .csb0  (b_csb),
-        .web0  (b_web),
-        .addr0 (b_addr),
-        .din0  (b_din[63:32]),
-        .dout0 (b_dout[63:32]),
-        .csb1  (1'b1),
-        .addr1 (9'd0),
-        .dout1 ()
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .csb0      (b_csb),
+        .web0      (b_web),
+        .addr0     (b_addr),
+        .din0      (b_din[63:32]),
+        .dout0     (b_dout[63:32]),
+        .csb1      (1'b1),
+        .addr1     (9'd0),
+        .dout1     ()
     );
 
     sram_512x32 #(
         .USE_PORT1 (0)
     ) u_bank_b2 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .csb0  (b_csb),
-        .web0  (b_web),
-        .addr0 (b_addr),
-        .din0  (b_din[95:64]),
-        .dout0 (b_dout[95:64]),
-        .csb1  (1'b1),
-        .addr1 (9'd0),
-        .dout1 ()
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .csb0      (b_csb),
+        .web0      (b_web),
+        .addr0     (b_addr),
+        .din0      (b_din[95:64]),
+        .dout0     (b_dout[95:64]),
+        .csb1      (1'b1),
+        .addr1     (9'd0),
+        .dout1     ()
     );
 
     // ------------------------------------------------------------------------
