@@ -71,7 +71,7 @@ signoff:
 	$(MAKE) --no-print-directory flow-final FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-gds FLOW_CORES=$(CORES)
 	signoff run signoff/fluting.toml --out build/signoff/fluting -j $(CORES)
-	$(MAKE) --no-print-directory scan-shift fourstate flow-check-floorplan flow-clock-tree flow-hold-buffers
+	$(MAKE) --no-print-directory scan-shift fourstate flow-check-floorplan flow-clock-tree flow-hold-buffers power-idle
 
 # ------------------------------------------------------------------------------
 # Continuous integration

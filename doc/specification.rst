@@ -557,8 +557,10 @@ keeps both gaps at 50 um at 44% utilization.
 
 Each macro has port 0 on its bottom edge and the lower part of its left edge,
 and port 1 on its top and right edges. The banks lie in two rows along the long
-edges, flush with the core edge, with port 0 facing the central band. The
-tables are islands in the middle of the band. The placement is listed below.
+edges, flush with the core edge, with port 0 facing the central band. The tone
+map and the erasure map stand at the west and east ends of the band, each 40 um
+from the core edge, and the basis is the only island in its middle. The
+placement is listed below.
 
 =================== ================================= ===================== ===================================
 Instance            Place                             Orientation           Port facing
@@ -567,18 +569,28 @@ Instance            Place                             Orientation           Port
 ``u_bank_b2``
 ``u_bank_a0`` to    South row, west to east           R180, MX, MX          Port 0 up, to the central band
 ``u_bank_a2``
-``u_tone_map``      Band, west island                 R180                  Port 1 to ingress at the west end
+``u_tone_map``      Band, west end                    MX                    Port 1 east to ingress, port 0
+                                                                            controls west to the edge channel
 ``u_basis``         Band, middle island               R0                    Port 1 to the upper sub-band (fit
                                                                             engine), port 0 to the lower
-``u_erasure_map``   Band, east island                 MX                    Port 0 to the upper sub-band
+``u_erasure_map``   Band, east end                    MX                    Port 0 west and up, to the band
 =================== ================================= ===================== ===================================
 
 The floorplan script finds the macros by name, gives each the orientation in
 the table, and places them on the manufacturing grid. The floorplan check
-reads the placed pin positions and confirms that every port 0 side faces the
-band. It adds a halo around each macro and a placement blockage
-wherever a gap is too narrow for tap rows. The unused port 1 pins of the banks
-and of ``u_erasure_map`` are tied off through the gaps and the die margin.
+reads the placed pin positions and confirms that every bank's port 0 side faces
+the band. It adds a halo around each macro, soft placement blockages in the
+bank gaps, which are too narrow for logic, and in the two edge channels, which
+carry only wires. The unused port 1 pins of the banks and of ``u_erasure_map``
+are tied off through the gaps and the channels.
+
+The first trial put all three tables as islands across the band. That split
+the band into two sub-bands joined only by the channels between the islands,
+and global routing overflowed by 11,207 there (record backend-trial). With
+the tables at the band's ends the overflow fell to 3,085 on the same
+synthesis, and tables in a second row above the south banks made it 24,725,
+because the channel between the rows took the read path of every table
+(record floorplan-routability).
 
 Ingress sits at the west end of the band and reconstruction at its east end.
 The upper sub-band holds the bank B port registers, the fit engine, the AHB
@@ -596,10 +608,11 @@ the hand-off pin order given in the interface datasheet, section 9.
 ================================ ===== ============ ==============================================
 Interface                        Edge  Layer        Place
 ================================ ===== ============ ==============================================
-Tone input, ``scan_in``,         West  met3         Over the central band
-``scan_en``, ``test_mode``
-``core_clk``, ``core_rst_n``     West  met3         Mid-height
-Tone output, ``scan_out``        East  met3         Over the central band
+Tone input, ``scan_in``,         West  met3         Over the central band, above and below
+``scan_en``, ``test_mode``                          the tone map
+``core_clk``, ``core_rst_n``     West  met3         Above the tone map, level with the root row
+Tone output, ``scan_out``        East  met3         Over the central band, above and below
+                                                    the erasure map
 AHB-Lite slave with ``ahb_clk``  North met2, met4   Gap between ``u_bank_b1`` and ``u_bank_b2``,
 and ``ahb_rst_n``                                   nearest the AHB logic
 Supply                           none  met5         Power grid straps over the core
@@ -615,12 +628,13 @@ chains and routing layers.
 11.1 Clock tree
 ~~~~~~~~~~~~~~~
 
-``core_clk`` enters at the west edge at mid-height and runs about 1.1 mm on a
-trunk to a root near the die center. The three clock gates (``u_gate_front``,
-``u_gate_recon`` and ``u_gate_stats``) sit next to the root. The ungated
-group has its own branch from the root, with a buffer in place of the gate so
-that it is balanced in depth with the gated branches, and a first beat is
-never lost while a gate opens. The groups are these.
+``core_clk`` enters at the west edge above the tone map. A clkbuf_16 beside the pin
+drives a trunk of about 1.1 mm to five clock gates, which stand side by side in
+the free row nearest the core center. Every register and SRAM of the core
+domain is behind one of them, so that all branches start at the same point
+with the same cell. ``u_gate_free`` is always open and carries the registers
+that must see every edge, so that a first beat is never lost while a gate
+opens. The branches are these.
 
 ==================== ==============================================================================
 Branch               Sinks
@@ -629,46 +643,61 @@ Branch               Sinks
                      part of ``impulse_detector``
 ``u_gate_recon``     ``reconstruction``
 ``u_gate_stats``     Statistics of ``impulse_detector``, ``erasure_unit``
-Ungated              Input registers, framing, gate enables, ``reg_file``, core half of
-                     ``bus_bridge``, ``tone_buffer``, table port registers, macro clock pins
+``u_gate_regs``      Configuration and notch registers of ``reg_file``, open on a register write
+``u_gate_free``      Input registers, framing, gate enables, the rest of ``reg_file``, core half
+                     of ``bus_bridge``, ``tone_buffer``, table port registers, SRAM clock pins,
+                     and the read-capture gate of every SRAM wrapper
 ==================== ==============================================================================
 
+Each read-capture gate opens in the cycle after a read of its SRAM and clocks
+only that wrapper's read data registers. It hangs on a head buffer of the
+ungated branch and drives a leaf of its own, so that it takes the place of a
+middle buffer.
+
+The project's tree script builds every branch with the same three buffer
+stages behind its gate: head buffers in the rows above the gate, middle
+buffers, and leaves of about 20 sinks. The sinks are split into groups of
+equal count by recursive bisection across the longer side of each group. A
+branch wider than 1.5 mm gets eight heads, one wider than 0.75 mm four, and
+any other two, so that no head drives much more than 0.3 pF. All buffers are
+clkbuf_16. Every SRAM clock pin has a leaf of its own. A balance script then
+puts clkbuf_2 cells (0.21 to 0.26 ns each at the slow corner) in front of every
+leaf whose latest sink is early against the latest sink of the tree.
+
 The tree must stay within 0.6 ns of skew and 3.5 ns of insertion delay at the
-slow corner with 5% derates. The insertion budget below uses the figures of
-review finding R10 for the trunk (0.63 ns/mm), the root (0.40 ns), the gate
-(0.54 ns) and a distribution level (0.5 ns). The farthest sinks are at the ends
-of the central band, about 1.08 mm along and 0.37 mm across from the root, so
-three distribution levels cover them.
+slow corner with 5% derates. The budget below takes its stage delays from the
+trial trees of record clock-tree-builder (placement parasitics, run m6d).
 
 ====================== ========================================================= ==============
 Level                  Basis                                                     Insertion (ns)
 ====================== ========================================================= ==============
-Trunk                  1.1 mm at 0.63 ns/mm                                      0.69
-Root                   Root buffer                                               0.40
-Gate                   Clock gate, or its matching buffer on the ungated branch  0.54
-Distribution           Three levels over up to 1.45 mm                           1.50
-Late derate            5% of 3.13 ns                                             0.16
-Margin                                                                           0.21
+Port and trunk         clkbuf_16 beside the pin, 1.1 mm to the gates             0.45
+Gate                   sdlclkp_4 driving up to eight heads                       0.65
+Head                   Up to 0.3 pF of spreading wire                            0.60
+Middle                 About 0.15 pF                                             0.50
+Leaf                   About 20 sinks                                            0.45
+Late derate            5% of 2.65 ns                                             0.13
+Margin                                                                           0.72
 Total                  Limit                                                     3.50
 ====================== ========================================================= ==============
 
-The skew comes from the part of the tree below the root, 2.04 ns of unshared
-path. Its budget is below.
+Skew is the late arrival at the latest sink against the early arrival at the
+earliest, less the derate on the trunk that both share. Its budget is below.
 
 ================================================================ =========
 Share                                                            Skew (ns)
 ================================================================ =========
-Derates on 2.04 ns of unshared path, 5% early and 5% late        0.20
-Gate against the matching buffer of the ungated branch           0.10
-Leaf imbalance of the distribution                               0.20
-Margin                                                           0.10
+Derates on about 3.0 ns of unshared path, 5% early and 5% late   0.30
+Leaf spread after balancing (one delay step)                     0.22
+Margin                                                           0.08
 Total                                                            0.60
 ================================================================ =========
 
-Both budgets are estimates. The macro clock-pin loads in them rest on the
-typical-only SRAM views. A trial tree on the placed floorplan confirms the
-budget before RTL freeze, and the skew and insertion report of the first routed
-run measures it at the slow corner with derates.
+The insertion budget counts the stages as built. The balance buffers add no
+insertion delay, because they delay only leaves that are early, but they
+bring every branch to the arrival of the slowest one, which was 3.45 ns in
+run m6d. The figures rest on placement parasitics and on the typical-only
+SRAM views, so they are estimates until the routed run measures them.
 
 ``ahb_clk`` enters through the north gap and drives only the AHB slave and the
 AHB half of the bridge, so its tree is small. Its insertion delay counts
@@ -676,8 +705,8 @@ against the 9 ns left inside for the AHB outputs and is kept short for that
 reason.
 
 With a minimum input delay of 0 ns, data at a west input reaches its input
-register before the clock does, which has passed the trunk, root, balance
-buffer and distribution. The tone and AHB inputs will therefore take hold
+register before the clock does, which has passed the trunk, a gate and three
+buffer stages. The tone and AHB inputs will therefore take hold
 buffers at the fast corner. These count in the hold share of section 12.3.
 
 11.2 Power
@@ -690,11 +719,14 @@ power P_idle is that over the rest of the frame. The figure is
 P_idle / P_full <= 0.15, from the activity of the workload run. The measured
 value is to be filled in from that run.
 
-The gates at the root stop the front, reconstruction and statistics groups at
-idle, except for the few cycles of a table access. At idle only the trunk, the
-root, the ungated branch with its flip-flops and the clock pins of the gates
-and macros keep switching, so the ungated group is kept to the sinks listed in
-11.1.
+The gates at the root stop the front, reconstruction, statistics and register
+groups at idle, except for the few cycles of a table access. At idle only the
+trunk, the gates' clock pins, the ungated branch with its flip-flops and the
+macro clock pins keep switching, so the ungated group is kept to the sinks
+listed in 11.1. The register gate and the SRAM read-capture gates took about
+570 registers off the ungated branch, after the first measurement on the
+placed design gave P_idle / P_full = 0.242 with about 1,140 ungated registers
+(run power-place, ideal clocks).
 
 Static IR drop must be within 3% of the supply on each rail, taking 5 mW for
 each 512x32 macro and 3 mW for each 1024x8 macro. The seven 512x32 macros draw

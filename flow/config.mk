@@ -90,11 +90,13 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/check_place.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The three gates, and an always-open one for the ungated registers and
-# SRAMs, go beside a root buffer at the die centre before the tree is built
-export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_gates.tcl
-export CTS_CLUSTER_SIZE       = 30
-export CTS_CLUSTER_DIAMETER   = 150
+# The core clock tree is built by flow/clock_tree.tcl: the trunk, the five
+# gates at the root and a branch of four buffer stages behind each gate. The
+# tree builder only makes the AHB tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export CTS_ARGS    = -clk_nets ahb_clk -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size 24 -sink_clustering_max_diameter 100 \
+	-buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Port budgets follow the tree, so timing repair runs after the SDC is
 # read again with the tree in place

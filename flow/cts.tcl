@@ -6,6 +6,7 @@
 # SDC_FILE is unset at this step, so the original is read by its own name.
 set ::clock_tree_built 1
 source $::env(FLUTING_SDC)
+source $::env(FLUTING_FLOW)/clock_balance.tcl
 estimate_parasitics -placement
 
 # Setup and hold at both corners, with HOLD_SLACK_MARGIN

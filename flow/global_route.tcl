@@ -5,12 +5,14 @@
 source $::env(FLUTING_FLOW)/padding.tcl
 
 # Set here, not in fastroute.tcl, because the placer reads them too and
-# inflates cells. Lower layers lose more to pin access. With 0.45 and 0.35
-# on met1 and met2 the overflow around the table islands was twice as high.
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+# inflates cells. On the placed design the overflow was 22,321 with 0.45 and
+# 0.35 on met1 and met2, 9,071 with 0.30 and 0.25, 3,127 with 0.20 and 0.15
+# and 82 with the values below (record floorplan-routability), so the
+# detailed router is left to resolve pin access on met1 and met2.
+set_global_routing_layer_adjustment met1 0.15
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3 0.00
+set_global_routing_layer_adjustment met4 0.00
 
 # Repair at this step can stop with GRT-0183 (heap underflow) on a clock
 # net that keeps the tree's non-default rule, so clock nets take defaults

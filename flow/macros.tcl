@@ -65,29 +65,34 @@ put_macro [find_macro u_bank_a2]   [expr {[$core xMax] - $bank_width}] $south MX
 # Tables
 # ------------------------------------------------------------------------------
 
-# Islands in the band, west to east in the order of the stream: tone map
-# beside ingress, basis between the fit engine above and the read path
-# below, erasure map beside the erasure unit and reconstruction. Equal
-# channels keep room at both ends for ingress and reconstruction.
-set tone_map     [find_macro u_tone_map]
-set basis        [find_macro u_basis]
-set erasure_map  [find_macro u_erasure_map]
-
-set table_width 0
-foreach inst [list $tone_map $basis $erasure_map] {
-    incr table_width [[$inst getMaster] getWidth]
-}
-set channel [expr {([$core dx] - $table_width) / 4}]
+# Tone map at the west end of the band and erasure map at the east end, so
+# that only the basis stands in the band's middle, between the fit engine
+# above and the read path below. An island at each end of the band as well
+# overflowed global routing (record floorplan-routability). A 40 um channel
+# to the core edge takes the side pins that face it.
+set tone_map    [find_macro u_tone_map]
+set basis       [find_macro u_basis]
+set erasure_map [find_macro u_erasure_map]
 set band_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set channel     [expr {40 * $dbu}]
 
-set x [expr {[$core xMin] + $channel}]
-foreach {inst orient} [list $tone_map R180 $basis R0 $erasure_map MX] {
-    set width  [[$inst getMaster] getWidth]
+proc band_bottom {inst middle} {
     set height [[$inst getMaster] getHeight]
-    set top [tile_top [expr {$band_middle + $height / 2}]]
-    put_macro $inst $x [expr {$top - $height}] $orient
-    set x [expr {$x + $width + $channel}]
+    return [expr {[tile_top [expr {$middle + $height / 2}]] - $height}]
 }
+
+set basis_x   [expr {([$core xMin] + [$core xMax] - [[$basis getMaster] getWidth]) / 2}]
+set erasure_x [expr {[$core xMax] - $channel - [[$erasure_map getMaster] getWidth]}]
+put_macro $tone_map    [expr {[$core xMin] + $channel}] [band_bottom $tone_map $band_middle]    MX
+put_macro $basis       $basis_x                          [band_bottom $basis $band_middle]       R0
+put_macro $erasure_map $erasure_x                        [band_bottom $erasure_map $band_middle] MX
+
+# The edge channels carry wires. Their blockages are soft, because a hard
+# one cuts the rows under it and strands their taps.
+set west [$tone_map getBBox]
+set east [$erasure_map getBBox]
+[odb::dbBlockage_create $block [$core xMin] [$west yMin] [$west xMin] [$west yMax]] setSoft
+[odb::dbBlockage_create $block [$east xMax] [$east yMin] [$core xMax] [$east yMax]] setSoft
 
 # ------------------------------------------------------------------------------
 # Channels between banks

@@ -50,25 +50,34 @@ set pitch 4.0
 # West: tone input, core clock and reset, scan in
 # ------------------------------------------------------------------------------
 
-# The clock and reset sit at mid-height, with the tones around them
-set tones_upper [port_names in_valid in_sos in_dtu* in_tone0_i* in_tone0_q*]
-set tones_lower [port_names in_tone1_i* in_tone1_q*]
-place_run $tones_upper west [expr {$middle + ([llength $tones_upper] + 1) * $pitch}] -$pitch met3
-place_run [port_names core_clk core_rst_n] west $middle -$pitch met3
-set below [expr {$middle - 3 * $pitch}]
-place_run $tones_lower west $below -$pitch met3
-set below [expr {$below - ([llength $tones_lower] + 5) * $pitch}]
-place_run [port_names scan_en test_mode scan_in*] west $below -$pitch met3
+# The tone map fills the middle of the west edge, so the clock, reset and
+# first tone go above it and the second tone and scan inputs below it
+proc macro_span {name} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*${name}.*" [$inst getName]]} {
+            set box [$inst getBBox]
+            return [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        }
+    }
+    error "pins: no macro matches $name"
+}
+
+lassign [macro_span u_tone_map] west_low west_high
+set tones_upper [port_names core_clk core_rst_n in_valid in_sos in_dtu* in_tone0_i* in_tone0_q*]
+set tones_lower [port_names in_tone1_i* in_tone1_q* scan_en test_mode scan_in*]
+place_run [lreverse $tones_upper] west [expr {$west_high + 8}] $pitch met3
+place_run $tones_lower west [expr {$west_low - 8}] -$pitch met3
 
 # ------------------------------------------------------------------------------
 # East: tone output, scan out
 # ------------------------------------------------------------------------------
 
-set outputs [port_names out_valid out_sos out_erase out_dtu* out_tone0_i* out_tone0_q* out_tone1_i* out_tone1_q*]
-set above [expr {$middle + [llength $outputs] / 2 * $pitch}]
-place_run $outputs east $above -$pitch met3
-set below [expr {$above - ([llength $outputs] + 5) * $pitch}]
-place_run [port_names scan_out*] east $below -$pitch met3
+lassign [macro_span u_erasure_map] east_low east_high
+set outputs_upper [port_names out_valid out_sos out_erase out_dtu* out_tone0_i* out_tone0_q*]
+set outputs_lower [port_names out_tone1_i* out_tone1_q* scan_out*]
+place_run [lreverse $outputs_upper] east [expr {$east_high + 8}] $pitch met3
+place_run $outputs_lower east [expr {$east_low - 8}] -$pitch met3
 
 # ------------------------------------------------------------------------------
 # North: AHB through the gap between the second and third north banks

@@ -112,6 +112,12 @@ foreach name {u_bank_a0 u_bank_a1 u_bank_a2} {
     set edge [microns [expr {[[[macro $name] getBBox] yMin] - [$core yMin]}]]
     check "$name above the south core edge" [format %.2f $edge] [expr {abs($edge) < 0.01}] um
 }
+set west_channel [microns [expr {[[[macro u_tone_map] getBBox] xMin] - [$core xMin]}]]
+set east_channel [microns [expr {[$core xMax] - [[[macro u_erasure_map] getBBox] xMax]}]]
+check "u_tone_map channel to the west core edge (40)" [format %.1f $west_channel] \
+    [expr {abs($west_channel - 40) < 0.5}] um
+check "u_erasure_map channel to the east core edge (40)" [format %.1f $east_channel] \
+    [expr {abs($east_channel - 40) < 0.5}] um
 
 # Rows and cells stay 8 um clear of every macro
 set keep_out [expr {round(8 * [[ord::get_db_tech] getDbUnitsPerMicron]) - 1}]
@@ -159,7 +165,9 @@ proc pin_side {inst pattern} {
     return [expr {$dy > 0 ? "north" : "south"}]
 }
 
-# Port 0 data faces the band, port 0 controls face a gap, never the core edge
+# Bank port 0 data faces the band and its controls a gap, never the core
+# edge. Table data faces the band, and the tone map's port 0 controls its
+# channel to the core edge.
 set expected {
     u_bank_b0     dout0* south  addr0* east
     u_bank_b1     dout0* south  addr0* west
@@ -168,7 +176,7 @@ set expected {
     u_bank_a1     dout0* north  addr0* west
     u_bank_a2     dout0* north  addr0* west
     u_basis       dout0* south  dout1* north
-    u_tone_map    addr1* west   din0*  north
+    u_tone_map    din0*  north  addr1* east
     u_erasure_map din0*  north  addr0* west
 }
 foreach {name first first_side second second_side} $expected {
@@ -230,9 +238,14 @@ foreach line [lrange $wrong 0 9] {
 }
 check "AHB ports outside the north gap" $outside_gap [expr {$outside_gap == 0}]
 
+# The clock pin sits between the tone map and the north banks, level with
+# the row above the basis where the root gates stand
 set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set offset [microns [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2 - ([$core yMin] + [$core yMax]) / 2}]]
-check "core_clk from mid-height (within 20)" [format %.1f $offset] [expr {abs($offset) <= 20}] um
+set clock_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
+set above_table [microns [expr {$clock_y - [[[macro u_tone_map] getBBox] yMax]}]]
+set below_banks [microns [expr {[[[macro u_bank_b0] getBBox] yMin] - $clock_y}]]
+check "core_clk above the tone map" [format %.1f $above_table] [expr {$above_table > 0}] um
+check "core_clk below the north banks" [format %.1f $below_banks] [expr {$below_banks > 0}] um
 
 # ------------------------------------------------------------------------------
 # Layers

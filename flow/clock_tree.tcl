@@ -1,0 +1,287 @@
+# ==============================================================================
+# clock_tree.tcl  Core clock trunk, root gates and branch trees
+# ==============================================================================
+
+source $::env(FLUTING_FLOW)/padding.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set ::buffer_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::leaf_sinks    [expr {[info exists ::leaf_override] ? $::leaf_override : 20}]
+if {![info exists ::clock_stages]} {
+    set ::clock_stages 3
+}
+
+# ------------------------------------------------------------------------------
+# Free points
+# ------------------------------------------------------------------------------
+
+# Macros with a 10 um halo. A buffer that would land on one is moved to the
+# nearest edge of that box, so that legalization does not carry it far.
+set halo [expr {10 * $dbu}]
+set ::clock_tree_keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::clock_tree_keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+proc free_point {x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 20000)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 3000)}]
+    foreach box $::clock_tree_keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+        set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] \
+            [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+        set best ""
+        foreach move $moves {
+            lassign $move dx dy
+            set nx [expr {$x + $dx}]
+            set ny [expr {$y + $dy}]
+            if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} continue
+            set length [expr {abs($dx) + abs($dy)}]
+            if {$best eq "" || $length < [lindex $best 0]} {
+                set best [list $length $nx $ny]
+            }
+        }
+        if {$best ne ""} {
+            lassign $best length x y
+        }
+    }
+    return [list $x $y]
+}
+
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ------------------------------------------------------------------------------
+# Root gates
+# ------------------------------------------------------------------------------
+
+# The gates sit side by side, on the site grid, in the free row nearest the
+# core centre
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_height [expr {round(2.72 * $dbu)}]
+set root_y [expr {$centre_y / $row_height * $row_height}]
+lassign [free_point $centre_x $root_y] root_x root_y
+set root_y [expr {$root_y / $row_height * $row_height}]
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_gate_\w+\.u_cell$} [$inst getName]]} {
+        lappend gates [$inst getName]
+    }
+}
+set gates [lsort $gates]
+if {[llength $gates] < 4} {
+    error "clock_tree: found only [llength $gates] root gates"
+}
+set site [expr {round(0.46 * $dbu)}]
+set pitch [expr {26 * $site}]
+set root_x [expr {[$core xMin] + ($root_x - [$core xMin]) / $site * $site}]
+set offset -2
+foreach name $gates {
+    set inst [$block findInst $name]
+    $inst setLocation [expr {$root_x + $offset * $pitch}] $root_y
+    $inst setPlacementStatus PLACED
+    incr offset
+}
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+# One buffer beside the clock pin drives the trunk to the gates, so that the
+# port's driver sees only a short wire
+set bterm [$block findBTerm core_clk]
+set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+insert_buffer -net core_clk -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -location [list [expr {double([$core xMin]) / $dbu + 4}] [expr {double([$pin_box yMin]) / $dbu}]] \
+    -buffer_name clock_trunk -net_name clock_trunk_net
+
+# ------------------------------------------------------------------------------
+# Branch trees
+# ------------------------------------------------------------------------------
+
+# Every branch has the same four buffer stages after its gate: head buffers
+# beside the gate, two spreading levels and the leaves, so that the branches
+# differ only in wire. Wide branches get up to four heads, each driving a
+# strip of the branch, so that no stage drives much more than 0.3 pF. Sinks are split into groups of equal count
+# by recursive bisection across the longer side of each group.
+proc split_points {items parts} {
+    if {$parts <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $items]
+    set first [expr {$parts / 2}]
+    set cut [expr {round(double([llength $sorted]) * $first / $parts)}]
+    return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [split_points [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+proc centroid {items} {
+    set sx 0.0
+    set sy 0.0
+    foreach item $items {
+        set sx [expr {$sx + [lindex $item 1]}]
+        set sy [expr {$sy + [lindex $item 2]}]
+    }
+    set count [llength $items]
+    return [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
+}
+
+# Item: {iterm x y}. A new buffer drives the items and is returned as an item.
+proc drive_items {items master name} {
+    set block [ord::get_db_block]
+    lassign [free_point {*}[centroid $items]] x y
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach item $items {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return [list [$inst findITerm A] $x $y]
+}
+
+proc build_branch {gate_name branch} {
+    set block [ord::get_db_block]
+    set gate [$block findInst $gate_name]
+    set gclk [[$gate findITerm GCLK] getNet]
+
+    # SRAM clock pins get leaves of their own, one for each pin, so that
+    # their arrival can be balanced apart from the registers around them
+    set sinks {}
+    set macro_pins {}
+    set sub_gates {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend sub_gates [list $iterm {*}[pin_point $iterm]]
+        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend macro_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [list $iterm {*}[pin_point $iterm]]
+        } else {
+            lappend sinks [list $iterm {*}[pin_point $iterm]]
+        }
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    if {$::clock_stages == 3} {
+        set upper 1
+        set heads [expr {$width > 1500.0 ? 8 : ($width > 750.0 ? 4 : 2)}]
+    } elseif {$width > 1500.0} {
+        set heads 4
+        set upper 2
+    } elseif {$width > 750.0} {
+        set heads 2
+        set upper 2
+    } else {
+        set heads 1
+        set upper 4
+    }
+    set leaves [expr {int(ceil(double([llength $sinks]) / $::leaf_sinks))}]
+    set middle [expr {max(1, int(ceil(sqrt(double($leaves) / ($heads * $upper)))))}]
+    set leaf   [expr {int(ceil(double($leaves) / ($heads * $upper * $middle)))}]
+
+    set gate_box [$gate getBBox]
+    set row [expr {round(2.72 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set index 0
+    set head_index 0
+    set all_middles {}
+    set all_heads {}
+    foreach head_group [split_points $sinks $heads] {
+        set uppers {}
+        foreach upper_group [split_points $head_group $upper] {
+            set middles {}
+            foreach middle_group [split_points $upper_group $middle] {
+                set leaf_items {}
+                foreach group [split_points $middle_group $leaf] {
+                    lappend leaf_items [drive_items $group $::buffer_master clock_${branch}_leaf_$index]
+                    incr index
+                }
+                lappend middles [drive_items $leaf_items $::buffer_master clock_${branch}_middle_${head_index}_[llength $uppers]_[llength $middles]]
+            }
+            lappend all_middles {*}$middles
+            if {$upper == 1} {
+                set uppers $middles
+                continue
+            }
+            lappend uppers [drive_items $middles $::buffer_master clock_${branch}_upper_${head_index}_[llength $uppers]]
+        }
+        set head [drive_items $uppers $::buffer_master clock_${branch}_head_$head_index]
+        lappend all_heads $head
+
+        # The gate drives its head buffers from the rows above it
+        [lindex $head 0] connect $gclk
+        incr head_index
+        [[lindex $head 0] getInst] setLocation [$gate_box xMin] [expr {[$gate_box yMin] + $head_index * $row}]
+    }
+    # A read-capture gate inside an SRAM wrapper hangs on the nearest head
+    # buffer and drives its registers through one leaf, so that it takes the
+    # place of a middle buffer
+    foreach sub_gate $sub_gates {
+        lassign $sub_gate clock_pin gx gy
+        set gate_net [[[$clock_pin getInst] findITerm GCLK] getNet]
+        set gated {}
+        foreach iterm [$gate_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend gated [list $iterm {*}[pin_point $iterm]]
+        }
+        if {[llength $gated]} {
+            lassign [drive_items $gated $::buffer_master clock_${branch}_leaf_$index] leaf_input
+            incr index
+            $leaf_input connect $gate_net
+        }
+        set nearest ""
+        foreach candidate $all_heads {
+            set distance [expr {abs([lindex $candidate 1] - $gx) + abs([lindex $candidate 2] - $gy)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance [lindex $candidate 0]]
+            }
+        }
+        $clock_pin disconnect
+        $clock_pin connect [[[[lindex $nearest 1] getInst] findITerm X] getNet]
+    }
+
+    # Each SRAM leaf hangs on the nearest middle buffer
+    foreach {macro pins} $macro_pins {
+        lassign [drive_items $pins $::buffer_master clock_${branch}_leaf_$index] input lx ly
+        incr index
+        set nearest ""
+        foreach candidate $all_middles {
+            set distance [expr {abs([lindex $candidate 1] - $lx) + abs([lindex $candidate 2] - $ly)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance [lindex $candidate 0]]
+            }
+        }
+        $input connect [[[[lindex $nearest 1] getInst] findITerm X] getNet]
+    }
+    puts [format "Clock branch %-6s %5d sinks, %4d leaves (%d x %d x %d x %d)" $branch [llength $sinks] $index $heads $upper $middle $leaf]
+}
+
+foreach gate $gates {
+    regexp {^u_gate_(\w+)\.u_cell$} $gate -> branch
+    build_branch $gate $branch
+}
+
+global_connect
+detailed_placement
