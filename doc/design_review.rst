@@ -192,3 +192,66 @@ in the run table. In the last column ``test=NAME`` names a testbench run.
        faces the central band, and the floorplan check reads the placed pin
        positions to confirm the side (specification, section 10.2).
      - floorplan check in CI, placed layout picture
+
+2 Changes after the first layout runs
+-------------------------------------
+
+The first runs changed the floorplan, the clock tree and the clock gating.
+The changed plan (specification, sections 8.4, 10, 11.1, 11.2 and 12.3) was
+then worked through again by the same method. Rows L1 to L3 give the change
+that each run called for, and rows L4 to L6 what the second pass found in the
+changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - L1
+     - Three table islands across the band left two sub-bands joined only
+       between the islands, and global routing overflowed by 11,207.
+     - high
+     - Tone map and erasure map at the ends of the band, 40 um from the core
+       edge, with only the basis in the middle (specification, section 10.2).
+     - records backend-trial and floorplan-routability
+   * - L2
+     - The tool's tree on the gated nets gave 4.72 to 5.9 ns of insertion and
+       1.7 to 2.9 ns of skew, because it moved the gates and put 13 clusters
+       on each last buffer.
+     - high
+     - The project's tree script: trunk buffer, five root gates, three
+       buffer stages behind each, and a balance script (specification,
+       section 11.1).
+     - record clock-tree-builder, skew and insertion report
+   * - L3
+     - About 1,140 registers on the ungated clock gave an idle power ratio of
+       0.242 against the limit of 0.15.
+     - high
+     - A gate for the configuration registers that opens on a register
+       write, and a read-capture gate in every SRAM wrapper.
+     - record power-idle (0.190 with the tree, still open)
+   * - L4
+     - The insertion budget added stage delays to 2.65 ns with 0.72 ns of
+       margin, while the balance brings every branch to the slowest one,
+       measured at 3.45 to 3.54 ns. The budget hid a miss of the limit.
+     - high
+     - The budget now takes the measured slowest path, stage by stage, and
+       the miss is listed until a run meets it.
+     - skew and insertion report on the routed run
+   * - L5
+     - One balance step is 0.21 to 0.26 ns, so a leaf can stay up to 0.26 ns
+       early, and skew can reach about 0.56 ns before routing.
+     - medium
+     - No finer step is used yet. The margin is tracked in the report of
+       each run.
+     - skew and insertion report on the routed run
+   * - L6
+     - The unused port 1 pins of the four corner banks face the core edges,
+       so their tie-offs must route in the 10 um die margin.
+     - medium
+     - Kept. Detailed routing shows whether the margin serves.
+     - detailed route and DRC of the routed run

@@ -665,39 +665,44 @@ puts clkbuf_2 cells (0.21 to 0.26 ns each at the slow corner) in front of every
 leaf whose latest sink is early against the latest sink of the tree.
 
 The tree must stay within 0.6 ns of skew and 3.5 ns of insertion delay at the
-slow corner with 5% derates. The budget below takes its stage delays from the
-trial trees of record clock-tree-builder (placement parasitics, run m6d).
+slow corner with 5% derates. The balance brings every branch to the slowest
+one, so the insertion delay is that of the slowest path. The table below
+gives that path in the tree of run route-47753db (placement parasitics),
+stage by stage, as the timer reports it with the early derate.
 
 ====================== ========================================================= ==============
-Level                  Basis                                                     Insertion (ns)
+Stage                  Cell and load                                             Delay (ns)
 ====================== ========================================================= ==============
-Port and trunk         clkbuf_16 beside the pin, 1.1 mm to the gates             0.45
-Gate                   sdlclkp_4 driving up to eight heads                       0.65
-Head                   Up to 0.3 pF of spreading wire                            0.60
-Middle                 About 0.15 pF                                             0.50
-Leaf                   About 20 sinks                                            0.45
-Late derate            5% of 2.65 ns                                             0.13
-Margin                                                                           0.72
-Total                  Limit                                                     3.50
+Port                   Driver of the port, short wire to the trunk buffer        0.05
+Trunk                  clkbuf_16 beside the pin, 0.24 pF over 1.1 mm             0.40
+Root gate              ``u_gate_free``, eight heads and nine read gates          0.76
+Head                   clkbuf_16, 0.19 pF                                        0.50
+Read gate              ``u_basis.u_read_gate``, one leaf                         0.58
+Leaf                   clkbuf_16, 64 registers, 0.51 pF                          0.91
+Total, early                                                                     3.20
+Total, late            Early total x 1.05 / 0.95                                 3.54
+Limit                                                                            3.50
 ====================== ========================================================= ==============
 
-Skew is the late arrival at the latest sink against the early arrival at the
-earliest, less the derate on the trunk that both share. Its budget is below.
+The path misses the limit by 0.04 ns, and its leaf drives 64 registers with a
+slew of 0.77 ns at this corner. Splitting that leaf, and lighter heads on the
+ungated branch, are the next changes. Skew is the late arrival at the latest
+sink against the early arrival at the earliest, less the derate on the trunk
+that both share. Its budget is below.
 
 ================================================================ =========
 Share                                                            Skew (ns)
 ================================================================ =========
-Derates on about 3.0 ns of unshared path, 5% early and 5% late   0.30
-Leaf spread after balancing (one delay step)                     0.22
-Margin                                                           0.08
+Derates on about 3.1 ns of unshared path, 5% early and 5% late   0.31
+Leaf spread after balancing (one delay step)                     0.26
+Margin                                                           0.03
 Total                                                            0.60
 ================================================================ =========
 
-The insertion budget counts the stages as built. The balance buffers add no
-insertion delay, because they delay only leaves that are early, but they
-bring every branch to the arrival of the slowest one, which was 3.45 ns in
-run m6d. The figures rest on placement parasitics and on the typical-only
-SRAM views, so they are estimates until the routed run measures them.
+The balance buffers add no insertion delay, because they delay only leaves
+that are early. The figures rest on placement parasitics and on the
+typical-only SRAM views, so they are estimates until the routed run measures
+them.
 
 ``ahb_clk`` enters through the north gap and drives only the AHB slave and the
 AHB half of the bridge, so its tree is small. Its insertion delay counts
@@ -716,8 +721,9 @@ Standard-cell power with no upstream symbols must be within 15% of full load,
 measured on the testbench's TDD frame. Full load P_full is the standard-cell
 power over the upstream slot of the frame, with symbols back to back, and idle
 power P_idle is that over the rest of the frame. The figure is
-P_idle / P_full <= 0.15, from the activity of the workload run. The measured
-value is to be filled in from that run.
+P_idle / P_full <= 0.15, from the activity of the workload run. Run
+power-cts measured 0.190 on the database after the clock tree (record
+power-idle), so the limit is not met yet.
 
 The gates at the root stop the front, reconstruction, statistics and register
 groups at idle, except for the few cycles of a table access. At idle only the

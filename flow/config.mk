@@ -110,7 +110,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
-export MIN_CLK_ROUTING_LAYER = met3
+export MIN_CLK_ROUTING_LAYER = met1
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 

@@ -9,6 +9,7 @@ source $::env(FLUTING_FLOW)/padding.tcl
 # 0.35 on met1 and met2, 9,071 with 0.30 and 0.25, 3,127 with 0.20 and 0.15
 # and 82 with the values below (record floorplan-routability), so the
 # detailed router is left to resolve pin access on met1 and met2.
+set_routing_layers -signal met1-met4 -clock met1-met4
 set_global_routing_layer_adjustment met1 0.15
 set_global_routing_layer_adjustment met2 0.10
 set_global_routing_layer_adjustment met3 0.00
