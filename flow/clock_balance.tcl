@@ -77,6 +77,38 @@ foreach inst [$block getInsts] {
     puts [format "Clock balance branch %-6s early by %.3f ns, %d buffers after the gate" $branch $lead $count]
 }
 detailed_placement
+
+# Then middle buffers whose every leaf is early by more than one step
+estimate_parasitics -placement
+sta::worst_slack -max
+set arrivals [leaf_arrivals]
+set middles_delayed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clock_*_middle_* $name]} continue
+    set lead ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"] {
+        set leaf [get_full_name [$pin instance]]
+        if {![dict exists $arrivals $leaf]} continue
+        set gap [expr {$latest - [dict get $arrivals $leaf]}]
+        set lead [expr {$lead eq "" ? $gap : min($lead, $gap)}]
+    }
+    if {$lead eq ""} continue
+    set count [expr {int(floor($lead / $balance_step))}]
+    set box [$inst getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+        set input [get_pins $name/A]
+        insert_buffer -buffer_cell $balance_cell -net [get_nets -of_objects $input] -load_pins $input \
+            -location $location -buffer_name clock_balance_$added -net_name clock_balance_${added}_net
+        incr added
+    }
+    if {$count} {
+        incr middles_delayed
+    }
+}
+puts "Clock balance: $middles_delayed middle buffers delayed, $added delay buffers so far"
+detailed_placement
 for {set round 1} {$round <= $balance_rounds + 1} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack -max

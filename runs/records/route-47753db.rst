@@ -1,0 +1,53 @@
+================================================
+Clock tree and global route on the gated netlist
+================================================
+
+Run ``route-47753db``: the gated netlist of commit d7085c6 (97,096 cells,
+585,823 um2), placed with the tables at the band's ends (run fp-ends-n of
+record floorplan-routability), then ``make flow-cts`` and the flow's global
+route step with the scripts of commit 47753db, 6 and 8 threads, in
+``build/flow``. Timing is from placement or global-route parasitics.
+
+Clock tree and repair
+---------------------
+
+The tree script built 418 leaves behind the five gates and the balance script
+added 1,172 clkbuf_2 cells. Timing repair after the tree found no setup
+violation and added 124 hold buffers::
+
+    Corner slow  setup worst    0.650  tns       0.000  hold worst    0.303  tns     0.000
+    Corner fast  setup worst    4.427  tns       0.000  hold worst    0.096  tns     0.000
+
+    insertion delay       3.540 ns  (limit 3.5)
+    skew                  0.557 ns  (limit 0.6)
+    Hold buffers                 1241.2 um2     124 cells   0.17%
+
+The latest sink is a read-data register of the basis wrapper, behind its
+read-capture gate and a single leaf that drives all 64 of those registers
+with 0.51 pF, at a slew of 0.77 ns. That leaf breaks the clock slew limit
+of the sign-off at the typical corner as well, and is to be split. The idle
+power run on this database gave 0.190 (record power-idle).
+
+Global route
+------------
+
+Global routing with the adjustments of the placed trial (0.15 and 0.10 on
+met1 and met2, none above) failed in both attempts:
+
+======================================== ======= ======= ======= ======= =======
+Attempt                                  met1    met2    met3    met4    Total
+======================================== ======= ======= ======= ======= =======
+Clocks on met3 and met4                  622     419     716     308     2,065
+Clocks on met1 to met4                   653     588     316     91      1,648
+======================================== ======= ======= ======= ======= =======
+
+Without the tree the same placement had an overflow of 82, so about 1,600
+comes from the tree's nets and cells. It lies in the upper sub-band between
+the basis and ``u_bank_b1``, where the root gates and their 24 head buffers
+stand and the fit engine's traffic crosses. The balance script now also
+delays whole middle buffers, which on the trial database cut the delay
+buffers from 1,172 to 629 at the same skew (0.558 ns) and insertion
+(3.523 ns).
+
+Not run: detailed routing, antenna repair on routed wires, fill, GDS and the
+sign-off run, because global routing did not finish without overflow.

@@ -10,38 +10,42 @@ is one flat sky130hd block with nine SRAM macros, clocked at 75 MHz, with a
 
 ![Placed layout](doc/layout_placed.png)
 
-The placed design (run place-n6c): six 512x32 buffer banks along the long
-edges, the tone map, basis table and erasure map as islands in the central
-band, the fit engine in orange, ingress in blue, the impulse detector in
-green, reconstruction in red, the register file in pink and the AHB side in
-cyan in the north gap.
+The placed design (run fp-ends-n): six 512x32 buffer banks along the long
+edges, the tone map and erasure map at the ends of the central band and the
+basis table in its middle, the fit engine in orange, ingress in blue, the
+impulse detector in green, reconstruction in red, the register file in pink
+and the AHB side in cyan in the north gap.
 
-The design is **not signed off**. The placed trial netlist is the current
-stage; the open items are listed at the end of this page.
+The design is **not signed off**. It has been taken through placement, the
+project's clock tree and timing repair; global routing does not yet finish
+without overflow. The open items are listed at the end of this page.
 
 ## Targets and results
 
-Each measured figure names the commit and the run that produced it. Runs are
-recorded in [runs/](runs/README.rst).
+Each measured figure names the run and commit that produced it. Runs are
+recorded in [runs/](runs/README.rst). Figures after the clock tree rest on
+placement parasitics and on the typical-only SRAM views, so they are
+estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |--------|---------------|----------|--------------|
-| Throughput | 2 tones per cycle | 2.000 tones per cycle | bench-n6 (67ffcd3) |
+| Throughput | 2 tones per cycle | 2.000 tones per cycle | bench-n6 (67ffcd3), function-gate (1d9250b) |
 | Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots, 50 at 12 | bench-n6 (67ffcd3), bench-n12 (66fc2ce) |
-| Core clock, ss 1.60 V 100 C | 13.333 ns, placed WNS no worse than -0.67 ns | worst setup slack +0.54 ns, TNS 0; +0.50 ns with the chains stitched | place-n6c (67ffcd3), ci-e4382a1 (e4382a1) |
-| AHB clock | 20 ns, asynchronous | met at placement, crossings bounded by set_max_delay | place-n6c (67ffcd3) |
-| Scan shift | 40 ns, eight chains | 7 core chains of 991 or 992 flops, 1 AHB chain of 118; shift simulation passes; setup +15.35 ns, hold +0.136 ns with ideal clocks | scan-hook (6f9402d) |
-| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | SDC from the mean clock arrival; sign-off sdc check PASS | lead-early (b5e5c00) |
-| Pin edges | tones in west, out east, AHB north | floorplan check PASS | place-n6c (67ffcd3) |
-| Outline | near 4:3 at 44% starting utilization | core 2236.98 x 1686.40 um (1.326), die 2257.22 x 1715.56 um, 43.3% | place-n6c (67ffcd3) |
-| Cells | about 37,000, `NOTCHES` 6 to 12 | 99,646 at `NOTCHES` = 6 (92,713 at the first synthesis) | place-n6c (67ffcd3), place-n6 (342e810) |
-| Routing layers | signals met1 to met4, grid met4 and met5 | set in the flow; global route fails with 11,207 overflow | backend-trial (640a525) |
-| Core clock tree | skew 0.6 ns, insertion 3.5 ns | trial tree: skew 1.709 ns, insertion 4.719 ns (miss) | backend-trial (640a525) |
-| Hold | met at ss and ff, buffers under 8% of cell area | after the trial tree: +0.10 ns at ff, buffers 0.41% of cell area; not routed | backend-trial (640a525) |
+| Core clock, ss 1.60 V 100 C | 13.333 ns | after the tree and repair: worst setup slack +0.650 ns, TNS 0 | route-47753db (47753db) |
+| Hold, ff 1.95 V -40 C | met, buffers under 8% of cell area (aim 3%) | +0.096 ns with a 0.1 ns repair margin, TNS 0; hold buffers 0.17% of cell area | route-47753db (47753db) |
+| AHB clock | 20 ns, asynchronous | met after the tree; crossings bounded by set_max_delay | route-47753db (47753db) |
+| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 0.557 ns; insertion 3.540 ns (miss of 0.04 ns) | route-47753db (47753db) |
+| Routing layers | signals met1 to met4, grid met4 and met5 | global route fails with an overflow of 1,648 | route-1d9250b (1d9250b) |
+| Idle power | within 15% of full load | 0.190 of full load (miss) | power-cts (47753db) |
+| Scan shift | 40 ns, eight chains | shift simulation passes on the earlier netlist; setup +15.35 ns, hold +0.136 ns with ideal clocks | scan-hook (6f9402d) |
+| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | SDC from the mean clock arrival; sign-off sdc check PASS on the placed design | CI early step |
+| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | fp-ends-n (d7085c6) |
+| Outline | near 4:3 at 44% starting utilization | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um, 44.0% | fp-ends-n (d7085c6) |
+| Cells | about 37,000, `NOTCHES` 6 to 12 | 97,096 at `NOTCHES` = 6 | fp-ends-n (d7085c6) |
 | Static IR drop | within 3% per rail | not yet run | - |
-| Idle power | within 15% of full load | not yet run | - |
-| Function | testbench, coverage 90%, mutants | 12 runs PASS; 97.4% lines, 97.4% branches; mutants 26 of 30 and 16 of 20 | lead-check, lead-mutants6 (342e810) |
-| Four-state reset | no unknown control output | PASS, 104,393 edges | fourstate (ec36180) |
+| DRC, LVS | clean | not yet run | - |
+| Function | testbench, coverage 90%, mutants | 12 runs PASS; 97.5% lines, 97.2% branches; mutants 28 of 30 and 16 of 20 | function-gate (1d9250b) |
+| Four-state reset | no unknown control output | PASS, 98,596 edges | fourstate-gate (d7085c6) |
 
 ## Using the repository
 
@@ -64,7 +68,11 @@ The test command is `make ci`, which runs these steps and ends with a
 
 Other targets: `make check` (lock, design and bench only), `make mutants`,
 `make cases` (regenerate the test cases), `make flow-synth`,
-`make flow-floorplan`, `make flow-place`.
+`make flow-floorplan`, `make flow-place`, `make flow-cts`, `make flow-route`,
+`make flow-clock-tree` and `make flow-hold-buffers` (skew, insertion and
+hold-buffer share of a stage, `FLOW_STAGE=4_cts`), `make power-idle` (idle
+against full-load power of a stage) and `make signoff` (the level to GDS,
+the full sign-off run and the project's own scripts).
 
 ## Layout of the repository
 
@@ -83,33 +91,34 @@ Other targets: `make check` (lock, design and bench only), `make mutants`,
 
 ## Open items
 
-The design has been taken through placement, and a trial clock tree and
-global route. These items are open.
-
-* The trial clock tree misses both limits (insertion 4.72 ns, skew 1.71 ns at
-  the slow corner), so the level-by-level budget of the specification is not
-  confirmed. It needs about four levels under each root gate and a balanced,
-  hand-built top (record backend-trial).
-* Global routing stops with 11,207 overflow over the basis and erasure-map
-  islands; the floorplan must change before detailed routing. Three paths
-  from `ahb_rst_n` into the bridge's core-side reset synchronizer miss their
-  set_max_delay bound by up to 0.735 ns after the tree.
-* Detailed routing, fill, GDS, static IR drop, idle against full-load power,
-  DRC, LVS and the full `signoff run` (with `make signoff`) have not run, so
-  no `signoff/pending` rows exist yet; the misses of the first full run will
-  be listed there.
-* RTL freeze is not declared, and the outline in the specification is a trial
-  one (section 10.1).
-* The cell count, 99,646 at 6 slots, is 2.7 times the 37,000 estimate. The
+* Global routing after the clock tree fails (overflow 1,648 on met1 to met4),
+  in the upper sub-band where the root gates and their head buffers stand
+  (record route-47753db). Without the tree the same placement routes with an
+  overflow of 82, at layer adjustments of 0.15 and 0.10 on met1 and met2,
+  which leave the detailed router little margin (record
+  floorplan-routability).
+* Detailed routing, fill, GDS, static IR drop, DRC, LVS and the full
+  `signoff run` (`make signoff`) have not run, so no `signoff/pending` rows
+  exist yet.
+* The clock tree misses its insertion limit by 0.04 ns. Its slowest path runs
+  through the basis wrapper's read-capture gate into one leaf of 64
+  registers, whose 0.77 ns slew at the slow corner also breaks the clock slew
+  limit (specification, section 11.1).
+* Idle power is 0.190 of full load, against 0.15. The tone buffer's write
+  staging registers and the ungated branch's large buffers are the next
+  changes (record power-idle).
+* RTL freeze is not declared, and the outline in the specification is the
+  trial one (section 10.1).
+* The cell count, 97,096 at 6 slots, is 2.6 times the 37,000 estimate. The
   only synthesis tried that meets timing maps arithmetic into many small
   cells (record synth-settings).
-* Eight mutants survive (record mutants). Four lie in the second entry of the
-  reconstruction descriptor queue, which no legal input fills under the
-  framing rules; the others change nothing that a port shows from a zero
-  start.
+* Two mutants of 30 and four control mutants of 20 survive (run
+  function-gate). Four earlier survivors lie in the second entry of the
+  reconstruction descriptor queue, which no legal input fills.
 * The same-address hold-off of a table write against a port-1 read
   (specification, section 7.2) is not observable in the testbench, because
   the macro models return the old word on a collision.
-* CI takes 30 to 42 minutes, over the 20-minute aim; timing-driven global
-  placement is most of it.
+* The scan shift simulation has not been run on the gated netlist.
+* CI takes about 30 to 42 minutes, over the 20-minute aim; timing-driven
+  global placement is most of it.
 * The kit update and its ECO have not been started.
