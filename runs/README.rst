@@ -28,6 +28,7 @@ fp-row         67ffcd3  place   6      99,646  595,532                          
 fp-ends-n      d7085c6  place   6      97,096  585,823                                9,071          floorplan-routability
 route-47753db  47753db  groute  6      97,096  585,823   +0.650  0.00       +0.096   2,065          route-47753db
 route-1d9250b  1d9250b  groute  6      97,096  585,823   +0.650  0.00       +0.096   1,648          route-47753db
+route-ccbeb65  ccbeb65  groute  6      97,096  585,823   +0.694  0.00       +0.100   1,586          route-47753db
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ==== ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -53,10 +54,13 @@ ci-b5e5c00     b5e5c00  CI in a clone (build linked): 6 passed, 0 failed        
 ci-e4382a1     e4382a1  CI in a clone (build linked): flow and early FAIL           ci-clean-checkout
 ci-0ea066c     0ea066c  CI in a clone (build linked): 7 passed, 0 failed           ci-clean-checkout
 ci-57f15e0     57f15e0  CI from an empty build folder: 7 passed, 0 failed          ci-clean-checkout
+ci-1d9250b     1d9250b  CI from an empty build folder: 7 passed, 0 failed          ci-clean-checkout
 fourstate-gate d7085c6  no unknown control output after reset (98,596 edges)
 function-gate  1d9250b  coverage 97.5% lines, 97.2% branches; mutants 28 of 30,
                         control 16 of 20; all PASS
 tree-m6d       47753db  own tree on place-n6c: insertion 3.446 ns, skew 0.482 ns    clock-tree-builder
+scan-gate      d7085c6  fp-ends-n database: chains of 1,018/1,019 and 118 flops     scan-chains
+                        traced, shift simulation SCAN PASS
 power-place    640a525  idle against full-load power 0.242, FAIL                   power-idle
 power-cts      47753db  idle against full-load power 0.190 with the tree, FAIL     power-idle
 ============== ======== ========================================================== =====================

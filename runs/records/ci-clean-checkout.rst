@@ -72,3 +72,18 @@ an empty ``HOME``, no kit or flow variables in the environment and
     7 passed, 0 failed
 
 It took about 36 minutes, 32 of them in the flow.
+
+Run ``ci-1d9250b`` on commit 1d9250b, the first with the gated netlist, the
+tables at the band's ends and the project's clock tree scripts, from an
+empty build folder with ``CI_CORES=6``, passed in about 38 minutes while
+clock-tree and global-route runs shared the machine::
+
+    === cases: PASS in 12 s
+    === lint: PASS in 0 s
+    === function: PASS in 213 s
+    === fourstate: PASS in 7 s
+    === flow: PASS in 1774 s
+    === scan: PASS in 7 s
+    === early: PASS in 94 s
+    7 passed, 0 failed
+

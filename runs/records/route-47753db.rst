@@ -37,12 +37,18 @@ met1 and met2, none above) failed in both attempts:
 ======================================== ======= ======= ======= ======= =======
 Attempt                                  met1    met2    met3    met4    Total
 ======================================== ======= ======= ======= ======= =======
-Clocks on met3 and met4                  622     419     716     308     2,065
-Clocks on met1 to met4                   653     588     316     91      1,648
+Clocks on met3 and met4 (47753db)        622     419     716     308     2,065
+Clocks on met1 to met4 (1d9250b)         653     588     316     91      1,648
+Middle buffers delayed (ccbeb65)         700     499     310     77      1,586
 ======================================== ======= ======= ======= ======= =======
 
-Without the tree the same placement had an overflow of 82, so about 1,600
-comes from the tree's nets and cells. It lies in the upper sub-band between
+Without the tree the same placement had an overflow of 82, so about 1,500
+comes from the tree's nets and cells. The third attempt (run
+route-ccbeb65), with 629 delay buffers instead of 1,172, had +0.694 ns of
+setup slack at the slow corner and +0.100 ns of hold slack at the fast one
+after repair, and still overflowed. On the trial database a root row below
+the basis, in the lower sub-band, cut the overflow from 1,364 to 967 but
+raised the insertion delay from 3.523 to 3.829 ns over the longer trunk. It lies in the upper sub-band between
 the basis and ``u_bank_b1``, where the root gates and their 24 head buffers
 stand and the fit engine's traffic crosses. The balance script now also
 delays whole middle buffers, which on the trial database cut the delay

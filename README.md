@@ -31,13 +31,13 @@ estimates.
 |--------|---------------|----------|--------------|
 | Throughput | 2 tones per cycle | 2.000 tones per cycle | bench-n6 (67ffcd3), function-gate (1d9250b) |
 | Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots, 50 at 12 | bench-n6 (67ffcd3), bench-n12 (66fc2ce) |
-| Core clock, ss 1.60 V 100 C | 13.333 ns | after the tree and repair: worst setup slack +0.650 ns, TNS 0 | route-47753db (47753db) |
-| Hold, ff 1.95 V -40 C | met, buffers under 8% of cell area (aim 3%) | +0.096 ns with a 0.1 ns repair margin, TNS 0; hold buffers 0.17% of cell area | route-47753db (47753db) |
+| Core clock, ss 1.60 V 100 C | 13.333 ns | after the tree and repair: worst setup slack +0.694 ns, TNS 0 | route-ccbeb65 (ccbeb65) |
+| Hold, ff 1.95 V -40 C | met, buffers under 8% of cell area (aim 3%) | +0.100 ns with a 0.1 ns repair margin, TNS 0; hold buffers 0.17% of cell area (route-47753db) | route-ccbeb65 (ccbeb65) |
 | AHB clock | 20 ns, asynchronous | met after the tree; crossings bounded by set_max_delay | route-47753db (47753db) |
 | Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 0.557 ns; insertion 3.540 ns (miss of 0.04 ns) | route-47753db (47753db) |
-| Routing layers | signals met1 to met4, grid met4 and met5 | global route fails with an overflow of 1,648 | route-1d9250b (1d9250b) |
+| Routing layers | signals met1 to met4, grid met4 and met5 | global route fails with an overflow of 1,586 | route-ccbeb65 (ccbeb65) |
 | Idle power | within 15% of full load | 0.190 of full load (miss) | power-cts (47753db) |
-| Scan shift | 40 ns, eight chains | shift simulation passes on the earlier netlist; setup +15.35 ns, hold +0.136 ns with ideal clocks | scan-hook (6f9402d) |
+| Scan shift | 40 ns, eight chains | 7 core chains of 1,018 or 1,019 flops, 1 AHB chain of 118; shift simulation SCAN PASS on the placed gated netlist; setup +15.35 ns, hold +0.136 ns with ideal clocks on the earlier netlist | scan-gate (fp-ends-n database), scan-hook (6f9402d) |
 | Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | SDC from the mean clock arrival; sign-off sdc check PASS on the placed design | CI early step |
 | Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | fp-ends-n (d7085c6) |
 | Outline | near 4:3 at 44% starting utilization | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um, 44.0% | fp-ends-n (d7085c6) |
@@ -91,7 +91,7 @@ the full sign-off run and the project's own scripts).
 
 ## Open items
 
-* Global routing after the clock tree fails (overflow 1,648 on met1 to met4),
+* Global routing after the clock tree fails (overflow 1,586 on met1 to met4),
   in the upper sub-band where the root gates and their head buffers stand
   (record route-47753db). Without the tree the same placement routes with an
   overflow of 82, at layer adjustments of 0.15 and 0.10 on met1 and met2,
@@ -118,7 +118,8 @@ the full sign-off run and the project's own scripts).
 * The same-address hold-off of a table write against a port-1 read
   (specification, section 7.2) is not observable in the testbench, because
   the macro models return the old word on a collision.
-* The scan shift simulation has not been run on the gated netlist.
+* The scan shift simulation has run on the placed netlist, not yet on a
+  routed one.
 * CI takes about 30 to 42 minutes, over the 20-minute aim; timing-driven
   global placement is most of it.
 * The kit update and its ECO have not been started.
