@@ -55,5 +55,29 @@ delays whole middle buffers, which on the trial database cut the delay
 buffers from 1,172 to 629 at the same skew (0.558 ns) and insertion
 (3.523 ns).
 
+Trials on the tree's share
+--------------------------
+
+To find which part of the tree costs the routes, the tree and balance scripts
+were run again on the placed database of fp-ends-n with one change each, and
+the result globally routed as in the third attempt (without hold repair),
+2 threads each. Figures are at the slow corner with derates.
+
+================================================ ============= ========= =========
+Change to the tree (commit ccbeb65 otherwise)     Insertion ns  Skew ns   Overflow
+================================================ ============= ========= =========
+None                                             3.523         0.558     1,364
+Root row below the basis                         3.829         0.587     967
+Leaves of about 30 sinks instead of 20           3.513         0.560     1,172
+clkbuf_8 for every tree buffer                   3.953         0.628     1,322
+Half the heads (four for wide branches, else 2)  3.544         0.584     961
+================================================ ============= ========= =========
+
+Fewer heads and larger leaves each take off a part of the overflow at almost
+no cost in insertion, and they act on different nets, so both are candidates
+for the next run together. None of them alone brings the overflow near the 82
+of the design without a tree. The flow's scripts are unchanged by these
+trials.
+
 Not run: detailed routing, antenna repair on routed wires, fill, GDS and the
 sign-off run, because global routing did not finish without overflow.

@@ -96,7 +96,8 @@ the full sign-off run and the project's own scripts).
   (record route-47753db). Without the tree the same placement routes with an
   overflow of 82, at layer adjustments of 0.15 and 0.10 on met1 and met2,
   which leave the detailed router little margin (record
-  floorplan-routability).
+  floorplan-routability). Trials with half the head buffers (overflow 961)
+  and larger leaves (1,172) point to the next tree.
 * Detailed routing, fill, GDS, static IR drop, DRC, LVS and the full
   `signoff run` (`make signoff`) have not run, so no `signoff/pending` rows
   exist yet.
