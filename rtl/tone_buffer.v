@@ -34,11 +34,11 @@ module tone_buffer (
     reg         a_csb;
     reg         a_web;
     reg  [8:0]  a_addr;
-    wire [95:0] a_din;
+    reg  [95:0] a_din;
     reg         b_csb;
     reg         b_web;
     reg  [8:0]  b_addr;
-    wire [95:0] b_din;
+    reg  [95:0] b_din;
 
     assign a_write = wr_en & ~wr_bank;
     assign a_read  = rd_en & ~rd_bank & ~a_write;
@@ -60,50 +60,15 @@ module tone_buffer (
             a_web  <= a_read;
             a_addr <= a_write ? wr_addr : rd_addr;
         end
+        if (a_write)
+            a_din <= wr_data;
         if (b_write | b_read) begin
             b_web  <= b_read;
             b_addr <= b_write ? wr_addr : rd_addr;
         end
+        if (b_write)
+            b_din <= wr_data;
     end
-
-    // The write data registers take a clock only on a write to their bank,
-    // one gate for the slice beside each macro. Held otherwise, they are the
-    // largest group of registers on the ungated clock.
-    wire [2:0] a_din_clk;
-    wire [2:0] b_din_clk;
-
-    genvar slice;
-    generate
-        for (slice = 0; slice < 3; slice = slice + 1) begin : g_din
-            clock_gate u_gate_a (
-                .clk       (clk),
-                .enable    (a_write),
-                .test_mode (test_mode),
-                .gclk      (a_din_clk[slice])
-            );
-
-            clock_gate u_gate_b (
-                .clk       (clk),
-                .enable    (b_write),
-                .test_mode (test_mode),
-                .gclk      (b_din_clk[slice])
-            );
-
-            reg [31:0] a_slice;
-            reg [31:0] b_slice;
-
-            always @(posedge a_din_clk[slice]) begin
-                a_slice <= wr_data[32*slice +: 32];
-            end
-
-            always @(posedge b_din_clk[slice]) begin
-                b_slice <= wr_data[32*slice +: 32];
-            end
-
-            assign a_din[32*slice +: 32] = a_slice;
-            assign b_din[32*slice +: 32] = b_slice;
-        end
-    endgenerate
 
     // ------------------------------------------------------------------------
     // Macros
