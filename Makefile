@@ -11,7 +11,7 @@ MODEL_FILES = $(sort $(wildcard tb/models/*.v))
 
 include flow/Makefile.inc
 
-.PHONY: all lint cases cases-check check mutants fourstate scan-check scan-shift ci signoff clean
+.PHONY: all lint cases cases-check check mutants fourstate scan-check scan-shift ci signoff signoff-checks clean
 
 all: check
 
@@ -53,9 +53,11 @@ scan-check: flow-place
 		|| { tail -n 20 build/scan-check/trace.log; exit 1; }
 	grep "^Chain" build/scan-check/trace.log
 
-# Pattern shifted through every chain of the placed netlist
+# Pattern shifted through every chain of a stage's netlist: the placed one by
+# default, the final one in the full sign-off
+SCAN_STAGE ?= 3_place
 scan-shift: flow-place
-	sh scripts/scan_shift.sh $(FLOW_RESULT)/3_place.odb $(FLOW_RESULT)/scan_chains.txt build/scan-shift
+	sh scripts/scan_shift.sh $(FLOW_RESULT)/$(SCAN_STAGE).odb $(FLOW_RESULT)/scan_chains.txt build/scan-shift
 
 # ------------------------------------------------------------------------------
 # Full sign-off
@@ -63,15 +65,26 @@ scan-shift: flow-place
 
 # Rebuilds the level to GDS, runs every check of the sign-off command, then
 # the project's own scripts. The stages after placement start from the
-# previous stage's results, so a clean build runs them in this order.
+# previous stage's results, so a clean build runs them in this order. The
+# project's own checks run whatever the sign-off's verdict, and the target
+# fails if any of them or the sign-off fails.
 signoff:
 	$(MAKE) --no-print-directory flow-place FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-cts FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-route FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-final FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-gds FLOW_CORES=$(CORES)
-	signoff run signoff/fluting.toml --out build/signoff/fluting -j $(CORES)
-	$(MAKE) --no-print-directory scan-shift fourstate flow-check-floorplan flow-clock-tree flow-hold-buffers power-idle
+	$(MAKE) --no-print-directory signoff-checks
+
+# The checks of the full sign-off on the results as they stand
+signoff-checks:
+	status=0; \
+	signoff run signoff/fluting.toml --out build/signoff/fluting -j $(CORES) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
+	for check in fourstate flow-check-floorplan flow-clock-tree flow-hold-buffers power-idle; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration

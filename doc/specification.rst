@@ -528,24 +528,27 @@ first bound gives W:H >= 1.351 and the second W:H <= 1.371, and 1.37 is
 planned.
 
 The outline is fixed at RTL freeze from the measured A. The planned figures
-below are estimates from the plan's cell area, not from a run. The trial
-column is the floorplan script's outline on the synthesis of run place-n6c
-(6 slots), whose core the script rounds up to the placement grid. It is not
-yet the frozen outline.
+below are estimates from the plan's cell area, not from a run. The frozen
+column is the floorplan script's outline on the freeze synthesis (the RTL of
+commit d7085c6, 6 slots, run fp-ends-n), whose core the script rounds up to
+the placement grid.
 
 ======================== =============================== ================== ==================
-Quantity                 Formula                         Planned (estimate) Trial (place-n6c)
+Quantity                 Formula                         Planned (estimate) Frozen (d7085c6)
 ======================== =============================== ================== ==================
-Cell area A              first synthesis                 450,000 um2        595,532 um2
-Core area                2,398,316 + A / 0.44            3,421,043 um2      3,772,443 um2
-Aspect ratio W:H         within the bounds above         1.37               1.326
-Core width W             sqrt(core area x W:H)           2,164.9 um         2,236.98 um
-Core height H            core area / W                   1,580.2 um         1,686.40 um
-Gap between banks        (W - 3 x 683.1) / 2             57.8 um            93.8 um
-Central band             H - 2 x 416.54                  747.1 um           853.3 um
-Sub-band                 (central band - 446.46) / 2     150.3 um           203.4 um
-Macro share of core      2,398,316 / core area           70.1%              63.6%
+Cell area A              freeze synthesis                450,000 um2        585,823 um2
+Core area                2,398,316 + A / 0.44            3,421,043 um2      3,730,478 um2
+Aspect ratio W:H         within the bounds above         1.37               1.333
+Core width W             sqrt(core area x W:H)           2,164.9 um         2,230.08 um
+Core height H            core area / W                   1,580.2 um         1,672.80 um
+Gap between banks        (W - 3 x 683.1) / 2             57.8 um            90.4 um
+Central band             H - 2 x 416.54                  747.1 um           839.7 um
+Sub-band                 (central band - 446.46) / 2     150.3 um           196.6 um
+Macro share of core      2,398,316 / core area           70.1%              64.3%
 ======================== =============================== ================== ==================
+
+The frozen outline is a core of 2,230.08 x 1,672.80 um with its lower left
+corner at (10.12, 19.04) um, in a die of 2,250.32 x 1,701.96 um.
 
 Note that an outline of exactly 4:3 would leave gaps of 43.2 um at the planned
 area. The gap bound rises as A falls. Below A = 438,500 um2 the sub-bands

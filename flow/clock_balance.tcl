@@ -47,7 +47,7 @@ set added 0
 
 # Whole branches first: a branch whose every leaf is early by more than one
 # step gets clock buffers between its gate and its head buffers, which spares
-# a chain in front of each of its leaves
+# a chain in front of each of its leaves.
 estimate_parasitics -placement
 sta::worst_slack -max
 set arrivals [leaf_arrivals]

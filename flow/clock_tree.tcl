@@ -9,8 +9,19 @@ set db    [ord::get_db]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
+# Every stage is clkbuf_16. The ungated branch, which runs at idle too, has
+# leaves of fewer sinks. As clkbuf_8 its leaves reached slews of 0.53 ns at
+# the slow corner, and with clkbuf_8 in every stage it became the latest
+# branch by 0.3 ns.
 set ::buffer_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set ::leaf_sinks    [expr {[info exists ::leaf_override] ? $::leaf_override : 20}]
+set ::leaf_sinks    [expr {[info exists ::leaf_override] ? $::leaf_override : 28}]
+set ::small_sinks   [expr {[info exists ::leaf_override] ? $::leaf_override : 16}]
+if {![info exists ::head_spread]} {
+    set ::head_spread 0.1
+}
+if {![info exists ::heads_wide]} {
+    set ::heads_wide 4
+}
 if {![info exists ::clock_stages]} {
     set ::clock_stages 3
 }
@@ -113,11 +124,12 @@ insert_buffer -net core_clk -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
 # Branch trees
 # ------------------------------------------------------------------------------
 
-# Every branch has the same four buffer stages after its gate: head buffers
-# beside the gate, two spreading levels and the leaves, so that the branches
-# differ only in wire. Wide branches get up to four heads, each driving a
-# strip of the branch, so that no stage drives much more than 0.3 pF. Sinks are split into groups of equal count
-# by recursive bisection across the longer side of each group.
+# Every branch has the same three buffer stages after its gate: head
+# buffers, middle buffers and the leaves, so that the branches differ only
+# in wire. Wide branches get up to four heads, each driving a strip of the
+# branch, so that no stage drives much more than 0.3 pF. Sinks are split into
+# groups of equal count by recursive bisection across the longer side of
+# each group.
 proc split_points {items parts} {
     if {$parts <= 1} {
         return [list $items]
@@ -165,6 +177,8 @@ proc drive_items {items master name} {
 
 proc build_branch {gate_name branch} {
     set block [ord::get_db_block]
+    set master $::buffer_master
+    set leaf_sinks [expr {$branch eq "free" ? $::small_sinks : $::leaf_sinks}]
     set gate [$block findInst $gate_name]
     set gclk [[$gate findITerm GCLK] getNet]
 
@@ -187,7 +201,7 @@ proc build_branch {gate_name branch} {
     set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
     if {$::clock_stages == 3} {
         set upper 1
-        set heads [expr {$width > 1500.0 ? 8 : ($width > 750.0 ? 4 : 2)}]
+        set heads [expr {$width > 1500.0 ? $::heads_wide : max(1, ($width > 750.0 ? $::heads_wide / 2 : $::heads_wide / 4))}]
     } elseif {$width > 1500.0} {
         set heads 4
         set upper 2
@@ -198,12 +212,11 @@ proc build_branch {gate_name branch} {
         set heads 1
         set upper 4
     }
-    set leaves [expr {int(ceil(double([llength $sinks]) / $::leaf_sinks))}]
+    set leaves [expr {int(ceil(double([llength $sinks]) / $leaf_sinks))}]
     set middle [expr {max(1, int(ceil(sqrt(double($leaves) / ($heads * $upper)))))}]
     set leaf   [expr {int(ceil(double($leaves) / ($heads * $upper * $middle)))}]
 
     set gate_box [$gate getBBox]
-    set row [expr {round(2.72 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     set index 0
     set head_index 0
     set all_middles {}
@@ -215,29 +228,41 @@ proc build_branch {gate_name branch} {
             foreach middle_group [split_points $upper_group $middle] {
                 set leaf_items {}
                 foreach group [split_points $middle_group $leaf] {
-                    lappend leaf_items [drive_items $group $::buffer_master clock_${branch}_leaf_$index]
+                    lappend leaf_items [drive_items $group $master clock_${branch}_leaf_$index]
                     incr index
                 }
-                lappend middles [drive_items $leaf_items $::buffer_master clock_${branch}_middle_${head_index}_[llength $uppers]_[llength $middles]]
+                lappend middles [drive_items $leaf_items $master clock_${branch}_middle_${head_index}_[llength $uppers]_[llength $middles]]
             }
             lappend all_middles {*}$middles
             if {$upper == 1} {
                 set uppers $middles
                 continue
             }
-            lappend uppers [drive_items $middles $::buffer_master clock_${branch}_upper_${head_index}_[llength $uppers]]
+            lappend uppers [drive_items $middles $master clock_${branch}_upper_${head_index}_[llength $uppers]]
         }
-        set head [drive_items $uppers $::buffer_master clock_${branch}_head_$head_index]
+        set head [drive_items $uppers $master clock_${branch}_head_$head_index]
         lappend all_heads $head
 
-        # The gate drives its head buffers from the rows above it
+        # A head stands a tenth of the way from the gate to its middle
+        # buffers. Stacked beside the gates, the heads and the long nets that
+        # leave them overflowed global routing around the root.
         [lindex $head 0] connect $gclk
         incr head_index
-        [[lindex $head 0] getInst] setLocation [$gate_box xMin] [expr {[$gate_box yMin] + $head_index * $row}]
+        set hx [expr {round([$gate_box xMin] + $::head_spread * ([lindex $head 1] - [$gate_box xMin]))}]
+        set hy [expr {round([$gate_box yMin] + $::head_spread * ([lindex $head 2] - [$gate_box yMin]))}]
+        lassign [free_point $hx $hy] hx hy
+        [[lindex $head 0] getInst] setLocation $hx $hy
+        lset head 1 $hx
+        lset head 2 $hy
+        lset all_heads end $head
     }
-    # A read-capture gate inside an SRAM wrapper hangs on the nearest head
-    # buffer and drives its registers through one leaf, so that it takes the
-    # place of a middle buffer
+    # A gate below the root (read capture in an SRAM wrapper, write data in
+    # the tone buffer) hangs on the nearest head buffer, in the place of a
+    # middle buffer. It drives one clkbuf_16 beside it, which drives leaves of
+    # its own. A gate that drove one leaf of 64 registers gave that leaf a
+    # 0.77 ns slew, and one that drove two leaves across the basis had a
+    # 0.63 ns slew itself and set the insertion delay.
+    set gate_index 0
     foreach sub_gate $sub_gates {
         lassign $sub_gate clock_pin gx gy
         set gate_net [[[$clock_pin getInst] findITerm GCLK] getNet]
@@ -246,25 +271,46 @@ proc build_branch {gate_name branch} {
             if {[$iterm isOutputSignal]} continue
             lappend gated [list $iterm {*}[pin_point $iterm]]
         }
-        if {[llength $gated]} {
-            lassign [drive_items $gated $::buffer_master clock_${branch}_leaf_$index] leaf_input
-            incr index
-            $leaf_input connect $gate_net
+        set parts [expr {int(ceil(double([llength $gated]) / $leaf_sinks))}]
+        if {$parts} {
+            set leaf_items {}
+            foreach group [split_points $gated $parts] {
+                lappend leaf_items [drive_items $group $master clock_${branch}_leaf_$index]
+                incr index
+            }
+            set driver [odb::dbInst_create $block $::buffer_master clock_${branch}_middle_gate_$gate_index]
+            lassign [free_point $gx $gy] dx dy
+            $driver setLocation $dx $dy
+            $driver setPlacementStatus PLACED
+            set driver_net [odb::dbNet_create $block clock_${branch}_middle_gate_${gate_index}_net]
+            $driver_net setSigType CLOCK
+            [$driver findITerm X] connect $driver_net
+            foreach item $leaf_items {
+                [lindex $item 0] connect $driver_net
+            }
+            [$driver findITerm A] connect $gate_net
+            incr gate_index
         }
+        # The head with the fewest loads takes it, the nearest of those. The
+        # heads stand together near the gates, and by distance alone one head
+        # took five lower gates and drove them at a 0.79 ns slew.
         set nearest ""
         foreach candidate $all_heads {
+            set net [[[[lindex $candidate 0] getInst] findITerm X] getNet]
+            set loads [expr {[llength [$net getITerms]] - 1}]
             set distance [expr {abs([lindex $candidate 1] - $gx) + abs([lindex $candidate 2] - $gy)}]
-            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance [lindex $candidate 0]]
+            if {$nearest eq "" || $loads < [lindex $nearest 0] ||
+                    ($loads == [lindex $nearest 0] && $distance < [lindex $nearest 1])} {
+                set nearest [list $loads $distance $net]
             }
         }
         $clock_pin disconnect
-        $clock_pin connect [[[[lindex $nearest 1] getInst] findITerm X] getNet]
+        $clock_pin connect [lindex $nearest 2]
     }
 
     # Each SRAM leaf hangs on the nearest middle buffer
     foreach {macro pins} $macro_pins {
-        lassign [drive_items $pins $::buffer_master clock_${branch}_leaf_$index] input lx ly
+        lassign [drive_items $pins $master clock_${branch}_leaf_$index] input lx ly
         incr index
         set nearest ""
         foreach candidate $all_middles {

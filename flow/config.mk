@@ -111,6 +111,12 @@ export HOLD_SLACK_MARGIN      = 0.1
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met1
+
+# Global routing goes on with what overflow is left, so that the detailed
+# router and the sign-off's router check judge it. The overflow of each run
+# is in the congestion report and its record.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+	-verbose -allow_congestion
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 

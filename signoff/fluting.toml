@@ -5,6 +5,10 @@
 include = "signoff/fluting.limits.toml"
 design  = "design.json"
 
+# About 120,000 cells and nine macros on a 2.3 x 1.7 mm die: every tool of the
+# run gets four times its usual time
+patience = 4
+
 # The flow's results; another run's folder can be given with -D results=...
 [vars]
 results = "build/flow/work/results/sky130hd/fluting/base"
