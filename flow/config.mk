@@ -117,6 +117,18 @@ export MIN_CLK_ROUTING_LAYER = met1
 # is in the congestion report and its record.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
 	-verbose -allow_congestion
+
+# Repair at this step buffered 472 long nets and put 12 of the buffers over
+# macros, where detailed placement could not legalize them (DPL-0036, run
+# route-fb). Timing is repaired after the tree, with 0.84 ns of setup slack
+# left at the slow corner, and judged again by the sign-off on the routed
+# design. The incremental routes that remain take -allow_congestion in
+# flow/global_route.tcl.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# The detailed router stops after 30 rounds; what it leaves is counted by the
+# sign-off's router check
+export DETAILED_ROUTE_END_ITERATION = 30
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 

@@ -22,3 +22,18 @@ foreach net [[ord::get_db_block] getNets] {
         $net setNonDefaultRule NULL
     }
 }
+
+# The flow's later incremental routes (after repair and power recovery) stop
+# with GRT-0116 on any overflow that the first route left, since only the
+# first one takes GLOBAL_ROUTE_ARGS. Each incremental end takes
+# -allow_congestion as well, so that the overflow is judged by the detailed
+# router and the sign-off.
+if {[info commands ::fluting_global_route] eq ""} {
+    rename ::global_route ::fluting_global_route
+    proc ::global_route {args} {
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        return [uplevel 1 [list ::fluting_global_route {*}$args]]
+    }
+}

@@ -29,14 +29,19 @@ fp-ends-n      d7085c6  place   6      97,096  585,823                          
 route-47753db  47753db  groute  6      97,096  585,823   +0.650  0.00       +0.096   2,065          route-47753db
 route-1d9250b  1d9250b  groute  6      97,096  585,823   +0.650  0.00       +0.096   1,648          route-47753db
 route-ccbeb65  ccbeb65  groute  6      97,096  585,823   +0.694  0.00       +0.100   1,586          route-47753db
+place-97ca208  97ca208  place   6      99,753  595,979                                11,503         tree-band-97ca208
+place-band     97ca208  place   6      99,753  595,979                                16,521         tree-band-97ca208
+place-rd       97ca208  place   6      99,753  595,979                                4,758          tree-band-97ca208
+route-fb       2ec4ce8  groute  6      97,096  585,823   +0.840  0.00       +0.098   1,132          tree-band-97ca208
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ==== ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
 units. The back-end trial's timing is after the clock tree, with placement
-parasitics: setup at the slow corner and hold at the fast one. The fp runs
-give the overflow of a global route of the placed design without a tree. The
-route runs give timing after the tree and its repair (placement parasitics)
-and the overflow of the flow's global route, which failed in both.
+parasitics: setup at the slow corner and hold at the fast one. The fp and
+place runs give the overflow of a global route of the placed design without
+a tree. The route runs give timing after the tree and its repair (placement
+parasitics) and the overflow of the flow's global route, which failed in the
+first three; route-fb went on with its overflow to detailed routing.
 
 The function runs are these.
 
@@ -63,4 +68,10 @@ scan-gate      d7085c6  fp-ends-n database: chains of 1,018/1,019 and 118 flops 
                         traced, shift simulation SCAN PASS
 power-place    640a525  idle against full-load power 0.242, FAIL                   power-idle
 power-cts      47753db  idle against full-load power 0.190 with the tree, FAIL     power-idle
+function-tg    97ca208  coverage 97.46% lines, 97.20% branches; mutants 28 of 30,  tree-band-97ca208
+                        control 16 of 20; all PASS
+fourstate-tg   97ca208  no unknown control output after reset (98,596 edges)      tree-band-97ca208
+power-w8s10    97ca208  trial tree: idle against full-load power 0.168, FAIL       tree-band-97ca208
+power-fb       2ec4ce8  4_cts of route-fb: idle against full-load power 0.209,     tree-band-97ca208
+                        FAIL
 ============== ======== ========================================================== =====================

@@ -104,10 +104,8 @@ Run              Change                                       HPWL m     Overflo
 ================ ============================================ ========== ===========
 place-97ca208    none (band centred)                          3.17       11,503
 place-band       band 35 um below the core's middle           3.27       16,521
-place-rd         band centred, routability-driven placement   (b)        (b)
+place-rd         band centred, routability-driven placement   3.10       4,758
 ================ ============================================ ========== ===========
-
-(b) See the addendum below.
 
 With the band lower, the northern sub-band was still filled to 76 to 78% and
 the southern one overflowed as well. The routability-driven placer could not

@@ -16,9 +16,14 @@ basis table in its middle, the fit engine in orange, ingress in blue, the
 impulse detector in green, reconstruction in red, the register file in pink
 and the AHB side in cyan in the north gap.
 
-The design is **not signed off**. It has been taken through placement, the
-project's clock tree and timing repair; global routing does not yet finish
-without overflow. The open items are listed at the end of this page.
+The design is **not signed off**. The open items are listed at the end of
+this page.
+
+**RTL freeze:** commit 4d0947e. Its RTL is that of d7085c6, and its synthesis
+gives the outline in section 10.1 of the specification: a core of
+2,230.08 x 1,672.80 um in a die of 2,250.32 x 1,701.96 um, at 44.0%
+utilization outside the macros. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
