@@ -653,45 +653,49 @@ Branch               Sinks
 ==================== ==============================================================================
 
 Each read-capture gate opens in the cycle after a read of its SRAM and clocks
-only that wrapper's read data registers. It hangs on a head buffer of the
-ungated branch and drives a leaf of its own, so that it takes the place of a
-middle buffer.
+only that wrapper's read data registers. It hangs on the least loaded head
+buffer of the ungated branch and drives one clkbuf_16 beside it, which
+drives leaves of its own.
 
 The project's tree script builds every branch with the same three buffer
-stages behind its gate: head buffers in the rows above the gate, middle
-buffers, and leaves of about 20 sinks. The sinks are split into groups of
-equal count by recursive bisection across the longer side of each group. A
-branch wider than 1.5 mm gets eight heads, one wider than 0.75 mm four, and
-any other two, so that no head drives much more than 0.3 pF. All buffers are
-clkbuf_16. Every SRAM clock pin has a leaf of its own. A balance script then
-puts clkbuf_2 cells (0.21 to 0.26 ns each at the slow corner) in front of every
-leaf whose latest sink is early against the latest sink of the tree.
+stages behind its gate: head buffers a tenth of the way from the gate to
+their middle buffers, middle buffers, and leaves of about 28 sinks (16 on the
+ungated branch). The sinks are split into groups of equal count by recursive
+bisection across the longer side of each group. A branch wider than 1.5 mm
+gets four heads, one wider than 0.75 mm two, and any other one. All buffers
+are clkbuf_16. Every SRAM clock pin has a leaf of its own. A balance script
+then puts clkbuf_16 cells behind a gate whose whole branch is early, clkbuf_2
+cells in front of middle buffers whose leaves are all early, and clkbuf_2
+cells (0.21 to 0.26 ns each at the slow corner) in front of every leaf whose
+latest sink is still early against the latest sink of the tree. Eight heads
+for wide branches and leaves of 20 overflowed global routing around the root
+by about 1,400 more than four heads and leaves of 28 (record
+tree-band-97ca208).
 
 The tree must stay within 0.6 ns of skew and 3.5 ns of insertion delay at the
 slow corner with 5% derates. The balance brings every branch to the slowest
 one, so the insertion delay is that of the slowest path. The table below
-gives that path in the tree of run route-47753db (placement parasitics),
-stage by stage, as the timer reports it with the early derate.
+gives that path in the tree of run route-fb (placement parasitics), stage by
+stage, as late arrivals at each cell's output.
 
 ====================== ========================================================= ==============
-Stage                  Cell and load                                             Delay (ns)
+Stage                  Cell and load                                             Late arrival
 ====================== ========================================================= ==============
-Port                   Driver of the port, short wire to the trunk buffer        0.05
-Trunk                  clkbuf_16 beside the pin, 0.24 pF over 1.1 mm             0.40
-Root gate              ``u_gate_free``, eight heads and nine read gates          0.76
-Head                   clkbuf_16, 0.19 pF                                        0.50
-Read gate              ``u_basis.u_read_gate``, one leaf                         0.58
-Leaf                   clkbuf_16, 64 registers, 0.51 pF                          0.91
-Total, early                                                                     3.20
-Total, late            Early total x 1.05 / 0.95                                 3.54
-Limit                                                                            3.50
+Trunk                  clkbuf_16 beside the pin, 1.1 mm to five gates            0.50 ns
+Root gate              ``u_gate_free``, four heads                               1.28 ns
+Head                   clkbuf_16, three middles and three read gates, slew 0.90  2.23 ns
+Middle                 clkbuf_16, seven loads, slew 0.36                         3.08 ns
+Leaf                   clkbuf_16, 13 write data registers of the tone buffer     3.65 ns
+Register clock pin     ``u_tone_buffer.a_din[34]``                               3.68 ns
+Limit                                                                            3.50 ns
 ====================== ========================================================= ==============
 
-The path misses the limit by 0.04 ns, and its leaf drives 64 registers with a
-slew of 0.77 ns at this corner. Splitting that leaf, and lighter heads on the
-ungated branch, are the next changes. Skew is the late arrival at the latest
-sink against the early arrival at the earliest, less the derate on the trunk
-that both share. Its budget is below.
+The path misses the limit by 0.18 ns. The ungated branch's head drives its
+middles and the read gates over up to 1 mm at a 0.90 ns slew, and the read
+gates of the tone map and the erasure map, at the band's ends, see a 0.6 ns
+slew at the typical corner. Skew is the late arrival at the latest sink
+against the early arrival at the earliest, less the derate on the trunk that
+both share. Its budget is below.
 
 ================================================================ =========
 Share                                                            Skew (ns)
@@ -725,8 +729,10 @@ measured on the testbench's TDD frame. Full load P_full is the standard-cell
 power over the upstream slot of the frame, with symbols back to back, and idle
 power P_idle is that over the rest of the frame. The figure is
 P_idle / P_full <= 0.15, from the activity of the workload run. Run
-power-cts measured 0.190 on the database after the clock tree (record
-power-idle), so the limit is not met yet.
+power-fb measured 0.209 on the database after the clock tree of run route-fb
+(record tree-band-97ca208), so the limit is not met yet. Gating the tone
+buffer's write data registers brought a trial tree to 0.168, but that
+netlist did not route on the frozen outline and was taken back.
 
 The gates at the root stop the front, reconstruction, statistics and register
 groups at idle, except for the few cycles of a table access. At idle only the

@@ -22,6 +22,18 @@ if {![info exists ::head_spread]} {
 if {![info exists ::heads_wide]} {
     set ::heads_wide 4
 }
+# Options for trials, off by default: the ungated branch's own spread,
+# repeaters on the trunk, and lower gates on middle buffers. Each made the
+# insertion delay worse on the frozen placement (record route-fb).
+if {![info exists ::free_spread]} {
+    set ::free_spread $::head_spread
+}
+if {![info exists ::trunk_repeaters]} {
+    set ::trunk_repeaters 0
+}
+if {![info exists ::subgate_parent]} {
+    set ::subgate_parent head
+}
 if {![info exists ::clock_stages]} {
     set ::clock_stages 3
 }
@@ -119,6 +131,18 @@ set pin_box [[lindex [$bterm getBPins] 0] getBBox]
 insert_buffer -net core_clk -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
     -location [list [expr {double([$core xMin]) / $dbu + 4}] [expr {double([$pin_box yMin]) / $dbu}]] \
     -buffer_name clock_trunk -net_name clock_trunk_net
+
+# Repeaters split the trunk into equal spans
+set pin_x [expr {[$core xMin] + round(4 * $dbu)}]
+set pin_y [$pin_box yMin]
+for {set index 1} {$index <= $::trunk_repeaters} {incr index} {
+    set fraction [expr {double($index) / ($::trunk_repeaters + 1)}]
+    set trunk_net [[[$block findInst [lindex $gates 0]] findITerm CLK] getNet]
+    insert_buffer -net [$trunk_net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -location [list [expr {($pin_x + $fraction * ($root_x - $pin_x)) / double($dbu)}] \
+            [expr {($pin_y + $fraction * ($root_y - $pin_y)) / double($dbu)}]] \
+        -buffer_name clock_trunk_repeater_$index -net_name clock_trunk_repeater_${index}_net
+}
 
 # ------------------------------------------------------------------------------
 # Branch trees
@@ -248,8 +272,9 @@ proc build_branch {gate_name branch} {
         # leave them overflowed global routing around the root.
         [lindex $head 0] connect $gclk
         incr head_index
-        set hx [expr {round([$gate_box xMin] + $::head_spread * ([lindex $head 1] - [$gate_box xMin]))}]
-        set hy [expr {round([$gate_box yMin] + $::head_spread * ([lindex $head 2] - [$gate_box yMin]))}]
+        set spread [expr {$branch eq "free" ? $::free_spread : $::head_spread}]
+        set hx [expr {round([$gate_box xMin] + $spread * ([lindex $head 1] - [$gate_box xMin]))}]
+        set hy [expr {round([$gate_box yMin] + $spread * ([lindex $head 2] - [$gate_box yMin]))}]
         lassign [free_point $hx $hy] hx hy
         [[lindex $head 0] getInst] setLocation $hx $hy
         lset head 1 $hx
@@ -295,9 +320,10 @@ proc build_branch {gate_name branch} {
         # heads stand together near the gates, and by distance alone one head
         # took five lower gates and drove them at a 0.79 ns slew.
         set nearest ""
-        foreach candidate $all_heads {
+        set parents [expr {$::subgate_parent eq "middle" ? $all_middles : $all_heads}]
+        foreach candidate $parents {
             set net [[[[lindex $candidate 0] getInst] findITerm X] getNet]
-            set loads [expr {[llength [$net getITerms]] - 1}]
+            set loads [expr {$::subgate_parent eq "middle" ? 0 : [llength [$net getITerms]] - 1}]
             set distance [expr {abs([lindex $candidate 1] - $gx) + abs([lindex $candidate 2] - $gy)}]
             if {$nearest eq "" || $loads < [lindex $nearest 0] ||
                     ($loads == [lindex $nearest 0] && $distance < [lindex $nearest 1])} {
@@ -327,6 +353,55 @@ proc build_branch {gate_name branch} {
 foreach gate $gates {
     regexp {^u_gate_(\w+)\.u_cell$} $gate -> branch
     build_branch $gate $branch
+}
+
+# ------------------------------------------------------------------------------
+# Spread leaves
+# ------------------------------------------------------------------------------
+
+# Groups of equal count can spread wide where sinks are sparse. A leaf whose
+# sinks span more than ::leaf_span um (half perimeter) is split, and each part
+# gets a leaf of its own on the same parent. Without this, 316 clock pins
+# had more than 150 ps of slew at the typical corner, and 24 with it; the
+# extra leaves load the middle buffers and added 0.3 ns of insertion delay
+# (record route-fb).
+if {![info exists ::leaf_span]} {
+    set ::leaf_span 200
+}
+if {$::leaf_span > 0} {
+    set span [expr {$::leaf_span * $dbu}]
+    set split_count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clock_*_leaf_* $name]} continue
+        set net [[$inst findITerm X] getNet]
+        set items {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lappend items [list $iterm {*}[pin_point $iterm]]
+        }
+        if {[llength $items] < 2} continue
+        set xs [lmap item $items {lindex $item 1}]
+        set ys [lmap item $items {lindex $item 2}]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$extent <= $span} continue
+        set parts [expr {int(ceil(double($extent) / $span))}]
+        set parent [[$inst findITerm A] getNet]
+        set groups [split_points $items $parts]
+        # The first part keeps the leaf, moved to its centroid
+        lassign [free_point {*}[centroid [lindex $groups 0]]] lx ly
+        $inst setLocation $lx $ly
+        set part 0
+        foreach group [lrange $groups 1 end] {
+            incr part
+            lassign [drive_items $group [$inst getMaster] ${name}_$part] input
+            $input connect $parent
+        }
+        incr split_count
+    }
+    puts "Clock leaves split for their span: $split_count"
 }
 
 global_connect

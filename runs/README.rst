@@ -74,4 +74,8 @@ fourstate-tg   97ca208  no unknown control output after reset (98,596 edges)    
 power-w8s10    97ca208  trial tree: idle against full-load power 0.168, FAIL       tree-band-97ca208
 power-fb       2ec4ce8  4_cts of route-fb: idle against full-load power 0.209,     tree-band-97ca208
                         FAIL
+clkslew-fb     2ec4ce8  4_cts of route-fb at the typical corner: 316 of 7,262     route-fb
+                        clock pins over 150 ps of slew
+hold-fb        2ec4ce8  4_cts of route-fb: hold buffers 0.26% of cell area, PASS  route-fb
+ci-f10815e     f10815e  CI from an empty build folder: 7 passed, 0 failed          ci-clean-checkout
 ============== ======== ========================================================== =====================

@@ -87,3 +87,17 @@ clock-tree and global-route runs shared the machine::
     === early: PASS in 94 s
     7 passed, 0 failed
 
+
+Run ``ci-f10815e`` on commit f10815e (RTL freeze, tree and routing changes)
+in a fresh clone with an empty build folder, an empty ``HOME`` and
+``CI_CORES=4``, while global routing of run route-fb shared the machine,
+passed in about 41 minutes::
+
+    === cases: PASS in 8 s
+    === lint: PASS in 1 s
+    === function: PASS in 305 s
+    === fourstate: PASS in 5 s
+    === flow: PASS in 2003 s
+    === scan: PASS in 8 s
+    === early: PASS in 117 s
+    7 passed, 0 failed

@@ -33,3 +33,63 @@ Two attempts stopped before detailed routing:
    ``[ERROR GRT-0116] Global routing finished with congestion``.
    flow/global_route.tcl now gives every incremental end
    ``-allow_congestion``.
+
+The third attempt finished the global route with the same overflow of 1,132
+(pin access 392 s and routing 817 s at 14 threads). The antenna repair of
+flow/route_antennas.tcl then found 1,838 violations, put in 489 jumpers on
+456 nets, found 1,467, reported ``[WARNING GRT-0243] Unable to repair
+antennas on net with diodes`` and put in 6,151 diodes.
+
+Clock tree and hold on the tree step's database
+-----------------------------------------------
+
+On ``4_cts.odb`` of this run, with placement parasitics:
+
+* scripts/report_clock_tree.tcl: insertion delay 3.675 ns (limit 3.5, FAIL),
+  skew 0.538 ns (limit 0.6).
+* scripts/report_hold_buffers.tcl (run hold-fb): 190 dlygate4sd3_1 hold
+  buffers, 1,901.8 um2, 0.26% of 723,876.8 um2 of cells, PASS.
+* Run clkslew-fb, a one-off OpenROAD query (not a project check) that read
+  the database at the typical corner (tt 1.80 V 25 C) and listed the slew at
+  every CLK pin: 316 of 7,262 over 150 ps. The worst are the read gates of
+  the tone map (0.605 ns) and the erasure map (0.602 ns), whose head buffers
+  stand near the core's centre about 1 mm away, then registers of the
+  impulse detector's history (0.359 ns) and the five root gates (0.355 ns)
+  at the end of the trunk. The sign-off's clocks check holds clock pins to
+  150 ps at the typical corner, so these are to be mended in the tree: a
+  head nearer each lower gate, and a repeater on the trunk.
+
+Tree trials for the clock-pin slew
+----------------------------------
+
+Each trial ran flow/clock_tree.tcl with one option on the placed database of
+fp-ends-n (the frozen netlist), then flow/clock_balance.tcl,
+scripts/report_clock_tree.tcl (slow corner with derates) and the query of
+clkslew-fb (typical corner), all with placement parasitics, 2 threads each.
+
+====== ================================================ ========= ====== ============
+Trial  Option                                           Insertion Skew   Pins >150 ps
+====== ================================================ ========= ====== ============
+z0     none (the tree of route-fb)                      3.675     0.538  316
+zA     two repeaters on the trunk                       4.059     0.518  311
+zB     zA, lower gates on the nearest middle buffer     5.008     0.608  303
+zC     zA, ungated heads half way to their middles      4.632     0.571  311
+zL2    leaves split where their sinks span over 200 um  3.972     0.576  24
+zL3    leaves split where their sinks span over 300 um  3.973     0.566  53
+zM8    zL2, middles with over 8 loads split             4.161     0.588  24
+zM6    zL2, middles with over 6 loads split             4.201     0.597  24
+====== ================================================ ========= ====== ============
+
+Most of the 316 pins sat on leaves whose equal-count groups spread over
+sparse sinks: a statistics leaf of 23 registers at 0.359 ns, ungated and
+reconstruction leaves at 0.21 to 0.26 ns. Splitting leaves by span leaves 24
+pins over: the read gates of the tone map and erasure map and other lower
+gates on the ungated heads (up to 0.605 ns), and the five root gates at the
+end of the trunk (0.357 ns). The split leaves load the middle buffers: in
+zL2 the latest sink is a tone-buffer write data register behind a middle
+buffer with 14 loads at a 0.70 ns slew, 0.3 ns later than before. Splitting
+those middles moved the load to the heads and made it worse.
+
+The tree script now splits leaves over 200 um (zL2). The other options stay
+in the script for trials, off. This change came after route-fb's tree step,
+so route-fb's database has the tree of z0.

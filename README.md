@@ -16,8 +16,10 @@ basis table in its middle, the fit engine in orange, ingress in blue, the
 impulse detector in green, reconstruction in red, the register file in pink
 and the AHB side in cyan in the north gap.
 
-The design is **not signed off**. The open items are listed at the end of
-this page.
+The design is **not signed off**. It has been taken through placement, the
+project's clock tree, timing repair and a global route that leaves an
+overflow of 1,132; detailed routing, GDS and the full sign-off run have not
+finished yet. The open items are listed at the end of this page.
 
 **RTL freeze:** commit 4d0947e. Its RTL is that of d7085c6, and its synthesis
 gives the outline in section 10.1 of the specification: a core of
@@ -36,16 +38,17 @@ estimates.
 |--------|---------------|----------|--------------|
 | Throughput | 2 tones per cycle | 2.000 tones per cycle | bench-n6 (67ffcd3), function-gate (1d9250b) |
 | Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots, 50 at 12 | bench-n6 (67ffcd3), bench-n12 (66fc2ce) |
-| Core clock, ss 1.60 V 100 C | 13.333 ns | after the tree and repair: worst setup slack +0.694 ns, TNS 0 | route-ccbeb65 (ccbeb65) |
-| Hold, ff 1.95 V -40 C | met, buffers under 8% of cell area (aim 3%) | +0.100 ns with a 0.1 ns repair margin, TNS 0; hold buffers 0.17% of cell area (route-47753db) | route-ccbeb65 (ccbeb65) |
+| Core clock, ss 1.60 V 100 C | 13.333 ns | after the tree and repair: worst setup slack +0.840 ns, TNS 0 | route-fb (2ec4ce8) |
+| Hold, ff 1.95 V -40 C | met, buffers under 8% of cell area (aim 3%) | +0.098 ns with a 0.1 ns repair margin, TNS 0; hold buffers 0.26% of cell area (190 cells) | route-fb (2ec4ce8) |
 | AHB clock | 20 ns, asynchronous | met after the tree; crossings bounded by set_max_delay | route-47753db (47753db) |
-| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 0.557 ns; insertion 3.540 ns (miss of 0.04 ns) | route-47753db (47753db) |
-| Routing layers | signals met1 to met4, grid met4 and met5 | global route fails with an overflow of 1,586 | route-ccbeb65 (ccbeb65) |
-| Idle power | within 15% of full load | 0.190 of full load (miss) | power-cts (47753db) |
+| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 0.538 ns; insertion 3.675 ns (miss of 0.175 ns) | route-fb (2ec4ce8) |
+| Clock-pin slew, typical corner | at most 150 ps | 316 of 7,262 clock pins over, up to 0.605 ns at the table read gates (placement parasitics) | clkslew-fb (2ec4ce8) |
+| Routing layers | signals met1 to met4, grid met4 and met5 | global route overflow 1,132, taken on to detailed routing | route-fb (f10815e) |
+| Idle power | within 15% of full load | 0.209 of full load (miss) | power-fb (2ec4ce8) |
 | Scan shift | 40 ns, eight chains | 7 core chains of 1,018 or 1,019 flops, 1 AHB chain of 118; shift simulation SCAN PASS on the placed gated netlist; setup +15.35 ns, hold +0.136 ns with ideal clocks on the earlier netlist | scan-gate (fp-ends-n database), scan-hook (6f9402d) |
 | Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | SDC from the mean clock arrival; sign-off sdc check PASS on the placed design | CI early step |
 | Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | fp-ends-n (d7085c6) |
-| Outline | near 4:3 at 44% starting utilization | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um, 44.0% | fp-ends-n (d7085c6) |
+| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um, 44.0%; frozen at 4d0947e | fp-ends-n (d7085c6) |
 | Cells | about 37,000, `NOTCHES` 6 to 12 | 97,096 at `NOTCHES` = 6 | fp-ends-n (d7085c6) |
 | Static IR drop | within 3% per rail | not yet run | - |
 | DRC, LVS | clean | not yet run | - |
@@ -96,28 +99,34 @@ the full sign-off run and the project's own scripts).
 
 ## Open items
 
-* Global routing after the clock tree fails (overflow 1,586 on met1 to met4),
-  in the upper sub-band where the root gates and their head buffers stand
-  (record route-47753db). Without the tree the same placement routes with an
-  overflow of 82, at layer adjustments of 0.15 and 0.10 on met1 and met2,
-  which leave the detailed router little margin (record
-  floorplan-routability). Trials with half the head buffers (overflow 961)
-  and larger leaves (1,172) point to the next tree.
 * Detailed routing, fill, GDS, static IR drop, DRC, LVS and the full
-  `signoff run` (`make signoff`) have not run, so no `signoff/pending` rows
-  exist yet.
-* The clock tree misses its insertion limit by 0.04 ns. Its slowest path runs
-  through the basis wrapper's read-capture gate into one leaf of 64
-  registers, whose 0.77 ns slew at the slow corner also breaks the clock slew
-  limit (specification, section 11.1).
-* Idle power is 0.190 of full load, against 0.15. The tone buffer's write
-  staging registers and the ungated branch's large buffers are the next
-  changes (record power-idle).
-* RTL freeze is not declared, and the outline in the specification is the
-  trial one (section 10.1).
+  `signoff run` (`make signoff`) have not finished, so no `signoff/pending`
+  rows exist yet. Global routing of run route-fb leaves an overflow of 1,132
+  on met1 to met4 and goes on to detailed routing; its antenna repair had
+  put in 6,151 diodes when this page was written (record route-fb).
+* The gated write data registers of the tone buffer (commit 97ca208) cut the
+  idle power of a trial tree to 0.168 of full load, but that netlist, 1.7%
+  larger, overflowed a global route without a tree by 11,503 on the frozen
+  outline, against 82 for the frozen netlist; a lower band and
+  routability-driven placement did not mend it. They were taken back, and
+  idle power is 0.209 of full load against 0.15 (record tree-band-97ca208).
+* The clock tree misses its insertion limit by 0.175 ns (3.675 ns). Its
+  slowest path is the ungated branch, whose heads drive their middle buffers
+  and the read gates at up to 0.90 ns of slew at the slow corner
+  (specification, section 11.1).
+* At the typical corner 316 of 7,262 clock pins see more than the sign-off's
+  150 ps of slew, up to 0.605 ns at the read gates of the tone map and the
+  erasure map, which hang on head buffers near the core's centre, and
+  0.355 ns at the root gates at the end of the 1.1 mm trunk (run
+  clkslew-fb, placement parasitics).
+* Timing repair at global route is skipped, because it put buffers over
+  macros that detailed placement could not legalize. Slack and slew after
+  routing are not known yet.
 * The cell count, 97,096 at 6 slots, is 2.6 times the 37,000 estimate. The
   only synthesis tried that meets timing maps arithmetic into many small
-  cells (record synth-settings).
+  cells (record synth-settings). Placed, the design fills its placeable area
+  to 68 to 74%, and the upper sub-band over the basis to 77 to 82%, which is
+  where global routing overflows.
 * Two mutants of 30 and four control mutants of 20 survive (run
   function-gate). Four earlier survivors lie in the second entry of the
   reconstruction descriptor queue, which no legal input fills.
@@ -126,6 +135,8 @@ the full sign-off run and the project's own scripts).
   the macro models return the old word on a collision.
 * The scan shift simulation has run on the placed netlist, not yet on a
   routed one.
-* CI takes about 30 to 42 minutes, over the 20-minute aim; timing-driven
-  global placement is most of it.
+* CI takes about 41 minutes, over the 20-minute aim; timing-driven global
+  placement is most of it.
+* The hold buffers are dlygate4sd3_1 cells (190 after the tree of route-fb,
+  0.26% of cell area), which the kit update bars.
 * The kit update and its ECO have not been started.
