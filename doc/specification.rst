@@ -661,8 +661,10 @@ The project's tree script builds every branch with the same three buffer
 stages behind its gate: head buffers a tenth of the way from the gate to
 their middle buffers, middle buffers, and leaves of about 28 sinks (16 on the
 ungated branch). The sinks are split into groups of equal count by recursive
-bisection across the longer side of each group. A branch wider than 1.5 mm
-gets four heads, one wider than 0.75 mm two, and any other one. All buffers
+bisection across the longer side of each group, and a leaf whose sinks span
+more than 200 um (half perimeter) is split into leaves on the same parent. A
+branch wider than 1.5 mm gets four heads, one wider than 0.75 mm two, and any
+other one. All buffers
 are clkbuf_16. Every SRAM clock pin has a leaf of its own. A balance script
 then puts clkbuf_16 cells behind a gate whose whole branch is early, clkbuf_2
 cells in front of middle buffers whose leaves are all early, and clkbuf_2

@@ -115,10 +115,13 @@ the full sign-off run and the project's own scripts).
   and the read gates at up to 0.90 ns of slew at the slow corner
   (specification, section 11.1).
 * At the typical corner 316 of 7,262 clock pins see more than the sign-off's
-  150 ps of slew, up to 0.605 ns at the read gates of the tone map and the
-  erasure map, which hang on head buffers near the core's centre, and
-  0.355 ns at the root gates at the end of the 1.1 mm trunk (run
-  clkslew-fb, placement parasitics).
+  150 ps of slew in the tree of route-fb (run clkslew-fb, placement
+  parasitics). The tree script now splits leaves that span over 200 um,
+  which leaves 24 on a trial of the same placement (zL2), but raises the
+  insertion delay to 3.972 ns. The 24 are the read gates of the tone map and
+  the erasure map and other lower gates, which hang on head buffers near the
+  core's centre (up to 0.605 ns), and the root gates at the end of the
+  1.1 mm trunk (0.357 ns) (record route-fb).
 * Timing repair at global route is skipped, because it put buffers over
   macros that detailed placement could not legalize. Slack and slew after
   routing are not known yet.
