@@ -93,3 +93,14 @@ those middles moved the load to the heads and made it worse.
 The tree script now splits leaves over 200 um (zL2). The other options stay
 in the script for trials, off. This change came after route-fb's tree step,
 so route-fb's database has the tree of z0.
+
+Placement made by CI
+--------------------
+
+CI's run ci-f10815e placed the frozen netlist with 4 threads (run
+place-ci4). Its cell positions differ from those of fp-ends-n, whose thread
+count is not on record, but a global route of it without a tree gave the same
+overflow of 82 (81 markers, in the upper sub-band over the basis), with the
+flow's layer adjustments and 4 threads. A full ``make signoff`` from a clean
+checkout therefore starts from a placement like the one of this record; the
+thread count is to be pinned with ``CORES`` for runs that must repeat.
