@@ -5,7 +5,9 @@ Routing of the frozen netlist (run route-fb)
 The RTL of commit 4d0947e (that of d7085c6) synthesized again to the same
 97,096 cells, on the placed database of run fp-ends-n, with the tree and
 flow scripts of this record's commit. The stages ran in a separate work
-folder: the tree step with 4 threads, global and detailed routing with 14.
+folder: the tree step with 4 threads, the first global route with 6 and
+the later ones with 14. Detailed routing did not start: the third global
+route was still in its antenna repair when the run was stopped.
 
 Global route
 ------------
@@ -38,7 +40,11 @@ The third attempt finished the global route with the same overflow of 1,132
 (pin access 392 s and routing 817 s at 14 threads). The antenna repair of
 flow/route_antennas.tcl then found 1,838 violations, put in 489 jumpers on
 456 nets, found 1,467, reported ``[WARNING GRT-0243] Unable to repair
-antennas on net with diodes`` and put in 6,151 diodes.
+antennas on net with diodes`` and put in 6,151 diodes. The incremental
+route after that repair had not ended after 60 minutes, and the run was
+stopped there, so no global-route database was written. The next tree step
+uses the leaf split below, so the global route is to be run again in any
+case.
 
 Clock tree and hold on the tree step's database
 -----------------------------------------------
