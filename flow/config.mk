@@ -132,8 +132,13 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 
-# Antennas are repaired once, with a ratio margin, after global routing
+# Antennas are repaired on the detailed routes, once, followed by one more
+# detailed route. Repair at global route (-iterations 5 -ratio_margin 30)
+# found 1,838 violations on the estimated routes and put in 489 jumpers and
+# 6,151 diodes, and its incremental route had not ended after 60 minutes
+# (run route-fb). After global routing the violations are only reported.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_antennas.tcl
 
 # ------------------------------------------------------------------------------

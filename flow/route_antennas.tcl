@@ -1,12 +1,10 @@
 # ==============================================================================
-# route_antennas.tcl  Antenna repair and slack after global routing
+# route_antennas.tcl  Antenna report and slack after global routing
 # ==============================================================================
 
 # The SRAM inputs carry gate areas from their run-time LEF copies, so nets
-# into the macros are judged too. The 30% margin leaves room for the
-# detailed router's wires, which run longer than the global routes.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# into the macros are judged too. Violations on the global routes are only
+# reported here; the repair runs on the detailed routes (flow/config.mk).
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
