@@ -114,9 +114,12 @@ export MIN_CLK_ROUTING_LAYER = met1
 
 # Global routing goes on with what overflow is left, so that the detailed
 # router and the sign-off's router check judge it. The overflow of each run
-# is in the congestion report and its record.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
-	-verbose -allow_congestion
+# is in the congestion report and its record. Five extra rounds against
+# overflow, not 30: the later rounds sent nets around the die (a 196 um net
+# over 9 mm of guides) and left -7.6 ns of setup slack at the slow corner
+# for an overflow of 1,227; with five rounds the overflow was 2,376 and the
+# slack -0.29 ns (record route-grt).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -verbose -allow_congestion
 
 # Repair at this step buffered 472 long nets and put 12 of the buffers over
 # macros, where detailed placement could not legalize them (DPL-0036, run
@@ -140,6 +143,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_antennas.tcl
+
+# Hold margin of the repair on the routed database (flow/eco_timing.tcl),
+# over the sign-off's 0.05 ns hold uncertainty
+export FLUTING_ECO_HOLD_MARGIN = 0.05
 
 # ------------------------------------------------------------------------------
 # Final

@@ -34,6 +34,8 @@ place-band     97ca208  place   6      99,753  595,979                          
 place-rd       97ca208  place   6      99,753  595,979                                4,758          tree-band-97ca208
 route-fb       2ec4ce8  groute  6      97,096  585,823   +0.840  0.00       +0.098   1,132          tree-band-97ca208
 place-ci4      f10815e  place   6      97,096  585,823                                82             route-fb
+grt-d8         d8dbde6  groute  6      97,096  585,823   -7.648  -393.681   -1.171   1,227          route-grt
+grt-i5         d8dbde6  groute  6      97,096  585,823   -0.285  -2.507     -0.298   2,376          route-grt
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ==== ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
