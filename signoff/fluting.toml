@@ -64,6 +64,15 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 # ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, and IDLE and BUSY are told from them by HTRANS[1] alone (interface datasheet, sections 2.4 and 5.1)"
+
+# ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 
@@ -77,6 +86,13 @@ scheme = "qualified"
 from   = ["u_bus_bridge.request_write", "u_bus_bridge.request_addr", "u_bus_bridge.request_wdata",
           "u_bus_bridge.answer_rdata", "u_bus_bridge.answer_error"]
 reason = "held stable while the toggle crosses and captured only after the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ahb_rst_n"]
+to     = ["u_bus_bridge.u_ahb_reset_core.stage1", "u_bus_bridge.u_ahb_reset_core.stage2"]
+modes  = ["func"]
+reason = "the AHB reset reaches the bridge's core half through a reset_sync in the core clock: asserted asynchronously, released after two core edges"
 
 [[crossing]]
 scheme = "reset"
