@@ -72,6 +72,7 @@ signoff:
 	$(MAKE) --no-print-directory flow-place FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-cts FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-route FLOW_CORES=$(CORES)
+	$(MAKE) --no-print-directory flow-eco FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-final FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-gds FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory signoff-checks

@@ -148,6 +148,10 @@ export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_antennas.tcl
 # over the sign-off's 0.05 ns hold uncertainty
 export FLUTING_ECO_HOLD_MARGIN = 0.05
 
+# Rounds of the detailed router after that repair, which routes the touched
+# nets and works again on what the flow's router left
+export FLUTING_ECO_ROUTE_ROUNDS = 10
+
 # ------------------------------------------------------------------------------
 # Final
 # ------------------------------------------------------------------------------
