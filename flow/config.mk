@@ -129,9 +129,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -verbose -allow_congestion
 # flow/global_route.tcl.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The detailed router stops after 30 rounds; what it leaves is counted by the
-# sign-off's router check
-export DETAILED_ROUTE_END_ITERATION = 30
+# The detailed router stops after two rounds, and what it leaves is counted
+# by the sign-off's router check. The global route overflows by 45,296 with
+# realistic layer adjustments (run grt-ch), and on the earlier placement
+# one round took 36 minutes and the second did not bring the violations
+# below 144,000 (record route-drt), so more rounds do not pay on this
+# placement and a full pass through sign-off fits in a working day.
+export DETAILED_ROUTE_END_ITERATION = 2
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 
@@ -140,8 +144,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 # found 1,838 violations on the estimated routes and put in 489 jumpers and
 # 6,151 diodes, and its incremental route had not ended after 60 minutes
 # (run route-fb). After global routing the violations are only reported.
+# On this pass the repair is skipped: each repair is followed by a detailed
+# route over every violation that the two rounds leave, and the antenna
+# violations are counted by the sign-off's antenna check.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_antennas.tcl
 
 # Hold margin of the repair on the routed database (flow/eco_timing.tcl),
@@ -149,8 +157,9 @@ export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_antennas.tcl
 export FLUTING_ECO_HOLD_MARGIN = 0.05
 
 # Rounds of the detailed router after that repair, which routes the touched
-# nets and works again on what the flow's router left
-export FLUTING_ECO_ROUTE_ROUNDS = 10
+# nets and works again on what the flow's router left. One round, because
+# every round goes over all the violations that the flow's router left.
+export FLUTING_ECO_ROUTE_ROUNDS = 1
 
 # ------------------------------------------------------------------------------
 # Final

@@ -5,15 +5,18 @@
 source $::env(FLUTING_FLOW)/padding.tcl
 
 # Set here, not in fastroute.tcl, because the placer reads them too and
-# inflates cells. On the placed design the overflow was 22,321 with 0.45 and
-# 0.35 on met1 and met2, 9,071 with 0.30 and 0.25, 3,127 with 0.20 and 0.15
-# and 82 with the values below (record floorplan-routability), so the
-# detailed router is left to resolve pin access on met1 and met2.
+# inflates cells. Met1 carries the cells' rails and pin landings and met2
+# their escapes, so global routing counts only part of their tracks. With
+# 0.15 and 0.10 on met1 and met2 the global route overflowed by 2,378 only,
+# but the detailed router left 151,034 violations, 77,650 of them shorts on
+# met1, and did not converge (record route-drt): those values counted tracks
+# that the detailed router cannot use. With 0.60 and 0.45 the global router
+# stopped with GRT-0229 in its sixth round against overflow (run grt-a60).
 set_routing_layers -signal met1-met4 -clock met1-met4
-set_global_routing_layer_adjustment met1 0.15
-set_global_routing_layer_adjustment met2 0.10
-set_global_routing_layer_adjustment met3 0.00
-set_global_routing_layer_adjustment met4 0.00
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
 
 # Repair at this step can stop with GRT-0183 (heap underflow) on a clock
 # net that keeps the tree's non-default rule, so clock nets take defaults

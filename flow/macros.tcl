@@ -98,14 +98,9 @@ set east [$erasure_map getBBox]
 # Channels between banks
 # ------------------------------------------------------------------------------
 
-# The placer fills narrow channels between SRAMs with logic and global
-# routing then overflows at their mouths, so they get soft blockages.
-set narrow [expr {100 * $dbu}]
-foreach {west east} [list u_bank_b0 u_bank_b1 u_bank_b1 u_bank_b2 u_bank_a0 u_bank_a1 u_bank_a1 u_bank_a2] {
-    set left  [[find_macro $west] getBBox]
-    set right [[find_macro $east] getBBox]
-    if {[$right xMin] - [$left xMax] < $narrow} {
-        set blockage [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
-        $blockage setSoft
-    }
-}
+# The 90 um channels between the banks of each row take cells. With soft
+# blockages over them they held 1 to 5% of their area after the tree, while
+# the sub-bands beside them held 60 to 89%, and detailed routing left
+# 151,034 violations (record route-drt). The data pins of each bank face
+# the band or the die's edge, so the channels carry only the address and
+# control pins on the banks' sides.
