@@ -161,6 +161,10 @@ export FLUTING_ECO_HOLD_MARGIN = 0.05
 # every round goes over all the violations that the flow's router left.
 export FLUTING_ECO_ROUTE_ROUNDS = 1
 
+# The repair runs only where the flow's router left at most this many
+# violations; on a dirtier layout the routed database goes on unchanged
+export FLUTING_ECO_MAX_VIOLATIONS = 1000
+
 # ------------------------------------------------------------------------------
 # Final
 # ------------------------------------------------------------------------------

@@ -4,124 +4,36 @@
 #
 # Runs inside the flow's environment (make flow-eco) on the routed and
 # filled 5_3_fillcell.odb and writes 5_route.odb, which the final stage
-# reads, so that a second run starts from the router's result again. One round: extracted parasitics, setup and hold repair
-# at both corners, legalization of the new and resized cells only, new
-# routes for the nets whose pins changed, fill cells again.
+# reads, so that a second run starts from the router's result again. One
+# round: extracted parasitics, setup and hold repair at both corners,
+# legalization of the new and resized cells only, new routes for the nets
+# whose pins changed, fill cells again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# The repair mends the last misses of a routed design. Its detailed route
+# goes over every violation that the flow's router left, which on a layout
+# with many takes as long as a full round of the router, so on such a
+# layout the repair is skipped and the routed database goes on unchanged.
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $report]} {
+    error "eco_timing: the router's report $report is missing"
+}
+set violations 0
+set channel [open $report r]
+while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    }
+}
+close $channel
+puts "Router violations left: $violations"
+
 load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-
-# Parasitics of the routed wires, as the final report extracts them
-proc fluting_extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+if {$violations > $::env(FLUTING_ECO_MAX_VIOLATIONS)} {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    puts "ECO skipped: $violations router violations, over $::env(FLUTING_ECO_MAX_VIOLATIONS)"
+    puts "ECO database written: 5_route.odb"
+} else {
+    source $::env(FLUTING_FLOW)/eco_repair.tcl
 }
-
-# Cell masters and places, and each net's pins, before the repair
-proc fluting_snapshot {block} {
-    set insts [dict create]
-    foreach inst [$block getInsts] {
-        lassign [$inst getLocation] x y
-        dict set insts [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-    }
-    set nets [dict create]
-    foreach net [$block getNets] {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return [list $insts $nets]
-}
-
-fluting_extract
-puts "Before the repair, extracted parasitics:"
-source $::env(FLUTING_FLOW)/corner_slack.tcl
-
-remove_fillers
-lassign [fluting_snapshot $block] old_insts old_nets
-
-global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin $::env(FLUTING_ECO_HOLD_MARGIN) -repair_tns 100 \
-    -match_cell_footprint -verbose
-
-# Only new and resized cells move: every other placed cell is locked while
-# the placer legalizes
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $old_insts $name]} {
-        continue
-    }
-    if {[lindex [dict get $old_insts $name] 0] ne [[$inst getMaster] getName]} {
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-source $::env(FLUTING_FLOW)/padding.tcl
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# A net is routed again when it is new, its pins changed, or one of its
-# cells changed master or place
-set touched 0
-foreach net [$block getNets] {
-    set sig [$net getSigType]
-    if {$sig eq "POWER" || $sig eq "GROUND"} {
-        continue
-    }
-    set name [$net getName]
-    set changed 0
-    if {![dict exists $old_nets $name]} {
-        set changed 1
-    } else {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        if {[lsort $pins] ne [dict get $old_nets $name]} {
-            set changed 1
-        } else {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                lassign [$inst getLocation] x y
-                set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-                if {$now ne [dict get $old_insts [$inst getName]]} {
-                    set changed 1
-                    break
-                }
-            }
-        }
-    }
-    if {$changed} {
-        incr touched
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-puts "ECO nets routed again: $touched"
-
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(FLUTING_ECO_ROUTE_ROUNDS) -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement
-
-fluting_extract
-puts "After the repair, extracted parasitics:"
-source $::env(FLUTING_FLOW)/corner_slack.tcl
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-puts "ECO database written: 5_route.odb"
