@@ -161,8 +161,10 @@ export FLUTING_ECO_HOLD_MARGIN = 0.05
 # every round goes over all the violations that the flow's router left.
 export FLUTING_ECO_ROUTE_ROUNDS = 1
 
-# The repair runs only where the flow's router left at most this many
-# violations; on a dirtier layout the routed database goes on unchanged
+# The repair runs only where the router's report lists at most this many
+# markers; on a dirtier layout the routed database goes on unchanged. The
+# report lists fewer markers than the router counts violations (22,449
+# against 237,001 on the first pass, record signoff-pass1).
 export FLUTING_ECO_MAX_VIOLATIONS = 1000
 
 # ------------------------------------------------------------------------------

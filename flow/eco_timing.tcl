@@ -27,12 +27,12 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
-puts "Router violations left: $violations"
+puts "Markers in the router's report: $violations"
 
 load_design 5_3_fillcell.odb 5_route.sdc
 if {$violations > $::env(FLUTING_ECO_MAX_VIOLATIONS)} {
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    puts "ECO skipped: $violations router violations, over $::env(FLUTING_ECO_MAX_VIOLATIONS)"
+    puts "ECO skipped: $violations markers in the router's report, over $::env(FLUTING_ECO_MAX_VIOLATIONS)"
     puts "ECO database written: 5_route.odb"
 } else {
     source $::env(FLUTING_FLOW)/eco_repair.tcl

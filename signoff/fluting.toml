@@ -50,7 +50,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 # The SRAM views ask for 0.04 ns transitions on address and mask pins, which
 # no cell of the kit drives; these pins are held to the SDC's limit instead
 [[timing.macro_pin]]
-name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM views' 0.04 ns transition limit is met by no cell of the kit"
 
 # ------------------------------------------------------------------------------
