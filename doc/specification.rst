@@ -582,10 +582,19 @@ Instance            Place                             Orientation           Port
 The floorplan script finds the macros by name, gives each the orientation in
 the table, and places them on the manufacturing grid. The floorplan check
 reads the placed pin positions and confirms that every bank's port 0 side faces
-the band. It adds a halo around each macro, soft placement blockages in the
-bank gaps, which are too narrow for logic, and in the two edge channels, which
-carry only wires. The unused port 1 pins of the banks and of ``u_erasure_map``
-are tied off through the gaps and the channels.
+the band. It adds a halo around each macro and soft placement blockages in
+the two edge channels, which carry only wires. The unused port 1 pins of the
+banks and of ``u_erasure_map`` are tied off through the gaps and the
+channels.
+
+Up to the first full sign-off pass the bank gaps also had soft blockages,
+as too narrow for logic. The first pass opened them to cells (record
+signoff-pass1): the cells spread over about 150,000 um2 more, but their wires
+grew, global routing overflowed by 45,296 over the basis and the upper
+sub-band, and detailed routing did not converge. A trial with the
+blockages back and the basis turned to MX, so that its port 1 faces the
+fit engine in the lower sub-band, overflowed by 15,326 against 37,508 on
+the same global route. The next pass takes that floorplan.
 
 The first trial put all three tables as islands across the band. That split
 the band into two sub-bands joined only by the channels between the islands,

@@ -129,12 +129,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -verbose -allow_congestion
 # flow/global_route.tcl.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The detailed router stops after two rounds, and what it leaves is counted
-# by the sign-off's router check. The global route overflows by 45,296 with
-# realistic layer adjustments (run grt-ch), and on the earlier placement
-# one round took 36 minutes and the second did not bring the violations
-# below 144,000 (record route-drt), so more rounds do not pay on this
-# placement and a full pass through sign-off fits in a working day.
+# The detailed router stops after its round 2, that is after three rounds,
+# and what it leaves is counted by the sign-off's router check. The global
+# route overflows by 45,296 with realistic layer adjustments (run grt-ch),
+# and on the earlier placement one round took 36 minutes and the second did
+# not bring the violations below 144,000 (record route-drt), so more rounds
+# do not pay on this placement and a full pass through sign-off fits in a
+# working day. The three rounds of the first pass left 237,001 (record
+# signoff-pass1).
 export DETAILED_ROUTE_END_ITERATION = 2
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl

@@ -10,33 +10,42 @@ are empty until the stages that give them have run. Cell area is synthesized
 standard-cell area; the SRAM macros add 2,398,316 um2. All figures rest on the
 typical-only SRAM views and are estimates where they involve the macros.
 
-============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ==== ==================
-Run            Commit   Stage   Slots  Cells   Area um2  WNS ns  TNS ns     Hold ns  Overflow  DRC  Record
-============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ==== ==================
-synth-v0       (a)      place   8      96,918  589,867   -0.13   -0.21                              synth-settings
-synth-v1       d342e3b  place   8      61,905  527,362   -5.79   -3,398.64                          synth-settings
-synth-v2       d342e3b  place   8      45,714  500,406   -11.71  -6,262.44                          synth-settings
-place-n6       342e810  place   6      92,713  563,286   -0.96   -7.34                              place-n6
-place-n6b      66fc2ce  place   6      92,713  563,286   -2.99   -260.78                            place-n6
-place-n6c      67ffcd3  place   6      99,646  595,532   +0.54   0.00                               place-n6
-ci-e4382a1     e4382a1  place   6      99,646  595,532   +0.50   0.00                               ci-clean-checkout
-ci-0ea066c     0ea066c  place   6      99,646  595,532   +0.50   0.00                               ci-clean-checkout
-backend-trial  640a525  groute  6      99,646  595,532   -0.735  -1.496     +0.10    11,207         backend-trial
-fp-islands     67ffcd3  place   6      99,646  595,532                                15,206         floorplan-routability
-fp-ends        67ffcd3  place   6      99,646  595,532                                3,085          floorplan-routability
-fp-row         67ffcd3  place   6      99,646  595,532                                24,725         floorplan-routability
-fp-ends-n      d7085c6  place   6      97,096  585,823                                9,071          floorplan-routability
-route-47753db  47753db  groute  6      97,096  585,823   +0.650  0.00       +0.096   2,065          route-47753db
-route-1d9250b  1d9250b  groute  6      97,096  585,823   +0.650  0.00       +0.096   1,648          route-47753db
-route-ccbeb65  ccbeb65  groute  6      97,096  585,823   +0.694  0.00       +0.100   1,586          route-47753db
-place-97ca208  97ca208  place   6      99,753  595,979                                11,503         tree-band-97ca208
-place-band     97ca208  place   6      99,753  595,979                                16,521         tree-band-97ca208
-place-rd       97ca208  place   6      99,753  595,979                                4,758          tree-band-97ca208
-route-fb       2ec4ce8  groute  6      97,096  585,823   +0.840  0.00       +0.098   1,132          tree-band-97ca208
-place-ci4      f10815e  place   6      97,096  585,823                                82             route-fb
-grt-d8         d8dbde6  groute  6      97,096  585,823   -7.648  -393.681   -1.171   1,227          route-grt
-grt-i5         d8dbde6  groute  6      97,096  585,823   -0.285  -2.507     -0.298   2,376          route-grt
-============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ==== ==================
+============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
+Run            Commit   Stage   Slots  Cells   Area um2  WNS ns  TNS ns     Hold ns  Overflow  DRC     Record
+============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
+synth-v0       (a)      place   8      96,918  589,867   -0.13   -0.21                                 synth-settings
+synth-v1       d342e3b  place   8      61,905  527,362   -5.79   -3,398.64                             synth-settings
+synth-v2       d342e3b  place   8      45,714  500,406   -11.71  -6,262.44                             synth-settings
+place-n6       342e810  place   6      92,713  563,286   -0.96   -7.34                                 place-n6
+place-n6b      66fc2ce  place   6      92,713  563,286   -2.99   -260.78                               place-n6
+place-n6c      67ffcd3  place   6      99,646  595,532   +0.54   0.00                                  place-n6
+ci-e4382a1     e4382a1  place   6      99,646  595,532   +0.50   0.00                                  ci-clean-checkout
+ci-0ea066c     0ea066c  place   6      99,646  595,532   +0.50   0.00                                  ci-clean-checkout
+backend-trial  640a525  groute  6      99,646  595,532   -0.735  -1.496     +0.10    11,207            backend-trial
+fp-islands     67ffcd3  place   6      99,646  595,532                                15,206            floorplan-routability
+fp-ends        67ffcd3  place   6      99,646  595,532                                3,085             floorplan-routability
+fp-row         67ffcd3  place   6      99,646  595,532                                24,725            floorplan-routability
+fp-ends-n      d7085c6  place   6      97,096  585,823                                9,071             floorplan-routability
+route-47753db  47753db  groute  6      97,096  585,823   +0.650  0.00       +0.096   2,065             route-47753db
+route-1d9250b  1d9250b  groute  6      97,096  585,823   +0.650  0.00       +0.096   1,648             route-47753db
+route-ccbeb65  ccbeb65  groute  6      97,096  585,823   +0.694  0.00       +0.100   1,586             route-47753db
+place-97ca208  97ca208  place   6      99,753  595,979                                11,503            tree-band-97ca208
+place-band     97ca208  place   6      99,753  595,979                                16,521            tree-band-97ca208
+place-rd       97ca208  place   6      99,753  595,979                                4,758             tree-band-97ca208
+route-fb       2ec4ce8  groute  6      97,096  585,823   +0.840  0.00       +0.098   1,132             tree-band-97ca208
+place-ci4      f10815e  place   6      97,096  585,823                                82                route-fb
+grt-d8         d8dbde6  groute  6      97,096  585,823   -7.648  -393.681   -1.171   1,227             route-grt
+grt-i5         d8dbde6  groute  6      97,096  585,823   -0.285  -2.507     -0.298   2,376             route-grt
+place-ch       0f9c82e  place   6      97,087  585,823   -0.543  -1.751                                signoff-pass1
+grt-a45        0f9c82e  place   6      97,087  585,823                               55,480            signoff-pass1
+grt-ch5        0f9c82e  place   6      97,087  585,823   -1.974  -18.570    -0.042   37,508            signoff-pass1
+place-mx       (b)      place   6      97,087  585,823   +1.042  0.00                                  signoff-pass1
+grt-mx         (b)      place   6      97,087  585,823   -0.777  -6.839     +0.130   15,326            signoff-pass1
+cts-ch         0f9c82e  cts     6      97,087  585,823   -0.036  -0.036     +0.090                     signoff-pass1
+grt-ch         0f9c82e  groute  6      97,087  585,823   -1.229  -25.543    -0.078   45,296            signoff-pass1
+drt-ch         0f9c82e  route   6      97,087  585,823                                         237,001 signoff-pass1
+signoff-pass1  eaa5dac  final   6      97,087  585,823   -3.368  -140.8     -0.049             35,197  signoff-pass1
+============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
 units. The back-end trial's timing is after the clock tree, with placement
@@ -44,7 +53,17 @@ parasitics: setup at the slow corner and hold at the fast one. The fp and
 place runs give the overflow of a global route of the placed design without
 a tree. The route runs give timing after the tree and its repair (placement
 parasitics) and the overflow of the flow's global route, which failed in the
-first three; route-fb went on with its overflow to detailed routing.
+first three; route-fb went on with its overflow to detailed routing. The
+rows from place-ch on are those of the first full sign-off pass: the route
+run gives the detailed router's own violation count, and signoff-pass1 the
+extracted timing of the sign-off (setup at ss, hold at ff) and the
+violations of its router check.
+
+(b) A copy of the flow at eaa5dac whose flow/macros.tcl has the soft
+blockages over the bank channels back and the basis turned to MX, placed
+at 12 threads; not committed. grt-ch5 and grt-mx ran the same global route
+(five rounds, adjustments 0.45, 0.35, 0.10 and 0.10, no tree) on the placed
+databases of place-ch and place-mx.
 
 The function runs are these.
 
@@ -52,33 +71,40 @@ The function runs are these.
 Run            Commit   Result                                                     Record
 ============== ======== ========================================================== =====================
 lead-check     48672be  lock, design, bench PASS (eleven runs, zero start fixed)   bench-zero-start
-lead-mutants   e73b8ac  mutants FAIL: 24 of 30; PASS at af09963 with r9_limits      mutants
+lead-mutants   e73b8ac  mutants FAIL: 24 of 30; PASS at af09963 with r9_limits     mutants
 lead-mutants6  342e810  coverage PASS (97.4% lines, 97.4% branches), mutants PASS  mutants
 bench-n6       67ffcd3  twelve runs PASS, latency 38 cycles, 2.000 tones per cycle
 bench-n12      66fc2ce  workload and r3 at NOTCHES = 12: latency 50 cycles
 fourstate      ec36180  no unknown control output after reset (104,393 edges)      fourstate
 scan-hook      6f9402d  eight chains traced, shift simulation SCAN PASS            scan-chains
 ci-b5e5c00     b5e5c00  CI in a clone (build linked): 6 passed, 0 failed           ci-clean-checkout
-ci-e4382a1     e4382a1  CI in a clone (build linked): flow and early FAIL           ci-clean-checkout
+ci-e4382a1     e4382a1  CI in a clone (build linked): flow and early FAIL          ci-clean-checkout
 ci-0ea066c     0ea066c  CI in a clone (build linked): 7 passed, 0 failed           ci-clean-checkout
 ci-57f15e0     57f15e0  CI from an empty build folder: 7 passed, 0 failed          ci-clean-checkout
 ci-1d9250b     1d9250b  CI from an empty build folder: 7 passed, 0 failed          ci-clean-checkout
 fourstate-gate d7085c6  no unknown control output after reset (98,596 edges)
 function-gate  1d9250b  coverage 97.5% lines, 97.2% branches; mutants 28 of 30,
                         control 16 of 20; all PASS
-tree-m6d       47753db  own tree on place-n6c: insertion 3.446 ns, skew 0.482 ns    clock-tree-builder
-scan-gate      d7085c6  fp-ends-n database: chains of 1,018/1,019 and 118 flops     scan-chains
+tree-m6d       47753db  own tree on place-n6c: insertion 3.446 ns, skew 0.482 ns   clock-tree-builder
+scan-gate      d7085c6  fp-ends-n database: chains of 1,018/1,019 and 118 flops    scan-chains
                         traced, shift simulation SCAN PASS
 power-place    640a525  idle against full-load power 0.242, FAIL                   power-idle
 power-cts      47753db  idle against full-load power 0.190 with the tree, FAIL     power-idle
 function-tg    97ca208  coverage 97.46% lines, 97.20% branches; mutants 28 of 30,  tree-band-97ca208
                         control 16 of 20; all PASS
-fourstate-tg   97ca208  no unknown control output after reset (98,596 edges)      tree-band-97ca208
+fourstate-tg   97ca208  no unknown control output after reset (98,596 edges)       tree-band-97ca208
 power-w8s10    97ca208  trial tree: idle against full-load power 0.168, FAIL       tree-band-97ca208
 power-fb       2ec4ce8  4_cts of route-fb: idle against full-load power 0.209,     tree-band-97ca208
                         FAIL
-clkslew-fb     2ec4ce8  4_cts of route-fb at the typical corner: 316 of 7,262     route-fb
+clkslew-fb     2ec4ce8  4_cts of route-fb at the typical corner: 316 of 7,262      route-fb
                         clock pins over 150 ps of slew
-hold-fb        2ec4ce8  4_cts of route-fb: hold buffers 0.26% of cell area, PASS  route-fb
+hold-fb        2ec4ce8  4_cts of route-fb: hold buffers 0.26% of cell area, PASS   route-fb
 ci-f10815e     f10815e  CI from an empty build folder: 7 passed, 0 failed          ci-clean-checkout
+ci-0f9c82e     0f9c82e  CI from an empty build folder, CI_CORES=2, beside the      ci-clean-checkout
+                        first pass: 7 passed, 0 failed in 69 minutes
+signoff-pass1  eaa5dac  make signoff: SIGNOFF FAIL, 22 checks passed; scan shift,  signoff-pass1
+                        four-state and floorplan PASS; tree, idle power FAIL
+signoff-elec   b2294a6  electrical alone on the final database of signoff-pass1:   signoff-pass1
+                        FAIL, 3,123 slew and 81 capacitance misses at ss
 ============== ======== ========================================================== =====================
+
