@@ -89,10 +89,13 @@ The test command is `make ci`, which runs these steps and ends with a
 Other targets: `make check` (lock, design and bench only), `make mutants`,
 `make cases` (regenerate the test cases), `make flow-synth`,
 `make flow-floorplan`, `make flow-place`, `make flow-cts`, `make flow-route`,
-`make flow-clock-tree` and `make flow-hold-buffers` (skew, insertion and
-hold-buffer share of a stage, `FLOW_STAGE=4_cts`), `make power-idle` (idle
-against full-load power of a stage) and `make signoff` (the level to GDS,
-the full sign-off run and the project's own scripts).
+`make flow-eco` (repair on the routed database, skipped on a layout whose
+router report lists over 1,000 markers), `make flow-final`, `make flow-gds`,
+`make flow-routed-image`, `make flow-clock-tree` and `make flow-hold-buffers`
+(skew, insertion and hold-buffer share of a stage, `FLOW_STAGE=4_cts`),
+`make power-idle` (idle against full-load power of a stage) and
+`make signoff` (the level to GDS, the full sign-off run and the project's
+own scripts; 231 minutes with `CORES=14` in run signoff-pass1).
 
 ## Layout of the repository
 
@@ -105,7 +108,7 @@ the full sign-off run and the project's own scripts).
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | OpenROAD-flow-scripts settings and the project's hook scripts |
 | scripts/ | floorplan check, four-state run, CI steps |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configuration, the locked limits and the pending list of open misses |
 | doc/ | specification, interface datasheet, design review table |
 | runs/ | run table and run records |
 
