@@ -99,3 +99,9 @@ min = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 52
+
+# Outline fixed at RTL freeze (4d0947e): die 2,250.32 x 1,701.96 um
+[[goal]]
+figure = "die_area_um2"
+min = 3829000
+max = 3831000
