@@ -574,8 +574,8 @@ Instance            Place                             Orientation           Port
 ``u_bank_a2``
 ``u_tone_map``      Band, west end                    MX                    Port 1 east to ingress, port 0
                                                                             controls west to the edge channel
-``u_basis``         Band, middle island               R0                    Port 1 to the upper sub-band (fit
-                                                                            engine), port 0 to the lower
+``u_basis``         Band, middle island               MX                    Port 1 to the lower sub-band (fit
+                                                                            engine), port 0 to the upper
 ``u_erasure_map``   Band, east end                    MX                    Port 0 west and up, to the band
 =================== ================================= ===================== ===================================
 
@@ -587,14 +587,15 @@ the two edge channels, which carry only wires. The unused port 1 pins of the
 banks and of ``u_erasure_map`` are tied off through the gaps and the
 channels.
 
-Up to the first full sign-off pass the bank gaps also had soft blockages,
-as too narrow for logic. The first pass opened them to cells (record
-signoff-pass1): the cells spread over about 150,000 um2 more, but their wires
-grew, global routing overflowed by 45,296 over the basis and the upper
-sub-band, and detailed routing did not converge. A trial with the
+The gaps between the banks also have soft blockages, as too narrow for
+logic. The first full sign-off pass opened them to cells, with the basis in
+R0 (record signoff-pass1): the cells spread over about 150,000 um2 more, but
+their wires grew, global routing overflowed by 45,296 over the basis and the
+upper sub-band, and detailed routing did not converge. A trial with the
 blockages back and the basis turned to MX, so that its port 1 faces the
 fit engine in the lower sub-band, overflowed by 15,326 against 37,508 on
-the same global route. The next pass takes that floorplan.
+the same global route (runs grt-mx and grt-ch5), and this floorplan took
+both.
 
 The first trial put all three tables as islands across the band. That split
 the band into two sub-bands joined only by the channels between the islands,

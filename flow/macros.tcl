@@ -66,8 +66,13 @@ put_macro [find_macro u_bank_a2]   [expr {[$core xMax] - $bank_width}] $south MX
 # ------------------------------------------------------------------------------
 
 # Tone map at the west end of the band and erasure map at the east end, so
-# that only the basis stands in the band's middle, between the fit engine
-# above and the read path below. An island at each end of the band as well
+# that only the basis stands in the band's middle. The basis is turned MX,
+# so that its port 1 faces the fit engine in the lower sub-band and its
+# port 0 the read path to reconstruction in the upper one, and the logic
+# spreads over both sub-bands: in a trial with the channel blockages, the
+# global route's overflow fell from 37,508 with R0 to 15,326 (runs grt-ch5
+# and grt-mx) and placed slack at the slow corner rose from -0.543 to
+# +1.042 ns (runs place-ch and place-mx). An island at each end of the band as well
 # overflowed global routing (record floorplan-routability). A 40 um channel
 # to the core edge takes the side pins that face it.
 set tone_map    [find_macro u_tone_map]
@@ -84,7 +89,7 @@ proc band_bottom {inst middle} {
 set basis_x   [expr {([$core xMin] + [$core xMax] - [[$basis getMaster] getWidth]) / 2}]
 set erasure_x [expr {[$core xMax] - $channel - [[$erasure_map getMaster] getWidth]}]
 put_macro $tone_map    [expr {[$core xMin] + $channel}] [band_bottom $tone_map $band_middle]    MX
-put_macro $basis       $basis_x                          [band_bottom $basis $band_middle]       R0
+put_macro $basis       $basis_x                          [band_bottom $basis $band_middle]       MX
 put_macro $erasure_map $erasure_x                        [band_bottom $erasure_map $band_middle] MX
 
 # The edge channels carry wires. Their blockages are soft, because a hard
@@ -98,9 +103,17 @@ set east [$erasure_map getBBox]
 # Channels between banks
 # ------------------------------------------------------------------------------
 
-# The 90 um channels between the banks of each row take cells. With soft
-# blockages over them they held 1 to 5% of their area after the tree, while
-# the sub-bands beside them held 60 to 89%, and detailed routing left
-# 151,034 violations (record route-drt). The data pins of each bank face
-# the band or the die's edge, so the channels carry only the address and
-# control pins on the banks' sides.
+# The 90 um channels between the banks of each row carry wires only, under
+# soft blockages. Opened to cells, they spread the logic over about
+# 150,000 um2 more, but global routing overflowed by 55,480 against 22,321
+# in the same global-route trial (run grt-a45), and detailed routing did
+# not converge (record signoff-pass1).
+set narrow [expr {100 * $dbu}]
+foreach {west east} [list u_bank_b0 u_bank_b1 u_bank_b1 u_bank_b2 u_bank_a0 u_bank_a1 u_bank_a1 u_bank_a2] {
+    set left  [[find_macro $west] getBBox]
+    set right [[find_macro $east] getBBox]
+    if {[$right xMin] - [$left xMax] < $narrow} {
+        set blockage [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+        $blockage setSoft
+    }
+}

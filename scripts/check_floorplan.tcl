@@ -175,7 +175,7 @@ set expected {
     u_bank_a0     dout0* north  addr0* east
     u_bank_a1     dout0* north  addr0* west
     u_bank_a2     dout0* north  addr0* west
-    u_basis       dout0* south  dout1* north
+    u_basis       dout0* north  dout1* south
     u_tone_map    din0*  north  addr1* east
     u_erasure_map din0*  north  addr0* west
 }
