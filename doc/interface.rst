@@ -557,7 +557,7 @@ flip-flop shifts and the reset pins reach the flip-flops directly. Eight
 chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
 east edge. They are stitched by location after placement. No chain mixes the
 two clock domains, and no chain ends on the first stage of a synchronizer.
-Chain 0 holds the ``ahb_clk`` flip-flops and chains 1 to 7 share the
+Chain 7 holds the ``ahb_clk`` flip-flops and chains 0 to 6 share the
 ``core_clk`` flip-flops. The SRAM macros and the latches inside the clock
 gates are not in the chains. The chain lengths are given by the scan report
 of the stitched netlist.

@@ -769,8 +769,8 @@ grid script and are checked by the static IR analysis of the sign-off.
 
 Eight scan chains are stitched by location after placement, from
 ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. A chain
-never mixes the two clock domains. Chain 0 holds the ``ahb_clk`` flip-flops,
-and chains 1 to 7 share the ``core_clk`` flip-flops with lengths equal to
+never mixes the two clock domains. Chain 7 holds the ``ahb_clk`` flip-flops,
+and chains 0 to 6 share the ``core_clk`` flip-flops with lengths equal to
 within one. No chain ends on the first stage of a synchronizer, so that no
 output port carries a signal that can be metastable in functional mode.
 

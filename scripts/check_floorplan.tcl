@@ -298,6 +298,24 @@ foreach {variable value} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
     check "flow $variable ($value)" $found [expr {$found eq $value}]
 }
 
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# The SDCs time scan_in[7] and scan_out[7] in the AHB domain and the other
+# chain ports in the core domain
+set chain_domains {}
+set chain_file [open $results/scan_chains.txt]
+foreach line [split [read $chain_file] "\n"] {
+    if {[regexp {^chain (\d+) (\S+) \d+$} $line -> k domain]} {
+        lappend chain_domains $k $domain
+    }
+}
+close $chain_file
+set expected_domains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 ahb_clk}
+set chain_domains [lsort -stride 2 -integer $chain_domains]
+check "chain domains (7 ahb_clk, 0 to 6 core_clk)" [dict get [dict merge {7 none} $chain_domains] 7] [expr {$chain_domains eq $expected_domains}]
+
 puts ""
 if {$misses} {
     puts "Floorplan check: $misses misses"
