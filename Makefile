@@ -10,6 +10,7 @@ RTL_FILES   = $(sort $(wildcard rtl/*.v))
 MODEL_FILES = $(sort $(wildcard tb/models/*.v))
 
 include flow/Makefile.inc
+include eco/Makefile.inc
 
 .PHONY: all lint cases cases-check check mutants fourstate scan-check scan-shift ci signoff signoff-checks clean
 
