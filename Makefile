@@ -83,7 +83,7 @@ signoff-checks:
 	status=0; \
 	signoff run signoff/fluting.toml --out build/signoff/fluting -j $(CORES) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
-	for check in fourstate flow-check-floorplan flow-clock-tree flow-hold-buffers power-idle; do \
+	for check in fourstate flow-check-floorplan flow-clock-tree flow-sram-pins flow-hold-buffers power-idle; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -48,10 +48,11 @@ lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 # The SRAM views ask for 0.04 ns transitions on address and mask pins, which
-# no cell of the kit drives; these pins are held to the SDC's limit instead
+# no cell of the kit drives. The flow holds every data and control input of
+# the macros to 0.15 ns at ss, and the project's SRAM pin check reports it.
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM views' 0.04 ns transition limit is met by no cell of the kit"
+reason = "the SRAM views' 0.04 ns transition limit is met by no cell of the kit; the flow holds these pins to 0.15 ns at ss, so their timing is extrapolated from 40 ps"
 
 # ------------------------------------------------------------------------------
 # Scan
