@@ -657,15 +657,49 @@ Branch               Sinks
 ``u_gate_recon``     ``reconstruction``
 ``u_gate_stats``     Statistics of ``impulse_detector``, ``erasure_unit``
 ``u_gate_regs``      Configuration and notch registers of ``reg_file``, open on a register write
-``u_gate_free``      Input registers, framing, gate enables, the rest of ``reg_file``, core half
-                     of ``bus_bridge``, ``tone_buffer``, table port registers, SRAM clock pins,
-                     and the read-capture gate of every SRAM wrapper
+``u_gate_free``      Registers that see every edge (below) and the lower gates of the next table
 ==================== ==============================================================================
 
-Each read-capture gate opens in the cycle after a read of its SRAM and clocks
-only that wrapper's read data registers. It hangs on the least loaded head
-buffer of the ungated branch and drives one clkbuf_16 beside it, which
-drives leaves of its own.
+The registers left on the ungated branch are the reset synchronizer of the
+core, the input valid and start flags and the framing state of ``ingress``
+(age, open, halted, used, descriptor and framing events), the chip selects,
+write enables, wait and answer state, status and interrupt of ``reg_file``,
+the core half of ``bus_bridge`` with its synchronizers and its request capture
+(the receiving end of the qualified crossing from the AHB half), the bank
+chip selects and read bank of ``tone_buffer``, and the read-pending flags of
+the SRAM wrappers. These are 144 flip-flops in the elaborated RTL. Everything
+else on the ungated branch sits behind one of the lower gates in the table
+below.
+
+====================================== ===========================================================
+Lower gates on ``u_gate_free``         Sinks, and when the gate opens
+====================================== ===========================================================
+``u_read_gate`` of each SRAM wrapper   Read data registers, in the cycle after a read
+``u_clk0_gate``, ``u_clk1_gate`` of    The macro's port clock pin and a flag of the last chip
+each SRAM wrapper                      select, in each cycle whose chip select (a register loaded
+                                       the cycle before) is active and in the cycle after, so that
+                                       the macro latches its deselect as on a free clock
+``tone_buffer`` ``g_din[k].u_gate_a``, Write data of bank A or B, one gate for each 32-bit slice,
+``g_din[k].u_gate_b``                  on a write to that bank
+``tone_buffer`` ``u_port_gate_a``,     Address and write enable of bank A or B, on an access to
+``u_port_gate_b``                      that bank
+``ingress`` ``u_in_data_gate``         Input tones and DTU, with ``in_valid``
+``reg_file`` ``u_counter_gate``        Event counters, on an event and while the core is in reset
+``reg_file`` ``u_tone_map_port_gate``, Table port address and data, with a bus request or a
+``u_basis_port_gate``,                 waiting access, and for the basis and the erasure map also
+``u_erasure_port_gate``                with a reconstruction read or a log write
+``reg_file`` ``u_answer_gate``         Register answer, with a bus request or a table write
+``bus_bridge`` ``u_answer_gate``       Held answer to the AHB half, when a live request is answered
+====================================== ===========================================================
+
+Every enable of a lower gate is a register output, an OR or AND of a few
+register outputs, or ``in_valid``, which arrives at its 5.3 ns input delay,
+so it settles well before the edge that the gate passes. Where a gate's
+enable is wider than its registers' load enable, the registers keep their own
+load enable as well. Each lower gate is a ``clock_gate`` with ``test_mode``,
+so scan shift opens it. Each hangs on the least loaded head buffer of the
+ungated branch and drives one clkbuf_16 beside it, which drives leaves of its
+own.
 
 The project's tree script builds every branch with the same three buffer
 stages behind its gate: head buffers a tenth of the way from the gate to
@@ -742,18 +776,31 @@ power over the upstream slot of the frame, with symbols back to back, and idle
 power P_idle is that over the rest of the frame. The figure is
 P_idle / P_full <= 0.15, from the activity of the workload run. Run
 power-fb measured 0.209 on the database after the clock tree of run route-fb
-(record tree-band-97ca208), so the limit is not met yet. Gating the tone
-buffer's write data registers brought a trial tree to 0.168, but that
-netlist did not route on the frozen outline and was taken back.
+(record tree-band-97ca208), and the final database of run signoff-pass1
+0.223 (7.306 mW idle against 32.797 mW, 4.867 mW of it in the clock group,
+record signoff-pass1), so the limit is not met yet. About 600 flip-flops and
+the clock pins of all nine SRAM macros then ran on the ungated branch.
+
+The ungated branch now keeps 144 flip-flops and no SRAM clock pin, against 601
+flip-flops and eleven SRAM clock pins before (counts by clock net of the RTL
+elaborated by yosys without mapping). The tone buffer's write data registers
+are gated by bank and slice again (they brought a trial tree to 0.168 before,
+in a netlist that did not route on the frozen outline for floorplan reasons),
+its address registers by bank, and the table port, answer and counter
+registers of ``reg_file``, the input data registers of ``ingress`` and the
+held answer of ``bus_bridge`` by their load events. The macros' clock pins
+take an edge only in a cycle with an access and in the cycle after the last
+one. The idle figure of this RTL will be measured on the next routed database.
 
 The gates at the root stop the front, reconstruction, statistics and register
 groups at idle, except for the few cycles of a table access. At idle only the
 trunk, the gates' clock pins, the ungated branch with its flip-flops and the
-macro clock pins keep switching, so the ungated group is kept to the sinks
-listed in 11.1. The register gate and the SRAM read-capture gates took about
-570 registers off the ungated branch, after the first measurement on the
-placed design gave P_idle / P_full = 0.242 with about 1,140 ungated registers
-(run power-place, ideal clocks).
+lower gates' clock pins keep switching, so the ungated group is kept to the
+sinks listed in 11.1. The SRAM macros' clock pins stop at idle too. The
+register gate and the SRAM read-capture gates took about 570 registers off the
+ungated branch, after the first measurement on the placed design gave P_idle /
+P_full = 0.242 with about 1,140 ungated registers (run power-place, ideal
+clocks).
 
 Static IR drop must be within 3% of the supply on each rail, taking 5 mW for
 each 512x32 macro and 3 mW for each 1024x8 macro. The seven 512x32 macros draw

@@ -220,12 +220,22 @@ module bus_bridge (
         end
     end
 
-    // Answer capture
-    always @(posedge core_clk) begin
-        if (bus_ack && core_live) begin
-            answer_rdata <= bus_rdata;
-            answer_error <= bus_error;
-        end
+    // Answer capture. The held answer takes a clock only when the register
+    // file answers a live request; both terms are registers. The request
+    // capture above stays on the ungated clock as the receiving end of the
+    // qualified crossing from the AHB half.
+    wire answer_clk;
+
+    clock_gate u_answer_gate (
+        .clk       (core_clk),
+        .enable    (bus_ack && core_live),
+        .test_mode (test_mode),
+        .gclk      (answer_clk)
+    );
+
+    always @(posedge answer_clk) begin
+        answer_rdata <= bus_rdata;
+        answer_error <= bus_error;
     end
 
     assign ahb_rdata = answer_rdata;

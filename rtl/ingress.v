@@ -8,6 +8,7 @@ module ingress #(
     input  wire                  clk,
     input  wire                  gclk,
     input  wire                  rst_n,
+    input  wire                  test_mode,
 
     // Tone input
     input  wire                  in_valid,
@@ -100,10 +101,21 @@ module ingress #(
         end
     end
 
-    always @(posedge clk) begin
-        if (in_valid)
-            in_tones_reg <= {in_tone1_q, in_tone1_i, in_tone0_q, in_tone0_i};
-        if (in_valid & in_sos)
+    // The tone and DTU registers take a clock only with in_valid, which
+    // arrives at the port's input delay, well before the edge. The valid and
+    // start flags above see every edge.
+    wire in_data_clk;
+
+    clock_gate u_in_data_gate (
+        .clk       (clk),
+        .enable    (in_valid),
+        .test_mode (test_mode),
+        .gclk      (in_data_clk)
+    );
+
+    always @(posedge in_data_clk) begin
+        in_tones_reg <= {in_tone1_q, in_tone1_i, in_tone0_q, in_tone0_i};
+        if (in_sos)
             in_dtu_reg <= in_dtu;
     end
 

@@ -8,6 +8,7 @@ module reg_file #(
     input  wire                  clk,
     input  wire                  gclk,
     input  wire                  rst_n,
+    input  wire                  test_mode,
     output wire                  write_clock_en,
 
     // Register bus
@@ -212,7 +213,19 @@ module reg_file #(
     reg [15:0] drop_sos;
     reg [15:0] incomplete;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The counters take a clock only on an event, which comes from a
+    // register of the ingress, and while the core is in reset, so that they
+    // see an edge with their reset asserted as the root gates do
+    wire counter_clk;
+
+    clock_gate u_counter_gate (
+        .clk       (clk),
+        .enable    (evt_drop_beat || evt_drop_sos || evt_incomplete || !rst_n),
+        .test_mode (test_mode),
+        .gclk      (counter_clk)
+    );
+
+    always @(posedge counter_clk or negedge rst_n) begin
         if (!rst_n) begin
             drop_beats <= 16'd0;
             drop_sos   <= 16'd0;
@@ -296,7 +309,19 @@ module reg_file #(
         end
     end
 
-    always @(posedge clk) begin
+    // The port's address and data take a clock only while a bus access is
+    // presented or waiting: both are registers, so the gate's enable is a
+    // superset of the load enable that settles early in the cycle
+    wire tone_map_port_clk;
+
+    clock_gate u_tone_map_port_gate (
+        .clk       (clk),
+        .enable    (bus_req || tone_map_waiting),
+        .test_mode (test_mode),
+        .gclk      (tone_map_port_clk)
+    );
+
+    always @(posedge tone_map_port_clk) begin
         if (tone_map_start) begin
             tmap0_addr <= bus_addr[9:0];
             tmap0_din  <= bus_wdata[7:0];
@@ -341,14 +366,25 @@ module reg_file #(
         end
     end
 
-    always @(posedge clk) begin
+    // Address and data take a clock only on a reconstruction read or while
+    // a bus access is presented or waiting, all from registers
+    wire basis_port_clk;
+
+    clock_gate u_basis_port_gate (
+        .clk       (clk),
+        .enable    (basis_rd_en || bus_req || basis_waiting),
+        .test_mode (test_mode),
+        .gclk      (basis_port_clk)
+    );
+
+    always @(posedge basis_port_clk) begin
         if (basis_rd_en)
             basis0_addr <= basis_rd_addr;
         else if (basis_start)
             basis0_addr <= bus_addr[8:0];
     end
 
-    always @(posedge clk) begin
+    always @(posedge basis_port_clk) begin
         if (basis_start)
             basis0_din <= bus_wdata;
     end
@@ -389,7 +425,18 @@ module reg_file #(
         end
     end
 
-    always @(posedge clk) begin
+    // Address and data take a clock only on a log write or while a bus read
+    // is presented or waiting, all from registers
+    wire erasure_port_clk;
+
+    clock_gate u_erasure_port_gate (
+        .clk       (clk),
+        .enable    (log_en || bus_req || erasure_waiting),
+        .test_mode (test_mode),
+        .gclk      (erasure_port_clk)
+    );
+
+    always @(posedge erasure_port_clk) begin
         if (log_en) begin
             emap0_addr <= log_addr;
             emap0_din  <= log_data;
@@ -442,7 +489,18 @@ module reg_file #(
         end
     end
 
-    always @(posedge clk) begin
+    // The answer register takes a clock only with a request on the bus or a
+    // table write on the pins, from registers
+    wire answer_clk;
+
+    clock_gate u_answer_gate (
+        .clk       (clk),
+        .enable    (bus_req || !tmap0_csb || basis_on_pins),
+        .test_mode (test_mode),
+        .gclk      (answer_clk)
+    );
+
+    always @(posedge answer_clk) begin
         if (register_done)
             register_answer <= (rejected || bus_write) ? 32'd0 : register_value;
         else if (write_done)

@@ -28,10 +28,47 @@ module sram_512x32 #(
     reg         read0_pending;
     reg         read1_pending;
 
+    // Macro clocks. Each port's clock pin takes the edge of every access and
+    // the edge after the last one, which latches the deselect, so the macro
+    // idles deselected as it would on a free clock. Every user drives csb0
+    // and csb1 from a register loaded in the cycle before the access, so the
+    // gate enables settle early in the cycle.
+    wire clk0;
+    reg  port0_selected;
+
+    clock_gate u_clk0_gate (
+        .clk       (clk),
+        .enable    (!csb0 || port0_selected),
+        .test_mode (test_mode),
+        .gclk      (clk0)
+    );
+
+    always @(posedge clk0 or negedge rst_n) begin
+        if (!rst_n)
+            port0_selected <= 1'b0;
+        else
+            port0_selected <= !csb0;
+    end
+
     // Port 1 tie-off when unused
     generate
         if (USE_PORT1) begin : g_port1
-            assign clk1      = clk;
+            reg port1_selected;
+
+            clock_gate u_clk1_gate (
+                .clk       (clk),
+                .enable    (!csb1 || port1_selected),
+                .test_mode (test_mode),
+                .gclk      (clk1)
+            );
+
+            always @(posedge clk1 or negedge rst_n) begin
+                if (!rst_n)
+                    port1_selected <= 1'b0;
+                else
+                    port1_selected <= !csb1;
+            end
+
             assign csb1_pin  = csb1;
             assign addr1_pin = addr1;
         end else begin : g_no_port1
@@ -43,7 +80,7 @@ module sram_512x32 #(
 
     // Macro
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-        .clk0   (clk),
+        .clk0   (clk0),
         .csb0   (csb0),
         .web0   (web0),
         .wmask0 (4'b1111),

@@ -27,6 +27,10 @@ module tone_buffer (
     // Each bank has one register set beside its macros. Address and data load
     // only on an access to that bank, and a write wins over a read of the
     // same bank.
+    //
+    // Only the chip selects see every edge. The rest of each register set
+    // sits behind gates that open on an access to the bank, and each macro
+    // takes a clock edge only when its chip select is active (sram_512x32).
     wire        a_write;
     wire        a_read;
     wire        b_write;
@@ -34,11 +38,11 @@ module tone_buffer (
     reg         a_csb;
     reg         a_web;
     reg  [8:0]  a_addr;
-    reg  [95:0] a_din;
+    wire [95:0] a_din;
     reg         b_csb;
     reg         b_web;
     reg  [8:0]  b_addr;
-    reg  [95:0] b_din;
+    wire [95:0] b_din;
 
     assign a_write = wr_en & ~wr_bank;
     assign a_read  = rd_en & ~rd_bank & ~a_write;
@@ -55,20 +59,74 @@ module tone_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        if (a_write | a_read) begin
-            a_web  <= a_read;
-            a_addr <= a_write ? wr_addr : rd_addr;
-        end
-        if (a_write)
-            a_din <= wr_data;
-        if (b_write | b_read) begin
-            b_web  <= b_read;
-            b_addr <= b_write ? wr_addr : rd_addr;
-        end
-        if (b_write)
-            b_din <= wr_data;
+    // The address and write-enable registers take a clock only on an access
+    // to their bank. The enables are shallow functions of the writer's and
+    // reader's registers, so they settle early in the cycle.
+    wire a_port_clk;
+    wire b_port_clk;
+
+    clock_gate u_port_gate_a (
+        .clk       (clk),
+        .enable    (a_write | a_read),
+        .test_mode (test_mode),
+        .gclk      (a_port_clk)
+    );
+
+    clock_gate u_port_gate_b (
+        .clk       (clk),
+        .enable    (b_write | b_read),
+        .test_mode (test_mode),
+        .gclk      (b_port_clk)
+    );
+
+    always @(posedge a_port_clk) begin
+        a_web  <= a_read;
+        a_addr <= a_write ? wr_addr : rd_addr;
     end
+
+    always @(posedge b_port_clk) begin
+        b_web  <= b_read;
+        b_addr <= b_write ? wr_addr : rd_addr;
+    end
+
+    // The write data registers take a clock only on a write to their bank,
+    // one gate for the slice beside each macro. Held otherwise, they are the
+    // largest group of registers on the ungated clock.
+    wire [2:0] a_din_clk;
+    wire [2:0] b_din_clk;
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < 3; slice = slice + 1) begin : g_din
+            clock_gate u_gate_a (
+                .clk       (clk),
+                .enable    (a_write),
+                .test_mode (test_mode),
+                .gclk      (a_din_clk[slice])
+            );
+
+            clock_gate u_gate_b (
+                .clk       (clk),
+                .enable    (b_write),
+                .test_mode (test_mode),
+                .gclk      (b_din_clk[slice])
+            );
+
+            reg [31:0] a_slice;
+            reg [31:0] b_slice;
+
+            always @(posedge a_din_clk[slice]) begin
+                a_slice <= wr_data[32*slice +: 32];
+            end
+
+            always @(posedge b_din_clk[slice]) begin
+                b_slice <= wr_data[32*slice +: 32];
+            end
+
+            assign a_din[32*slice +: 32] = a_slice;
+            assign b_din[32*slice +: 32] = b_slice;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Macros
