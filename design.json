@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=r1_bank_switch",
-      "+test=r2_idle_tables",
+      "+test=r2_table_ports",
       "+test=r3_all_notches",
       "+test=r4_interferer",
       "+test=r5_gap_limit",

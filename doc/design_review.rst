@@ -48,7 +48,7 @@ in the run table. In the last column ``test=NAME`` names a testbench run.
        ``reg_file``, which is on the ungated branch, so a table access needs
        no gate to open. Wait states are bounded at 12 (specification,
        section 7.1).
-     - ``test=r2_idle_tables``
+     - ``test=r2_table_ports``
    * - R3
      - The two inverse Gram words of a slot come through basis port 1 at one
        word a cycle, so a solve of one notch a cycle could not be fed (30

@@ -77,6 +77,18 @@ DECISION_WINDOW = 70
 OUTPUT_LATENCY  = 52
 AHB_RATIO       = 1.5
 
+# Cycles from a table write's release to the stream's read of the entry it
+# writes, tried in turn by the port-sharing run. A write reaches port 0 in
+# the cycle of the read at a lead of 6 to 7 on the tone map and 3 to 4 on
+# the basis, as the phase of ahb_clk moves it by a cycle. Symbols of that run
+# stand far enough apart that reconstruction has left basis port 0 before
+# the next one comes in.
+TONE_LEAD       = (5, 6, 7, 8)
+BASIS_LEAD      = (2, 3, 4, 5)
+TONE_SWEEPS     = 1
+BASIS_SWEEPS    = 4
+SWEEP_SPACING   = 2400
+
 # The first access after an AHB reset also waits while the bridge halves
 # agree on their toggles again, and behind a table access left pending.
 AFTER_AHB_RESET = 24
@@ -106,6 +118,10 @@ NOTCHES = read_notches()
 
 def pilot_tones():
     return [PILOT_FIRST + PILOT_PERIOD * j for j in range(2048 // PILOT_PERIOD)]
+
+
+def pilot_beats():
+    return [tone // 2 for tone in pilot_tones()]
 
 
 class Slot:
@@ -753,8 +769,8 @@ def r1_bank_switch():
     return case
 
 
-def r2_idle_tables():
-    case = Case("r2_idle_tables", 31)
+def r2_table_ports():
+    case = Case("r2_table_ports", 31)
     rng = case.rng
     reg = lambda offset: fm.REG_BASE + offset
 
@@ -829,6 +845,27 @@ def r2_idle_tables():
     case.write(fm.BASIS_BASE + 4 * 500, 0x0BADF00D, at=quiet + 4000)
     case.read(fm.BASIS_BASE + 4 * 500)
     case.read(fm.ERASURE_MAP_BASE + 4, at=quiet + 6000)
+
+    # rewrites that meet the stream's reads of the same entry or word
+    tone_map = plan.tone_map()
+    tone_map[1020] = 0x33
+    busy = starts_from(quiet + 8000, 1)
+    for index in range(1, TONE_SWEEPS + BASIS_SWEEPS):
+        busy.append(busy[-1] + SWEEP_SPACING)
+    for index, start in enumerate(busy):
+        case.send(start, make_symbol(rng, plan, interferers=draw(sources)), 0x21 + index)
+        if index < TONE_SWEEPS:
+            for number, entry in enumerate(pilot_beats()):
+                lead = TONE_LEAD[(number + index) % len(TONE_LEAD)]
+                case.write(fm.TONE_MAP_BASE + 4 * entry, tone_map[entry], at=start + entry - lead)
+        else:
+            for number, slot in enumerate(plan.slots[:2]):
+                lead = BASIS_LEAD[(2 * index + number) % len(BASIS_LEAD)]
+                beat = slot.monitors[0] // 2
+                word = slot.base + beat - slot.start
+                case.write(fm.BASIS_BASE + 4 * word, slot.words[beat - slot.start], at=start + beat - lead)
+        case.reg_read(fm.LAST_PILOT, at=start + 1023 + 100)
+        case.reg_read(fm.LAST_RESID)
     complete(case)
     check_erasures(case, [])
     return case
@@ -1469,7 +1506,7 @@ def r9_limits():
     return case
 
 
-RUNS = [workload, r1_bank_switch, r2_idle_tables, r3_all_notches, r4_interferer, r5_gap_limit,
+RUNS = [workload, r1_bank_switch, r2_table_ports, r3_all_notches, r4_interferer, r5_gap_limit,
         r6_warmup, r7_core_reset, r7_ahb_reset, r8_framing, notch_move, r9_limits]
 
 

@@ -4,8 +4,10 @@
 
 // Same pins and timing as the kit's model: inputs are sampled at the rising
 // edge, the array is written and read at the falling edge, and read data is
-// unknown from just after the rising edge until the falling edge. It prints
-// nothing, so that long testbench runs stay fast.
+// unknown from just after the rising edge until the falling edge. A port-1
+// read of the address that port 0 writes in the same cycle returns X on the
+// written bytes and prints a warning, where the kit's model only warns. It
+// prints nothing else, so that long testbench runs stay fast.
 
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
     input  wire             clk0,
@@ -32,6 +34,14 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     reg [8:0]       addr1_reg;
 
     integer lane;
+    integer read_lane;
+    integer collisions;
+    reg     settled;
+
+    initial begin
+        collisions = 0;
+        settled    = 1'b0;
+    end
 
     // Port 0
     always @(posedge clk0 or negedge clk0) begin
@@ -61,8 +71,26 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
             addr1_reg <= addr1;
             dout1     <= {32{1'bx}};
         end else begin
-            if (!csb1_reg)
+            // Pins are judged only after both ports have been seen idle,
+            // since two-state simulators start them at zero before reset.
+            if (csb0_reg === 1'b1 && csb1_reg === 1'b1)
+                settled = 1'b1;
+
+            if (!csb1_reg) begin
                 dout1 <= mem[addr1_reg];
+
+                // Collision with a port-0 write
+                if (settled && !csb0_reg && !web0_reg && addr0_reg == addr1_reg) begin
+                    for (read_lane = 0; read_lane < 4; read_lane = read_lane + 1) begin
+                        if (wmask0_reg[read_lane])
+                            dout1[read_lane*8 +: 8] <= 8'bxxxxxxxx;
+                    end
+                    collisions = collisions + 1;
+                    if (collisions <= 10)
+                        $display("WARNING %m: port 0 writes and port 1 reads address %0d in one cycle at %0t, read data X",
+                                 addr1_reg, $time);
+                end
+            end
         end
     end
 
