@@ -365,6 +365,7 @@ class Fluting:
             self.erase_run = 0
 
         # log and counters
+        self.last_log = (self.symbol_count % 1024, self.erasure_map[self.symbol_count % 1024])
         self.erasure_map[self.symbol_count % 1024] = ((1 if erase else 0) << 7) | symbol.dtu
         self.symbol_count = (self.symbol_count + 1) & 0xFFFF
         if erase:
@@ -404,6 +405,13 @@ class Fluting:
         output.coef = coef
         self.outputs.append(output)
         self.closes.append(cycle)
+
+    def drop_undecided(self):
+        """The last closed symbol loses its decision, log entry and output."""
+        entry, previous = self.last_log
+        self.erasure_map[entry] = previous
+        self.outputs.pop()
+        self.closes.pop()
 
     # ------------------------------------------------------------------------
     # Statistics

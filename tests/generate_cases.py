@@ -89,6 +89,11 @@ TONE_SWEEPS     = 1
 BASIS_SWEEPS    = 4
 SWEEP_SPACING   = 2400
 
+# A core reset at an exact cycle from UNDECIDED_FROM cycles after a symbol's
+# last beat until undecided_to() falls in the fit's solve, before the decision:
+# the symbol is then neither logged nor sent.
+UNDECIDED_FROM  = 8
+
 # The first access after an AHB reset also waits while the bridge halves
 # agree on their toggles again, and behind a table access left pending.
 AFTER_AHB_RESET = 24
@@ -118,6 +123,10 @@ NOTCHES = read_notches()
 
 def pilot_tones():
     return [PILOT_FIRST + PILOT_PERIOD * j for j in range(2048 // PILOT_PERIOD)]
+
+
+def undecided_to():
+    return 2 * NOTCHES + 16
 
 
 def pilot_beats():
@@ -516,9 +525,13 @@ class Case:
     def core_reset(self, assert_low, release, window_low, window_high):
         model = self.model
         model.advance(window_low)
-        for output in model.outputs:
+        for output in list(model.outputs):
             close = output.close_cycle
             if close > window_high:
+                continue
+            if window_low == window_high and close + UNDECIDED_FROM <= window_low <= close + undecided_to():
+                assert output is model.outputs[-1]
+                model.drop_undecided()
                 continue
             if window_low <= close + 60 and window_high >= close - 5:
                 raise AssertionError("%s: core reset near the close of a symbol" % self.name)
@@ -1070,6 +1083,31 @@ def r7_core_reset():
         symbol(start, 0x10 + index)
     case.op(OP_READ_EITHER, fm.BASIS_BASE + 4 * 509, 0x11223344, alt=0x55667788,
             at=fourth[1] + 1023 + 1200)
+
+    # Reset while monitor products of slot 2 are in the accumulation pipeline,
+    # then counters read at once and symbols as soon as the registers are back
+    fifth = starts_from(fourth[1] + 1023 + 2000, 1)[0]
+    symbol(fifth, 0x18)
+    busy_beat = plan.slots[2].monitors[2] // 2
+    pipeline_at = fifth + busy_beat + 8
+    case.op(OP_CORE_RESET, at=pipeline_at, reset=(RESET_CORE, 0, 3), flags=FLAG_EXACT)
+    case.reg_read(fm.LAST_RESID, maxwait=40, critical=False)
+    case.reg_read(fm.SYMBOL_COUNT, critical=False)
+    reprogram(case, plan, fifth + 1023 + 50, limits=limits)
+    sixth = starts_from(fifth + 1562, 2)
+    for index, start in enumerate(sixth):
+        symbol(start, 0x19 + index)
+    case.reg_read(fm.LAST_RESID, at=sixth[0] + 1023 + 100)
+    case.reg_read(fm.LAST_PILOT)
+
+    # Reset in the solve of the next symbol, before its decision, and the
+    # erasure entry it would have taken read back with the rest of the log
+    solve_at = sixth[1] + 1023 + UNDECIDED_FROM + NOTCHES
+    case.op(OP_CORE_RESET, at=solve_at, reset=(RESET_CORE, 0, 3), flags=FLAG_EXACT)
+    case.reg_read(fm.SYMBOL_COUNT, maxwait=40, critical=False)
+    case.reg_read(fm.LAST_RESID, critical=False)
+    reprogram(case, plan, solve_at + 200, limits=limits)
+    symbol(solve_at + 1000, 0x1B)
     complete(case, readback=[fm.BASIS_BASE + 4 * w for w in (0, 7, 100, 480, 481)])
     return case
 
