@@ -254,6 +254,34 @@ beat) to the rising edge after which its first output beat, with its flag, is
 on the output ports. It is at most 52 cycles at any ``NOTCHES`` from 6 to 12.
 The output carries two tones on every cycle of a symbol.
 
+5.2 Descriptor queue
+~~~~~~~~~~~~~~~~~~~~
+
+Reconstruction keeps the descriptor of each closed symbol (bank, DTU index,
+beat count, notch sample and decision) in a queue of two entries. The head
+entry holds the symbol that is being sent or waits for its decision. The
+second entry takes a descriptor that arrives while the head is in use, and a
+descriptor that finds both entries full is dropped.
+
+The framing rules of section 3 never fill the second entry. The bounds below
+are counted in cycles from the first beat of a symbol k.
+
+============================================================ ==============
+Event                                                        Cycle
+============================================================ ==============
+Latest close of symbol k (incomplete)                        1,100
+Latest first output beat, at the latency bound of 5.1        1,152
+Head entry freed after 1,024 output beats                    2,176
+Earliest close of symbol k + 1, at 1,562 + 1,023             2,585
+============================================================ ==============
+
+The head is therefore free at least 409 cycles before the next descriptor
+arrives (423 at the 38-cycle latency of 6 slots). The length of the notch
+windows does not enter, since every symbol leaves in 1,024 cycles. A core
+reset empties the queue, and ``ahb_rst_n`` does not reach it. Ingress drops
+every ``in_sos`` that comes sooner than rule 1 allows, so no input sequence
+fills the second entry, and no bench run exercises it.
+
 6 Registers and tables
 ----------------------
 
