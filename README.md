@@ -156,14 +156,10 @@ the project's own scripts' misses stand there under `project:` keys.
   only synthesis tried that meets timing maps arithmetic into many small
   cells (record synth-settings).
 * Two mutants of 30 and four control mutants of 20 survive (run
-  signoff-pass1), above the limits of 85% and 70% but without a better
-  test yet. The two take away the resets of the fit engine's
-  `mul2_valid` and `sel_valid`, which no run shows from a zero start; the
-  four lie in the reconstruction descriptor queue's second entry, which no
-  legal input fills.
-* The same-address hold-off of a table write against a port-1 read
-  (specification, section 7.2) is not observable in the testbench, because
-  the macro models return the old word on a collision.
+  mutants-tb2), above the limits of 85% and 70%. The two take away the
+  resets of the fit engine's `mul2_valid` and `sel_valid`, which clear from
+  their inputs in any reset; the four lie in the reconstruction descriptor
+  queue's second entry, which no input fills (specification, section 5.2).
 * CI takes about 35 to 70 minutes, over the 20-minute aim; timing-driven
   global placement is most of it.
 * The hold buffers are dlygate4sd3_1 cells (432 on the first pass, 0.58% of
