@@ -74,7 +74,7 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 (
             // Pins are judged only after both ports have been seen idle,
             // since two-state simulators start them at zero before reset.
             if (csb0_reg === 1'b1 && csb1_reg === 1'b1)
-                settled = 1'b1;
+                settled <= 1'b1;
 
             if (!csb1_reg) begin
                 dout1 <= mem[addr1_reg];
@@ -85,8 +85,8 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 (
                         if (wmask0_reg[read_lane])
                             dout1[read_lane*8 +: 8] <= 8'bxxxxxxxx;
                     end
-                    collisions = collisions + 1;
-                    if (collisions <= 10)
+                    collisions <= collisions + 1;
+                    if (collisions < 10)
                         $display("WARNING %m: port 0 writes and port 1 reads address %0d in one cycle at %0t, read data X",
                                  addr1_reg, $time);
                 end
