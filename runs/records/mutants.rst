@@ -14,15 +14,15 @@ limits run (``r9_limits``) was added for them, with windows at high bases
 and residual, pilot-error and threshold saturation, and each new check was
 seen to fail on a corrupted expectation.
 
-Run ``mutants-tb2`` (commit a815f73, 6 slots) followed the port-sharing and
+Run ``mutants-tb2`` (commit 9415fa8, 6 slots) followed the port-sharing and
 reset work below: ``signoff run signoff/fluting.toml --only mutants,coverage
 --out build/signoff/mut -j 4``, with the bench run ``bench-tb2`` (``--only
 bench``) on the same commit. All twelve bench runs passed, and the reports
 gave::
 
-    PASS  bench        16 of 16 items passed, 15 s
-    PASS  coverage     3 of 3 items passed, 29 s
-    PASS  mutants      2 of 2 items passed, 292 s
+    PASS  bench        16 of 16 items passed, 17 s
+    PASS  coverage     3 of 3 items passed, 32 s
+    PASS  mutants      2 of 2 items passed, 317 s
     all pass 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
     control pass 80 % (at least 70), 16 of 20 caught (0 others proved equivalent, 2 set aside)
 
