@@ -863,7 +863,7 @@ def r2_table_ports():
     tone_map = plan.tone_map()
     tone_map[1020] = 0x33
     busy = starts_from(quiet + 8000, 1)
-    for index in range(1, TONE_SWEEPS + BASIS_SWEEPS):
+    for _ in range(1, TONE_SWEEPS + BASIS_SWEEPS):
         busy.append(busy[-1] + SWEEP_SPACING)
     for index, start in enumerate(busy):
         case.send(start, make_symbol(rng, plan, interferers=draw(sources)), 0x21 + index)
@@ -1084,7 +1084,7 @@ def r7_core_reset():
     case.op(OP_READ_EITHER, fm.BASIS_BASE + 4 * 509, 0x11223344, alt=0x55667788,
             at=fourth[1] + 1023 + 1200)
 
-    # Reset while monitor products of slot 2 are in the accumulation pipeline,
+    # reset while monitor products of slot 2 are in the accumulation pipeline,
     # then counters read at once and symbols as soon as the registers are back
     fifth = starts_from(fourth[1] + 1023 + 2000, 1)[0]
     symbol(fifth, 0x18)
@@ -1100,7 +1100,7 @@ def r7_core_reset():
     case.reg_read(fm.LAST_RESID, at=sixth[0] + 1023 + 100)
     case.reg_read(fm.LAST_PILOT)
 
-    # Reset in the solve of the next symbol, before its decision, and the
+    # reset in the solve of the next symbol, before its decision, and the
     # erasure entry it would have taken read back with the rest of the log
     solve_at = sixth[1] + 1023 + UNDECIDED_FROM + NOTCHES
     case.op(OP_CORE_RESET, at=solve_at, reset=(RESET_CORE, 0, 3), flags=FLAG_EXACT)
