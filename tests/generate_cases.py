@@ -77,6 +77,23 @@ DECISION_WINDOW = 70
 OUTPUT_LATENCY  = 52
 AHB_RATIO       = 1.5
 
+# Cycles from a table write's release to the stream's read of the entry it
+# writes, tried in turn by the port-sharing run. A write reaches port 0 in
+# the cycle of the read at a lead of 6 to 7 on the tone map and 3 to 4 on
+# the basis, as the phase of ahb_clk moves it by a cycle. Symbols of that run
+# stand far enough apart that reconstruction has left basis port 0 before
+# the next one comes in.
+TONE_LEAD       = (5, 6, 7, 8)
+BASIS_LEAD      = (2, 3, 4, 5)
+TONE_SWEEPS     = 1
+BASIS_SWEEPS    = 4
+SWEEP_SPACING   = 2400
+
+# A core reset at an exact cycle from UNDECIDED_FROM cycles after a symbol's
+# last beat until undecided_to() falls in the fit's solve, before the decision:
+# the symbol is then neither logged nor sent.
+UNDECIDED_FROM  = 8
+
 # The first access after an AHB reset also waits while the bridge halves
 # agree on their toggles again, and behind a table access left pending.
 AFTER_AHB_RESET = 24
@@ -106,6 +123,14 @@ NOTCHES = read_notches()
 
 def pilot_tones():
     return [PILOT_FIRST + PILOT_PERIOD * j for j in range(2048 // PILOT_PERIOD)]
+
+
+def undecided_to():
+    return 2 * NOTCHES + 16
+
+
+def pilot_beats():
+    return [tone // 2 for tone in pilot_tones()]
 
 
 class Slot:
@@ -500,9 +525,13 @@ class Case:
     def core_reset(self, assert_low, release, window_low, window_high):
         model = self.model
         model.advance(window_low)
-        for output in model.outputs:
+        for output in list(model.outputs):
             close = output.close_cycle
             if close > window_high:
+                continue
+            if window_low == window_high and close + UNDECIDED_FROM <= window_low <= close + undecided_to():
+                assert output is model.outputs[-1]
+                model.drop_undecided()
                 continue
             if window_low <= close + 60 and window_high >= close - 5:
                 raise AssertionError("%s: core reset near the close of a symbol" % self.name)
@@ -753,8 +782,8 @@ def r1_bank_switch():
     return case
 
 
-def r2_idle_tables():
-    case = Case("r2_idle_tables", 31)
+def r2_table_ports():
+    case = Case("r2_table_ports", 31)
     rng = case.rng
     reg = lambda offset: fm.REG_BASE + offset
 
@@ -829,6 +858,27 @@ def r2_idle_tables():
     case.write(fm.BASIS_BASE + 4 * 500, 0x0BADF00D, at=quiet + 4000)
     case.read(fm.BASIS_BASE + 4 * 500)
     case.read(fm.ERASURE_MAP_BASE + 4, at=quiet + 6000)
+
+    # rewrites that meet the stream's reads of the same entry or word
+    tone_map = plan.tone_map()
+    tone_map[1020] = 0x33
+    busy = starts_from(quiet + 8000, 1)
+    for _ in range(1, TONE_SWEEPS + BASIS_SWEEPS):
+        busy.append(busy[-1] + SWEEP_SPACING)
+    for index, start in enumerate(busy):
+        case.send(start, make_symbol(rng, plan, interferers=draw(sources)), 0x21 + index)
+        if index < TONE_SWEEPS:
+            for number, entry in enumerate(pilot_beats()):
+                lead = TONE_LEAD[(number + index) % len(TONE_LEAD)]
+                case.write(fm.TONE_MAP_BASE + 4 * entry, tone_map[entry], at=start + entry - lead)
+        else:
+            for number, slot in enumerate(plan.slots[:2]):
+                lead = BASIS_LEAD[(2 * index + number) % len(BASIS_LEAD)]
+                beat = slot.monitors[0] // 2
+                word = slot.base + beat - slot.start
+                case.write(fm.BASIS_BASE + 4 * word, slot.words[beat - slot.start], at=start + beat - lead)
+        case.reg_read(fm.LAST_PILOT, at=start + 1023 + 100)
+        case.reg_read(fm.LAST_RESID)
     complete(case)
     check_erasures(case, [])
     return case
@@ -1033,6 +1083,31 @@ def r7_core_reset():
         symbol(start, 0x10 + index)
     case.op(OP_READ_EITHER, fm.BASIS_BASE + 4 * 509, 0x11223344, alt=0x55667788,
             at=fourth[1] + 1023 + 1200)
+
+    # reset while monitor products of slot 2 are in the accumulation pipeline,
+    # then counters read at once and symbols as soon as the registers are back
+    fifth = starts_from(fourth[1] + 1023 + 2000, 1)[0]
+    symbol(fifth, 0x18)
+    busy_beat = plan.slots[2].monitors[2] // 2
+    pipeline_at = fifth + busy_beat + 8
+    case.op(OP_CORE_RESET, at=pipeline_at, reset=(RESET_CORE, 0, 3), flags=FLAG_EXACT)
+    case.reg_read(fm.LAST_RESID, maxwait=40, critical=False)
+    case.reg_read(fm.SYMBOL_COUNT, critical=False)
+    reprogram(case, plan, fifth + 1023 + 50, limits=limits)
+    sixth = starts_from(fifth + 1562, 2)
+    for index, start in enumerate(sixth):
+        symbol(start, 0x19 + index)
+    case.reg_read(fm.LAST_RESID, at=sixth[0] + 1023 + 100)
+    case.reg_read(fm.LAST_PILOT)
+
+    # reset in the solve of the next symbol, before its decision, and the
+    # erasure entry it would have taken read back with the rest of the log
+    solve_at = sixth[1] + 1023 + UNDECIDED_FROM + NOTCHES
+    case.op(OP_CORE_RESET, at=solve_at, reset=(RESET_CORE, 0, 3), flags=FLAG_EXACT)
+    case.reg_read(fm.SYMBOL_COUNT, maxwait=40, critical=False)
+    case.reg_read(fm.LAST_RESID, critical=False)
+    reprogram(case, plan, solve_at + 200, limits=limits)
+    symbol(solve_at + 1000, 0x1B)
     complete(case, readback=[fm.BASIS_BASE + 4 * w for w in (0, 7, 100, 480, 481)])
     return case
 
@@ -1469,7 +1544,7 @@ def r9_limits():
     return case
 
 
-RUNS = [workload, r1_bank_switch, r2_idle_tables, r3_all_notches, r4_interferer, r5_gap_limit,
+RUNS = [workload, r1_bank_switch, r2_table_ports, r3_all_notches, r4_interferer, r5_gap_limit,
         r6_warmup, r7_core_reset, r7_ahb_reset, r8_framing, notch_move, r9_limits]
 
 
