@@ -47,11 +47,13 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# Delay-oriented ABC script, plain adders and no ABC pass inside synth: on
-# sky130hd the stock adder map gives slow ripple chains
-export ABC_AREA       = 1
-export ADDER_MAP_FILE :=
-export SYNTH_ARGS     = -noabc
+# Booth multipliers, with the kit's full and half adders in their trees and
+# in the Kogge-Stone final adders. Without the Booth pass the adder map left
+# ripple chains in the array multipliers (-11.7 ns placed, run synth-v2), and
+# without the adder map every full adder became about ten NAND2 and inverter
+# cells (97,096 cells against 58,318, runs synth-ref and synth-bfa).
+export ABC_AREA   = 1
+export SYNTH_ARGS = -noabc -booth
 
 # ABC sees only the typical library. The slow corner is about 1.95 times
 # slower, so 13.333 ns there is near 6.5 ns at typical after margins.
