@@ -954,6 +954,41 @@ missed setup by 11.7 ns at placement. Each slot adds about 2,100 cells, so no
 value from 6 to 12 comes near 37,000, and ``NOTCHES`` is set to 6, the value
 nearest it. The cell area at 6 slots is 595,532 um2, about 6.0 um2 a cell.
 
+The table below compares each unit of the frozen RTL with its estimate. The
+measured figures come from hierarchical syntheses that keep every module
+(runs synth-hier and synth-hier-booth). Hierarchy stops optimization at
+module edges, so the totals lie a few per cent above the flat netlists'
+(109,805 against 97,096 cells, and 61,846 against 58,318). The estimates are
+those of 12.1 at 6 slots, and the flip-flops exclude clock gates and the
+SRAM macros.
+
+====================== ========= ============= ============ ============= ============
+Unit                   Estimate  Cells, freeze Area, freeze Cells, Booth  Flip-flops
+                                               (um2)        and adders
+====================== ========= ============= ============ ============= ============
+``fit_engine``         15,530    68,609        364,387      35,329        3,257
+``reconstruction``     5,640     18,689        103,289      9,901         1,052
+``impulse_detector``   3,270     12,648        76,075       7,587         907
+``erasure_unit``       1,780     3,435         20,561       2,704         276
+``reg_file``           1,590     2,630         21,808       2,686         441
+``ingress``            2,150     2,180         24,306       2,020         655
+``tone_buffer``        1,580     604           8,232        604           219
+``ahb_slave``,         570       405           6,845        410           194
+``bus_bridge``
+====================== ========= ============= ============ ============= ============
+
+The units without arithmetic come near their estimates. The arithmetic units
+are two to four times over, for three reasons found in the operator counts of
+the elaborated RTL. First, the freeze netlist builds every full adder from
+about ten NAND2 and inverter cells, where the rates of 12.1 assume the kit's
+adder cells. The adder map and Booth encoding together halve ``fit_engine``
+and ``reconstruction``. Second, the flow maps every adder and
+accumulator (41 of them in ``fit_engine``, most 20 to 46 bits wide) to a
+Kogge-Stone prefix tree of about n log n cells, against the 3 cells a bit of
+12.1. Third, 12.1 counts 204 register bits a slot in ``fit_engine`` (1,224
+at 6 slots) but not the pipeline registers of the split multipliers and of
+the solve, and the unit has 3,257 flip-flops. The table port registers of 12.1 sit in ``reg_file``.
+
 12.3 Hold buffers
 ~~~~~~~~~~~~~~~~~
 
