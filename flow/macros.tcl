@@ -75,10 +75,18 @@ put_macro [find_macro u_bank_a2]   [expr {[$core xMax] - $bank_width}] $south MX
 # +1.042 ns (runs place-ch and place-mx). An island at each end of the band as well
 # overflowed global routing (record floorplan-routability). A 40 um channel
 # to the core edge takes the side pins that face it.
+#
+# The row of tables sits 55 um below the band's middle, so that the upper
+# sub-band is 246 um high and the lower one 133 um. Centred, the upper
+# sub-band carried the bank B port registers, the basis port 0 path, the
+# registers, the AHB side and the east-west buses and overflowed its
+# horizontal tracks, 8,204 in all on the same global route, against 6,716
+# 35 um lower and 4,976 55 um lower (runs grt-p2, grt-c30, grt-c50).
 set tone_map    [find_macro u_tone_map]
 set basis       [find_macro u_basis]
 set erasure_map [find_macro u_erasure_map]
-set band_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set table_drop  [expr {55 * $dbu}]
+set band_middle [expr {([$core yMin] + [$core yMax]) / 2 - $table_drop}]
 set channel     [expr {40 * $dbu}]
 
 proc band_bottom {inst middle} {
