@@ -255,3 +255,60 @@ changed plan.
      - medium
      - Kept. Detailed routing shows whether the margin serves.
      - detailed route and DRC of the routed run
+
+3 Changes for routability and idle power
+----------------------------------------
+
+The closure work turned the basis to MX, put the soft blockages back over
+the bank channels, lowered the row of tables, and added 26 clock gates below
+the ungated root branch (specification, sections 10.2, 11.1 and 11.2). The
+changed sections alone were worked through again by the same method, against
+the requirements, by a reviewer who had no part in the change. Rows M1 to M4
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - M1
+     - A register behind a lower gate passes the root gate, a head, the
+       lower gate, a clkbuf_16 and a leaf. With 2.23 ns to the head output
+       and 0.60 ns for leaf and pin (route-fb), gate and buffer must fit in
+       0.67 ns to meet the 3.5 ns limit, and one gate stage measured
+       0.78 ns. About 35 lower gates on four heads, chosen by load, give
+       each head some ten loads across the die.
+     - high
+     - The lower gate drives its leaves itself, in the place of a middle
+       buffer, and hangs on the nearest head. The stage table is taken
+       again from the measured tree.
+     - tree trial cts-t1, skew and insertion report on the routed run
+   * - M2
+     - The adopted floorplan still overflowed global routing (15,326 in
+       grt-mx), before the lower gates' nets, and the free area outside
+       the channels is used to about 51%.
+     - high
+     - The row of tables was lowered by 55 um (4,976 against 8,204 on the
+       same netlist, runs grt-c50 and grt-p2). Zero overflow is the
+       acceptance of the next route.
+     - global route of the routed run
+   * - M3
+     - The placement paragraph of 10.2 still gave the R0 assignment, fit
+       engine above and basis port 0 below, against the MX orientation.
+     - medium
+     - Rewritten for MX and the lowered row.
+     - n/a (document)
+   * - M4
+     - A core reset in the cycle after an SRAM access closes the macro's
+       port gate before the edge that latches the deselect, so the macro
+       keeps an active chip select through reset.
+     - medium
+     - No change. With the clock stopped the macro starts no cycle, and the
+       first access after reset opens the gate with the chip select of that
+       access. The flags behind the port gates reset asynchronously.
+     - none aimed at this cycle; test=r7_core_reset resets in mid-traffic
+       and passes on this RTL

@@ -633,12 +633,19 @@ synthesis, and tables in a second row above the south banks made it 24,725,
 because the channel between the rows took the read path of every table
 (record floorplan-routability).
 
-Ingress sits at the west end of the band and reconstruction at its east end.
-The upper sub-band holds the bank B port registers, the fit engine, the AHB
-slave, the bridge, the registers, the detector and the erasure unit. The lower
-sub-band holds the bank A port registers, the basis port 0 registers and the
-read path to reconstruction. Signals route on met1 to met4, and met5 carries
-only the power grid.
+The row of tables sits 55 um below the band's middle, so that the upper
+sub-band is 246 um high and the lower one 133 um. With the row centred, the
+upper sub-band overflowed its horizontal tracks in global routing, because
+it carries the bank B port registers, the basis port 0 path and most of the
+east-west buses (runs grt-p2 and grt-c50, 8,204 against 4,976).
+
+Ingress and the detector sit at the west end of the upper sub-band, the
+erasure unit and the registers in its middle, the AHB slave and the bridge
+below the north pin gap, and reconstruction at its east end beside the basis
+port 0 path and the erasure map. The fit engine fills the lower sub-band and
+the two gaps beside the basis, at the basis's port 1. The bank A port
+registers sit along the lower sub-band and the bank B ones along the upper.
+Signals route on met1 to met4, and met5 carries only the power grid.
 
 10.3 Pins
 ~~~~~~~~~
