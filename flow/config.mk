@@ -131,15 +131,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -verbose -allow_congestion
 # flow/global_route.tcl.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The detailed router stops after its round 2, that is after three rounds,
-# and what it leaves is counted by the sign-off's router check. The global
-# route overflows by 45,296 with realistic layer adjustments (run grt-ch),
-# and on the earlier placement one round took 36 minutes and the second did
-# not bring the violations below 144,000 (record route-drt), so more rounds
-# do not pay on this placement and a full pass through sign-off fits in a
-# working day. The three rounds of the first pass left 237,001 (record
-# signoff-pass1).
-export DETAILED_ROUTE_END_ITERATION = 2
+# The detailed router runs to its own end. The first pass stopped it after
+# three rounds on a global route that overflowed by 45,296, with 237,001
+# violations left (record signoff-pass1).
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 
@@ -148,12 +142,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 # found 1,838 violations on the estimated routes and put in 489 jumpers and
 # 6,151 diodes, and its incremental route had not ended after 60 minutes
 # (run route-fb). After global routing the violations are only reported.
-# On this pass the repair is skipped: each repair is followed by a detailed
-# route over every violation that the two rounds leave, and the antenna
-# violations are counted by the sign-off's antenna check.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_antennas.tcl
 
 # Hold margin of the repair on the routed database (flow/eco_timing.tcl),
@@ -161,9 +152,9 @@ export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_antennas.tcl
 export FLUTING_ECO_HOLD_MARGIN = 0.05
 
 # Rounds of the detailed router after that repair, which routes the touched
-# nets and works again on what the flow's router left. One round, because
-# every round goes over all the violations that the flow's router left.
-export FLUTING_ECO_ROUTE_ROUNDS = 1
+# nets and works again on any violation that is left, up to the router's
+# own default of 64
+export FLUTING_ECO_ROUTE_ROUNDS = 64
 
 # The repair runs only where the router's report lists at most this many
 # markers; on a dirtier layout the routed database goes on unchanged. The
