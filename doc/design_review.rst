@@ -283,10 +283,12 @@ are its findings.
        0.78 ns. About 35 lower gates on four heads, chosen by load, give
        each head some ten loads across the die.
      - high
-     - The lower gate drives its leaves itself, in the place of a middle
-       buffer, and hangs on the nearest head. The stage table is taken
-       again from the measured tree.
-     - tree trial cts-t1, skew and insertion report on the routed run
+     - Tried: the lower gate driving its leaves itself, in the place of a
+       middle buffer, on the nearest head. The latest arrival rose from
+       4.091 to 4.198 ns, so the tree keeps a clkbuf_16 behind each lower
+       gate, and the insertion and skew misses stay listed.
+     - tree trials cts-p2 and cts-t1; skew and insertion report on the
+       routed run
    * - M2
      - The adopted floorplan still overflowed global routing (15,326 in
        grt-mx), before the lower gates' nets, and the free area outside
