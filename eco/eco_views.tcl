@@ -1,0 +1,61 @@
+# ==============================================================================
+# eco_views.tcl  Corners, views and parasitics of an ECO session
+# ==============================================================================
+
+set corners {slow typical fast}
+set ::env(CORNERS) $corners
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+# The SRAMs have a typical view only, which every corner takes
+define_corners {*}$corners
+foreach corner $corners library {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
+    read_liberty -corner $corner $::env(ECO_LIBERTY)/sky130_fd_sc_hd__$library.lib
+    foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
+        read_liberty -corner $corner $::env(FLUTING_VIEWS)/${sram}_TT_1p8V_25C.lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Database and constraints
+# ------------------------------------------------------------------------------
+
+read_db $::env(ECO_DATABASE)
+read_sdc $::env(ECO_SDC)
+source $::env(ECO_SETRC)
+set_propagated_clock [all_clocks]
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+puts "Database $::env(ECO_DATABASE): [expr {$routed ? {routed} : {not routed}}]"
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Routed wires are extracted with the rules that sign-off gives each corner
+# (max, nominal, min), written as SPEF and read back for that corner alone.
+# A database without routes is timed on placement estimates from the layer RC.
+proc eco_parasitics {} {
+    global routed corners
+    if {!$routed} {
+        estimate_parasitics -placement
+        return
+    }
+    foreach corner $corners rules {max nom min} {
+        extract_parasitics -ext_model_file $::env(ECO_RCX)/rules.openrcx.sky130A.$rules.calibre
+        write_spef $::env(ECO_RESULTS)/$corner.spef
+        read_spef -corner $corner $::env(ECO_RESULTS)/$corner.spef
+    }
+}
+
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+}
