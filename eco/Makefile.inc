@@ -13,3 +13,95 @@ kit-update:
 
 kit-update-check:
 	$(KIT_ENV) $(PYTHON) eco/derive_kit.py --check $(KIT_UPDATE)
+
+# ------------------------------------------------------------------------------
+# ECO on the base database
+# ------------------------------------------------------------------------------
+
+ECO_BASE         ?= $(FLOW_RESULT)/6_final.odb
+ECO_SDC          ?= $(basename $(ECO_BASE)).sdc
+ECO_BUILD        ?= build/eco
+ECO_RESULTS       = $(ECO_BUILD)/results
+ECO_REPORTS       = $(ECO_BUILD)/reports
+ECO_LOGS          = $(ECO_BUILD)/logs
+ECO_THREADS      ?= 3
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 0.05
+ECO_ROUTE_ROUNDS ?= 64
+ECO_VARIANT      ?= eco
+
+KIT_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_VIEWS   = ECO_LIBERTY=$(KIT_LIBERTY) ECO_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	ECO_RCX=$(PDK_ROOT)/sky130A/libs.tech/openlane
+ECO_VIEWS   = ECO_LIBERTY=$(KIT_UPDATE)/lib ECO_SETRC=$(KIT_UPDATE)/platform/setRC.tcl ECO_RCX=$(KIT_UPDATE)/rcx
+ECO_ENV     = FLUTING_VIEWS=$(FLOW_VIEWS) FLUTING_FLOW=$(CURDIR)/flow ECO_RESULTS=$(ECO_RESULTS) \
+	ECO_REPORTS=$(ECO_REPORTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
+OPENROAD_ECO = openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
+
+ECO_SRAM_LIBS = $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,$(FLOW_VIEWS)/$(m)_TT_1p8V_25C.lib)
+
+.PHONY: eco-flow eco-check-banned eco-check-bad eco-changes eco-base-slack eco-final
+
+# Barred cells replaced, timing repaired at all three corners, new and
+# resized cells legalized, touched nets routed again
+eco-flow: flow-views
+	test -f $(KIT_UPDATE)/derived.txt || $(MAKE) --no-print-directory kit-update
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	$(ECO_ENV) $(ECO_VIEWS) ECO_DATABASE=$(ECO_BASE) ECO_SDC=$(ECO_SDC) \
+		$(OPENROAD_ECO) eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+		|| { tail -n 20 $(ECO_LOGS)/eco.log; exit 1; }
+	cp $(ECO_SDC) $(ECO_RESULTS)/eco.sdc
+	grep "^Database\|^Barred\|^Replaced\|^After\|^Base database\|^Corner\|^Nets touched\|^Routing\|^Time" $(ECO_LOGS)/eco.log
+	$(MAKE) --no-print-directory eco-check-banned eco-changes
+
+# Any database or netlist: make eco-check-banned ECO_CHECK=FILE
+ECO_CHECK ?= $(ECO_RESULTS)/eco.odb
+eco-check-banned:
+	mkdir -p $(ECO_LOGS)
+	ECO_CHECK_FILE=$(ECO_CHECK) $(OPENROAD_ECO) eco/check_banned.tcl > $(ECO_LOGS)/check_banned.log 2>&1; \
+		status=$$?; grep -v "^\[INFO" $(ECO_LOGS)/check_banned.log; exit $$status
+
+# The check must fail on the ECO netlist with one cell put back to a barred
+# master, and on a file that is missing
+eco-check-bad:
+	mkdir -p $(ECO_BUILD)/bad
+	sed '0,/^ *sky130_fd_sc_hd__dlymetal6s6s_1 /s//  sky130_fd_sc_hd__dlygate4sd3_1 /' $(ECO_RESULTS)/eco.v \
+		> $(ECO_BUILD)/bad/one_barred.v
+	test "$$(grep -c dlygate4sd3_1 $(ECO_BUILD)/bad/one_barred.v)" = 1
+	! $(MAKE) --no-print-directory eco-check-banned ECO_CHECK=$(ECO_BUILD)/bad/one_barred.v
+	! $(MAKE) --no-print-directory eco-check-banned ECO_CHECK=$(ECO_BUILD)/bad/missing.odb
+
+eco-changes:
+	mkdir -p $(ECO_REPORTS)
+	ECO_BASE_DATABASE=$(ECO_BASE) ECO_DATABASE=$(ECO_RESULTS)/eco.odb \
+		$(OPENROAD_ECO) eco/report_changes.tcl > $(ECO_REPORTS)/changes.txt 2>&1 \
+		|| { tail -n 5 $(ECO_REPORTS)/changes.txt; exit 1; }
+	grep -v "^\[" $(ECO_REPORTS)/changes.txt
+
+# The base under the kit's Liberty, with the kit's and the derived wire
+# capacitance. Barred cells have no timing in the derived Liberty.
+eco-base-slack: flow-views
+	mkdir -p $(ECO_BUILD)/base-kit $(ECO_BUILD)/base-derived-rc $(ECO_LOGS)
+	$(ECO_ENV) $(KIT_VIEWS) ECO_RESULTS=$(ECO_BUILD)/base-kit ECO_DATABASE=$(ECO_BASE) ECO_SDC=$(ECO_SDC) \
+		$(OPENROAD_ECO) eco/eco_slack.tcl > $(ECO_LOGS)/base_kit.log 2>&1 \
+		|| { tail -n 20 $(ECO_LOGS)/base_kit.log; exit 1; }
+	$(ECO_ENV) $(KIT_VIEWS) ECO_SETRC=$(KIT_UPDATE)/platform/setRC.tcl ECO_RCX=$(KIT_UPDATE)/rcx \
+		ECO_RESULTS=$(ECO_BUILD)/base-derived-rc ECO_DATABASE=$(ECO_BASE) ECO_SDC=$(ECO_SDC) \
+		$(OPENROAD_ECO) eco/eco_slack.tcl > $(ECO_LOGS)/base_derived_rc.log 2>&1 \
+		|| { tail -n 20 $(ECO_LOGS)/base_derived_rc.log; exit 1; }
+	grep "^Corner" $(ECO_LOGS)/base_kit.log $(ECO_LOGS)/base_derived_rc.log
+
+# Fill, final report and GDS of the routed ECO database by the flow's own
+# final stage, in a variant of its own with the derived views
+eco-final: flow-views flow-layers
+	mkdir -p $(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT)
+	cp $(ECO_RESULTS)/eco.odb $(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT)/5_route.odb
+	cp $(ECO_RESULTS)/eco.sdc $(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
+		LIB_FILES=$(CURDIR)/$(KIT_UPDATE)/platform/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+		SLOW_LIB_FILES="$(CURDIR)/$(KIT_UPDATE)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_SRAM_LIBS)" \
+		FAST_LIB_FILES="$(CURDIR)/$(KIT_UPDATE)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ECO_SRAM_LIBS)" \
+		RCX_RULES=$(CURDIR)/$(KIT_UPDATE)/platform/rcx_patterns.rules \
+		LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_UPDATE)/platform/setRC.tcl \
+		do-finish do-gds
