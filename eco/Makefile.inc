@@ -105,3 +105,27 @@ eco-final: flow-views flow-layers
 		RCX_RULES=$(CURDIR)/$(KIT_UPDATE)/platform/rcx_patterns.rules \
 		LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_UPDATE)/platform/setRC.tcl \
 		do-finish do-gds
+
+# ------------------------------------------------------------------------------
+# Barred-cell block
+# ------------------------------------------------------------------------------
+
+ECO_UNIT         ?= build/eco-unit
+ECO_UNIT_LIBERTY  = $(KIT_LIBERTY)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+.PHONY: eco-unit
+
+# One cell of each barred family through eco-flow, proved equal to the
+# original netlist; a mux tree with a swapped select must fail the proof
+eco-unit:
+	mkdir -p $(ECO_UNIT)
+	ECO_UNIT_LIBERTY=$(ECO_UNIT_LIBERTY) ECO_UNIT_DATABASE=$(ECO_UNIT)/barred.odb FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD_ECO) eco/unit/make_barred.tcl > $(ECO_UNIT)/make_barred.log 2>&1 \
+		|| { tail -n 20 $(ECO_UNIT)/make_barred.log; exit 1; }
+	$(MAKE) --no-print-directory eco-flow ECO_BASE=$(ECO_UNIT)/barred.odb ECO_SDC=eco/unit/barred.sdc \
+		ECO_BUILD=$(ECO_UNIT)/eco > $(ECO_UNIT)/eco-flow.log 2>&1 || { tail -n 20 $(ECO_UNIT)/eco-flow.log; exit 1; }
+	grep "^Replaced\|^Barred\|^BARRED" $(ECO_UNIT)/eco-flow.log
+	sh eco/unit/equivalence.sh $(ECO_UNIT_LIBERTY) eco/unit/barred.v $(ECO_UNIT)/eco/results/eco.v
+	sed '/sky130_fd_sc_hd__mux2_1 u_mux4 (/,/X(m4)/s/\.S(s1)/.S(s0)/' $(ECO_UNIT)/eco/results/eco.v > $(ECO_UNIT)/miswired.v
+	! cmp -s $(ECO_UNIT)/eco/results/eco.v $(ECO_UNIT)/miswired.v
+	! sh eco/unit/equivalence.sh $(ECO_UNIT_LIBERTY) eco/unit/barred.v $(ECO_UNIT)/miswired.v

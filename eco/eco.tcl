@@ -50,7 +50,8 @@ if {$routed} {
 # Each barred master maps to stages of allowed cells. A stage is a master and
 # its input pins, each fed by a pin of the barred cell or by the output of an
 # earlier stage (@0, @1). The last stage drives the barred cell's output net
-# and keeps its instance name.
+# and keeps its instance name. Nets take other names than the stages, since
+# Verilog gives instances and nets one name space.
 #
 # dlygate4sd3_1 gives 0.37 to 0.39 ns at ff and dlymetal6s6s_1 0.17 to 0.23 ns,
 # so two in a chain keep the hold delay; at ss the chain is about 0.15 ns
@@ -125,7 +126,7 @@ proc replace_barred {block inst stages} {
         if {$index == $last} {
             set net $output
         } else {
-            set net [odb::dbNet_create $block "${name}_stage$index"]
+            set net [odb::dbNet_create $block "${name}_net$index"]
         }
         [output_iterm $new] connect $net
         lappend outputs $net
