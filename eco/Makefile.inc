@@ -74,7 +74,7 @@ eco-check-bad:
 
 eco-changes:
 	mkdir -p $(ECO_REPORTS)
-	ECO_BASE_DATABASE=$(ECO_BASE) ECO_DATABASE=$(ECO_RESULTS)/eco.odb \
+	ECO_BASE_DATABASE=$(ECO_BASE) ECO_DATABASE=$(ECO_RESULTS)/eco.odb ECO_CHANGED_CELLS=$(ECO_REPORTS)/changed_cells.txt \
 		$(OPENROAD_ECO) eco/report_changes.tcl > $(ECO_REPORTS)/changes.txt 2>&1 \
 		|| { tail -n 5 $(ECO_REPORTS)/changes.txt; exit 1; }
 	grep -v "^\[" $(ECO_REPORTS)/changes.txt

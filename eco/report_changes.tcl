@@ -29,27 +29,35 @@ set base [placed_cells [[$base_db getChip] getBlock]]
 read_db $::env(ECO_DATABASE)
 set eco [placed_cells [ord::get_db_block]]
 
+# Each changed cell is listed with its change, for the except list of the
+# sign-off's frozen placement
 set added   0
 set removed 0
 set resized 0
 set moved   0
+set listing [open $::env(ECO_CHANGED_CELLS) w]
 dict for {name cell} $base {
     if {![dict exists $eco $name]} {
         incr removed
+        puts $listing "removed $name"
         continue
     }
     set now [dict get $eco $name]
     if {[lindex $now 0] ne [lindex $cell 0]} {
         incr resized
+        puts $listing "resized $name"
     } elseif {[lrange $now 1 end] ne [lrange $cell 1 end]} {
         incr moved
+        puts $listing "moved $name"
     }
 }
 dict for {name cell} $eco {
     if {![dict exists $base $name]} {
         incr added
+        puts $listing "added $name"
     }
 }
+close $listing
 
 set total [dict size $base]
 if {$total == 0} {
