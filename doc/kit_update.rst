@@ -183,5 +183,212 @@ Some of the failing lines are shown below.
 
 Each derived Liberty file was also read by OpenROAD's ``read_liberty`` without
 an error. Each gave 408 cells and none of the barred families, where the
-kit's slow Liberty gives 428. The derived layer RC and rules have not yet been used in an
-extraction or a timing run.
+kit's slow Liberty gives 428. The derived layer RC has since been used in
+the ECO trial of section 6.6. The derived rules have not yet been used in an
+extraction.
+
+6 ECO stage
+-----------
+
+6.1 Operation
+~~~~~~~~~~~~~
+
+``make eco-flow`` takes the routed base database, ``6_final.odb`` of the
+flow's results, with the SDC of the same name beside it. Another database is
+given as ``ECO_BASE``, and another SDC as ``ECO_SDC``. The derived kit is made
+first if it is missing. ``eco/eco.tcl`` then runs the steps below in one
+OpenROAD session on three threads (``ECO_THREADS``).
+
+1. The derived Liberty of ``ss_100C_1v60``, ``tt_025C_1v80`` and
+   ``ff_n40C_1v95`` is read as the corners slow, typical and fast, each with
+   the SRAMs' typical views from ``build/flow/views``. The derived
+   ``setRC.tcl`` is sourced.
+2. A routed database is extracted once for each corner with the derived
+   rules of that corner's RC (max, nominal, min), and the SPEF is read back
+   for that corner alone. A database without routes is timed on placement
+   estimates. The metal fill and filler cells of a routed database are
+   removed.
+3. Every barred instance is replaced as in section 6.2. The last stage keeps
+   the instance's name and output net, so loads and names of endpoints are
+   unchanged. The step stops if a barred instance is left.
+4. ``repair_timing`` repairs setup and hold at all three corners together,
+   with a setup margin of 0 (``ECO_SETUP_MARGIN``) and a hold margin of
+   0.05 ns (``ECO_HOLD_MARGIN``), over the 0.05 ns hold uncertainty of the
+   SDC. The typical corner lies between the other two and keeps its slack.
+5. Every cell that was there before and kept its master is locked, and
+   ``detailed_placement`` legalizes the new and resized cells, with the
+   padding of ``conb_1``. The locks are then released.
+6. Each net that is new, whose pins changed, or one of whose cells changed
+   master or place loses its wires. The incremental global route and
+   ``detailed_route`` (64 rounds, ``ECO_ROUTE_ROUNDS``) route those nets.
+   Antennas are repaired and routed once more where a diode was added.
+   Filler cells are placed and supplies connected again.
+7. Slack is printed for each corner, and ``eco.odb``, ``eco.def``, ``eco.v``
+   and a copy of the SDC (``eco.sdc``) are written to ``build/eco/results``.
+
+The make targets of the stage are listed below. Each writes under
+``build/eco`` (``ECO_BUILD``).
+
+==================== ==========================================================
+Target               Action
+==================== ==========================================================
+``eco-flow``         Steps 1 to 7, then ``eco-check-banned`` and ``eco-changes``
+``eco-check-banned`` Counts barred instances in ``ECO_CHECK`` (the ECO
+                     database by default, or any ``.odb`` or netlist) and fails
+                     on any
+``eco-check-bad``    Runs that check on the ECO netlist with one cell put back
+                     to ``dlygate4sd3_1`` and on a missing file, and fails
+                     unless both fail
+``eco-changes``      Counts cells added, removed, resized and moved against
+                     ``ECO_BASE`` and lists them in ``changed_cells.txt``
+``eco-base-slack``   Slack of ``ECO_BASE`` under the kit's Liberty, with the
+                     kit's and with the derived layer RC
+``eco-unit``         Runs ``eco-flow`` on a block with one cell of each barred
+                     family and proves the result equal to its netlist
+``eco-final``        Fill, final report and GDS of the ECO database by the
+                     flow's final stage (section 6.4)
+==================== ==========================================================
+
+6.2 Replacements
+~~~~~~~~~~~~~~~~
+
+Each barred cell is replaced by the allowed cells below. Stages are listed
+from input to output. The new stages are placed on the barred cell's origin
+and moved by the legalizer.
+
+==================== ======================================================= ==============================
+Barred cell          Replacement                                             Function
+==================== ======================================================= ==============================
+``dlygate4sd3_1``    two ``dlymetal6s6s_1`` in a chain                       delay
+``dlygate4sd2_1``    ``dlymetal6s6s_1``                                      delay
+``dlygate4sd1_1``    ``dlymetal6s4s_1``                                      delay
+``clkdlybuf4s*_1``   ``clkbuf_1``                                            buffer
+``clkdlybuf4s*_2``   ``clkbuf_2``                                            buffer
+``xor3_N``           ``xor2_1`` of A and B, then ``xor2_N`` with C           A ^ B ^ C
+``xnor3_N``          ``xor2_1`` of A and B, then ``xnor2_N`` with C          !(A ^ B ^ C)
+``mux4_N``           ``mux2`` of A0 and A1 and of A2 and A3 under S0, then   S1 ? (S0 ? A3 : A2)
+                     a ``mux2`` of the two under S1 (last stage ``mux2_1``,  : (S0 ? A1 : A0)
+                     ``mux2_2`` and ``mux2_4`` for N of 1, 2 and 4)
+==================== ======================================================= ==============================
+
+The hold buffers of the base are ``dlygate4sd3_1``. In the placed trial
+database one gave 1.09 to 1.15 ns at ss and 0.37 to 0.39 ns at ff, and one
+``dlymetal6s6s_1`` in its place gave 0.49 to 0.78 ns and 0.17 to 0.23 ns.
+The chain of two keeps the hold delay at ff and adds about 0.15 ns at ss.
+
+6.3 Checks
+~~~~~~~~~~
+
+``eco/check_banned.tcl`` reads a database, or a netlist as text, and counts
+the instances whose master is barred by the rule of section 2. It fails on
+any barred instance, on a missing file and on a file with no cell instances.
+``eco/report_changes.tcl`` compares the ECO database with its base, filler
+cells left out. A cell counts as resized when its master changed, and as
+moved when only its place or orientation changed. The share of changed cells
+is taken over the base's cells.
+
+``make eco-unit`` builds a placed block with ``xor3_1``, ``xnor3_2``,
+``mux4_1``, ``mux4_4``, ``dlygate4sd3_1`` and ``clkdlybuf4s50_1`` between
+ports, runs ``eco-flow`` on it and proves the ECO netlist equal to the
+original with Yosys, the cells being read with their Liberty functions. A
+copy of the ECO netlist whose last ``mux2`` takes S0 in place of S1 must fail
+the proof.
+
+The results of the checks are given below.
+
+========================================================== =========== =========================
+Input                                                      Check       Result
+========================================================== =========== =========================
+Placed trial database (section 6.6), before the ECO        barred      ``FAIL``, 274 of 80,316
+Trial ECO database                                         barred      ``PASS``, 0 of 80,590
+Trial ECO netlist                                          barred      ``PASS``, 0 of 80,590
+Trial ECO netlist with one ``dlygate4sd3_1``               barred      ``FAIL``, 1 of 80,590
+Missing database                                           barred      ``FAIL``
+Barred-cell block after ``eco-flow``                       barred      ``PASS``, 0 of 15
+Barred-cell block after ``eco-flow``                       equivalence ``PASS``
+Same, last ``mux2`` on S0                                  equivalence ``FAIL``
+Missing base database                                      changes     ``FAIL``
+========================================================== =========== =========================
+
+6.4 Fill and GDS
+~~~~~~~~~~~~~~~~
+
+The ECO database has neither metal fill nor GDS. ``make eco-final`` copies it
+and its SDC as ``5_route.odb`` and ``5_route.sdc`` into the results of the
+flow variant ``eco`` (``ECO_VARIANT``), and runs the flow's ``do-finish`` and
+``do-gds`` there. The flow's final stage then draws the density fill, writes
+``6_final.odb``, its report and the GDS. The derived views are given on the
+command line as ``LIB_FILES``, ``SLOW_LIB_FILES``, ``FAST_LIB_FILES`` and
+``RCX_RULES``, with the SRAM views in both corners. The derived layer RC is
+given as ``LAYER_PARASITICS_FILE``, which the flow's design loader sources in
+place of the platform's ``setRC.tcl``. The ECO starts from ``5_route.odb`` and
+not from ``6_1_fill.odb``, since the fill of the base is removed before
+routing and must be drawn again.
+
+Sign-off then reads the variant's results (``-D
+results=build/flow/work/results/sky130hd/fluting/eco``). A ``[frozen]`` table
+with a copy of the base database as ``start`` would keep ``pins``,
+``pin_order`` and ``outline``. Placement can be kept only with the resized
+cells of ``changed_cells.txt`` under ``except``. ``logic`` does not hold where
+the base has ``xor3``, ``xnor3`` or ``mux4`` cells, whose replacements are not
+sizes or buffers, and ``clock_tree`` does not hold where a ``clkdlybuf4s``
+cell is in a clock tree.
+
+6.5 Timing of the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a routed base, the slack before the repair is that of the extracted
+wires under the derived views, printed after step 2. The nets that step 3
+makes have no extracted wires until step 7, so the repair of step 4 judges
+them without their wire load. The slack printed at step 7 is extracted again
+and is the figure to compare with sign-off.
+
+6.6 Trial on the placed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No routed base database exists yet. The stage was run on a placed database
+after the clock tree (``4_cts.odb`` with ``4_cts.sdc``) of 80,316 cells, of
+which 274 are ``dlygate4sd3_1`` hold buffers and no other cell is barred. It
+has no routes, so steps 2 and 6 ran on placement estimates and no routing,
+antenna repair or fill ran.
+
+The worst slack and total negative slack at each corner are given below in
+ns. The first two rows time the barred cells with the kit's Liberty.
+
+============================================ ================ ================ ================ ===============
+Database and views                           ss setup (TNS)   tt setup         ff setup         ff hold
+============================================ ================ ================ ================ ===============
+Base, kit's Liberty, kit's layer RC          0.131            4.160            4.653            0.097
+Base, kit's Liberty, derived layer RC        -0.114 (-0.253)  4.136            4.623            0.076
+After the replacement, derived views         -0.114 (-0.253)  4.136            4.623            0.076
+After the ECO, derived views                 0.013            4.136            4.623            0.076
+============================================ ================ ================ ================ ===============
+
+Hold at ss was 0.244 ns under the kit's views and 0.297 ns under the derived
+ones, and hold at tt 0.165 and 0.143 ns. Setup was missed at ss by the wire
+capacitance alone, and the repair resized two cells to meet it. No hold
+endpoint was below the 0.05 ns margin, so no hold buffer was added.
+
+The changes against the placed database are given below.
+
+===================================== =========================
+Change                                Cells
+===================================== =========================
+Added (first delay stages)            274
+Removed                               0
+Resized (274 hold buffers, 2 gates)   276
+Moved only                            0
+Changed                               550 (0.685% of 80,316)
+===================================== =========================
+
+The legalizer moved the 550 new and resized cells by 48.1 um at most. 827
+nets would have been routed again. The run took 102 s on three threads:
+4 s to read the views, 11 s to replace, 50 s to repair, 3 s to legalize and
+34 s for the final timing and the written files.
+
+6.7 Not run
+~~~~~~~~~~~
+
+Steps 2 and 6 for a routed database, the extraction with the derived rules,
+antenna repair, filler cells, ``eco-final`` and sign-off have not run, since
+no routed base database exists. The base flow was not run.
