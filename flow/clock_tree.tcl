@@ -287,20 +287,36 @@ proc build_branch {gate_name branch} {
     # its own. A gate that drove one leaf of 64 registers gave that leaf a
     # 0.77 ns slew, and one that drove two leaves across the basis had a
     # 0.63 ns slew itself and set the insertion delay.
+    #
+    # An SRAM clock pin behind such a gate gets a leaf of its own, so that the
+    # balance can delay it apart from the registers of its gate. On a shared
+    # leaf the macro pins came 0.27 ns early, and skew was 0.809 ns against
+    # 0.563 ns with leaves of their own (runs tree-p3 and cts-t2).
     set gate_index 0
     foreach sub_gate $sub_gates {
         lassign $sub_gate clock_pin gx gy
         set gate_net [[[$clock_pin getInst] findITerm GCLK] getNet]
         set gated {}
+        set gated_macros {}
         foreach iterm [$gate_net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            lappend gated [list $iterm {*}[pin_point $iterm]]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend gated_macros [list $iterm {*}[pin_point $iterm]]
+            } else {
+                lappend gated [list $iterm {*}[pin_point $iterm]]
+            }
         }
         set parts [expr {int(ceil(double([llength $gated]) / $leaf_sinks))}]
-        if {$parts} {
+        if {$parts || [llength $gated_macros]} {
             set leaf_items {}
-            foreach group [split_points $gated $parts] {
-                lappend leaf_items [drive_items $group $master clock_${branch}_leaf_$index]
+            if {$parts} {
+                foreach group [split_points $gated $parts] {
+                    lappend leaf_items [drive_items $group $master clock_${branch}_leaf_$index]
+                    incr index
+                }
+            }
+            foreach item $gated_macros {
+                lappend leaf_items [drive_items [list $item] $master clock_${branch}_leaf_$index]
                 incr index
             }
             set driver [odb::dbInst_create $block $::buffer_master clock_${branch}_middle_gate_$gate_index]

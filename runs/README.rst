@@ -45,6 +45,24 @@ cts-ch         0f9c82e  cts     6      97,087  585,823   -0.036  -0.036     +0.0
 grt-ch         0f9c82e  groute  6      97,087  585,823   -1.229  -25.543    -0.078   45,296            signoff-pass1
 drt-ch         0f9c82e  route   6      97,087  585,823                                         237,001 signoff-pass1
 signoff-pass1  eaa5dac  final   6      97,087  585,823   -3.368  -140.8     -0.049             35,197  signoff-pass1
+synth-ref      783942e  place   6      97,087  585,823   +1.04                                         synth-arith
+synth-bspd     783942e  place   6      64,528  532,598   -5.11                                         synth-arith
+synth-bfa      783942e  place   6      58,309  530,369   +0.03                                         synth-arith
+grt-bfa        783942e  place   6      58,309  530,369   -1.082  -14.807    -0.034   8,458             synth-arith
+grt-bfa30      783942e  place   6      58,309  530,369   -1.701  -42.768    -0.035   11,505            route-pass3
+place-rd       783942e  place   6      58,309  530,369   -4.37                        12,910            route-pass3
+place-p2       8d0ea3f  place   6      58,639  530,245   +0.22                                         route-pass3
+grt-p2         8d0ea3f  place   6      58,639  530,245   -0.543  -8.843     +0.357   8,204             route-pass3
+place-d48      8d0ea3f  place   6      58,639  530,245   +0.22                        8,204             route-pass3
+cts-p2         8d0ea3f  cts     6      58,639  530,245   +0.030  0.00       +0.099                     route-pass3
+grt-p2cts      8d0ea3f  cts     6      58,639  530,245   -0.858  -29.043    -0.794   11,873            route-pass3
+grt-c30        (c)      place   6      58,639  530,245   -1.977  -20.477    +0.368   6,716             route-pass3
+grt-c50        (c)      place   6      58,639  530,245   -0.766  -12.393    +0.275   4,976             route-pass3
+grt-c75        (c)      place   6      58,639  530,245   -1.452  -6.533     +0.332   10,807            route-pass3
+grt-c95        (c)      place   6      58,639  530,245   -1.426  -10.437    +0.273   11,081            route-pass3
+place-p3       b18c720  place   6      58,639  530,245   +0.29                                         route-pass3
+grt-p3         b18c720  place   6      58,639  530,245   -0.766  -12.393    +0.275   4,976             route-pass3
+cts-p3         13b010a  cts     6      58,639  530,245   +0.131  0.00       +0.097                     route-pass3
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -64,6 +82,21 @@ blockages over the bank channels back and the basis turned to MX, placed
 at 12 threads; not committed. grt-ch5 and grt-mx ran the same global route
 (five rounds, adjustments 0.45, 0.35, 0.10 and 0.10, no tree) on the placed
 databases of place-ch and place-mx.
+
+(c) A copy of the flow at 305abd9 whose flow/macros.tcl puts the row of
+tables 30, 50, 75 or 95 um lower (35, 55, 75 and 95 um after the snap to
+the routing tiles), placed at 3 or 4 threads from the synthesis of
+place-p2. Placement gave the same database at 4 and at 12 threads
+(grt-c50 and grt-p3 agree to the last figure). The grt runs of this
+session ran the same global route as grt-mx, five rounds without a tree
+unless the name ends in cts; their timing is setup and hold at the slow
+corner on global-route parasitics. The cts rows give the tree step's own
+slack at the slow corner and hold at the fast one.
+
+(d) A copy of the flow at 13b010a whose flow/clock_tree.tcl gives each SRAM
+clock pin behind a lower gate a leaf of its own, run from the placed
+database of place-p3 at 3 threads. The change was committed after the
+second pass had left the tree step.
 
 The function runs are these.
 
@@ -106,5 +139,19 @@ signoff-pass1  eaa5dac  make signoff: SIGNOFF FAIL, 22 checks passed; scan shift
                         four-state and floorplan PASS; tree, idle power FAIL
 signoff-elec   b2294a6  electrical alone on the final database of signoff-pass1:   signoff-pass1
                         FAIL, 3,123 slew and 81 capacitance misses at ss
+function-merge 556a57e  lock, design, coverage (97.49% lines) and mutants (28 of    route-pass3
+                        30, control 16 of 20) PASS on the gated RTL with the new
+                        bench runs
+synth2-checks  8d0ea3f  gatesim 24 of 24, size, structure and crossings PASS on    route-pass3
+                        the new synthesis; equiv and rtl compared it with the
+                        first pass's layout and failed, as expected
+cts-t1         (c)      tree trial, lower gates driving their own leaves: latest   design_review M1
+                        arrival 4.198 ns against 4.091 (cts-p2), not taken
+tree-p3        13b010a  4_cts of cts-p3: insertion 3.940 ns, skew 0.809 ns, FAIL   route-pass3
+power-t1       (c)      4_cts of cts-t1, placement parasitics: idle against        route-pass3
+                        full-load power 0.098 (2.664 against 27.255 mW), PASS
+cts-t2         (d)      tree trial, SRAM pins behind lower gates on leaves of      route-pass3
+                        their own: insertion 3.937 ns, skew 0.563 ns (0.809 ns
+                        on tree-p3); taken into the flow after the second pass
 ============== ======== ========================================================== =====================
 

@@ -1,0 +1,81 @@
+======================================
+Second pass: netlist, floorplan, route
+======================================
+
+The second pass rebuilt the design from synthesis with three changes: the
+Booth and adder-map synthesis of record synth-arith, the clock gates below
+the ungated branch (idle power), and every SRAM data and control input held
+to 0.15 ns in the flow's views. It was taken to placement on the floorplan
+with the basis in MX and the bank channels blocked (runs place-p2 to
+grt-p2cts, commit 8d0ea3f), then to routing with the row of tables 55 um
+lower (runs place-p3 onwards, commits b18c720 and 13b010a). Every run used
+12 threads except the trials, which used 3 or 4.
+
+Global routing
+==============
+
+Each trial ran the flow's global route at the realistic adjustments (0.45,
+0.35, 0.10 and 0.10 on met1 to met4) with five rounds against overflow and
+no tree, on the placed database. The new netlist took the overflow from
+15,326 (grt-mx, old netlist, same floorplan) to 8,204 (grt-p2).
+
+.. image:: grt-p2.png
+
+Of the 8,204, 5,715 lay in gcells without capacity, that is in wires that
+the router sent over the SRAMs (their obstructions cover met1 to met4). The
+rest lay in the upper sub-band, 190 um high, from the west edge of the
+basis to the east gap. Two-pin nets of 850 um ran along its top edge from
+the read-capture registers of bank b0 to the bank multiplexer beside
+reconstruction, and the sub-band carries the bank B port registers, the
+basis port 0 path, the registers, the AHB side and the 96-bit write and
+read buses of the tone buffer. Horizontal tracks ran out there (met1 61.8%
+and met3 62.1% used over the whole core) while met4 was used to 37.5%.
+
+Three changes were tried on the same netlist:
+
+========= ============================================== ========= ===============
+Run       Change                                         Overflow  WNS at ss (ns)
+========= ============================================== ========= ===============
+grt-p2    none                                           8,204     -0.543
+grt-bfa30 30 rounds against overflow in place of 5       11,505    -1.701
+place-rd  routability-driven global placement            12,910    -7.038
+place-d48 placement density 0.48 in place of 0.55        8,204     -0.543
+grt-c30   row of tables 35 um lower                      6,716     -1.977
+grt-c50   row of tables 55 um lower                      4,976     -0.766
+grt-c75   row of tables 75 um lower                      10,807    -1.452
+grt-c95   row of tables 95 um lower                      11,081    -1.426
+========= ============================================== ========= ===============
+
+More rounds only spread the overflow and lengthened the wires. The
+routability-driven placer inflated the cells by up to 53% and still could
+not reach its target, and a lower density changed nothing, because the
+placer raises the target to what the free area holds. Lowering the row of
+tables gives the upper sub-band more horizontal tracks at the expense of
+the lower one. The gain is not monotonic, since each drop gives a new
+placement: 55 um was best, and at 75 and 95 um the lower sub-band
+(113 and 93 um high) overflowed instead. grt-bfa30 and place-rd ran on the
+netlist of synth-bfa (before the new clock gates), the others on that of
+place-p2.
+
+.. image:: grt-c50.png
+
+With 55 um, the overflow left is over the basis (vertical crossings
+between the sub-bands) and in the lower sub-band west of it. The flow's
+global route of the pass, with the tree in place, overflowed by 7,469
+against 11,873 for the same tree step on the centred row (grt-p2cts), so
+the acceptance of zero overflow is not met and the pass continues with
+``-allow_congestion`` to learn how the detailed router copes.
+
+Clock tree
+==========
+
+The clock-tree step met setup at ss (+0.131 ns, placement parasitics) and
+hold at ff (+0.097 ns). The project's report on 4_cts gives an insertion
+delay of 3.940 ns and a skew of 0.809 ns, against 3.5 and 0.6 ns. The
+latest sinks are the basis read registers behind their lower gate, and the
+earliest the SRAM clock pins. A trial with the lower gates driving their
+own leaves was slower (cts-t1, 4.198 ns against 4.091 ns on place-p2).
+
+Idle power on the tree of cts-t1 with placement parasitics was 0.098 of
+full load (2.664 against 27.255 mW), against 0.223 in the first pass: the
+ungated branch now holds 133 sinks and no SRAM clock pin.
