@@ -41,7 +41,7 @@ OPENROAD_ECO = openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
 
 ECO_SRAM_LIBS = $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,$(FLOW_VIEWS)/$(m)_TT_1p8V_25C.lib)
 
-.PHONY: eco-flow eco-check-banned eco-check-bad eco-changes eco-base-slack eco-final
+.PHONY: eco-flow eco-check-banned eco-check-bad eco-changes eco-base-slack eco-final eco-signoff
 
 # Barred cells replaced, timing repaired at all three corners, new and
 # resized cells legalized, touched nets routed again
@@ -105,6 +105,12 @@ eco-final: flow-views flow-layers
 		RCX_RULES=$(CURDIR)/$(KIT_UPDATE)/platform/rcx_patterns.rules \
 		LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_UPDATE)/platform/setRC.tcl \
 		do-finish do-gds
+
+# Sign-off of the ECO database against the derived kit, with the base as
+# the frozen start
+eco-signoff:
+	signoff run signoff/fluting-eco.toml -D results=$(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT) \
+		--out build/signoff/fluting-eco -j $(CORES)
 
 # ------------------------------------------------------------------------------
 # Barred-cell block
