@@ -63,6 +63,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 6500
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# Outline frozen at the RTL freeze (4d0947e). flow/floorplan.tcl sizes the
+# core from the synthesized cell area only where no outline is given, and
+# the Booth netlist would shrink it to 2,212.60 x 1,688.36 um.
+export DIE_AREA  = 0 0 2250.32 1701.96
+export CORE_AREA = 10.12 19.04 2240.20 1691.84
+
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/pins.tcl
