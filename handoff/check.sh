@@ -56,7 +56,7 @@ done
 [ -s "$output/work/fluting_func_model.sdc" ] && grep -n "^set_driving_cell" "$output/work/fluting_func_model.sdc" && fail "model constraints keep set_driving_cell"
 
 if [ "$failures" -gt 0 ]; then
-    echo "Hand-off check: $count views, $failures failures"
+    echo "Hand-off check: $count views, failed checks $failures"
     exit 1
 fi
 echo "Hand-off check: $count views present, constraints self-contained"

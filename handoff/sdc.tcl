@@ -13,4 +13,3 @@ set mode $::env(HANDOFF_MODE)
 read_sdc [file join [file dirname [info script]] .. constraints fluting_$mode.sdc]
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_OUT)/sdc/fluting_$mode.sdc
 
-report_clock_latency -digits 3
