@@ -1,0 +1,248 @@
+=====================================
+Fluting-INC impulse and RFI canceller
+=====================================
+
+Integration datasheet
+=====================
+
+1 Block
+-------
+
+Fluting-INC is delivered as one flat sky130hd hard block with nine SRAM
+macros inside. It has two asynchronous clocks, ``core_clk`` (75 MHz) and
+``ahb_clk`` (50 MHz), one reset for each, a supply pair on the met5 straps of
+its power grid, and signal pins on the west, east and north edges. The ports
+and their budgets are those of the interface datasheet, section 2 (Ports).
+
+The hand-off views are written from one database by ``make handoff`` into a
+folder of their own. They are listed below.
+
+================================ ============================ ===================================================
+View                             File                         Source
+================================ ============================ ===================================================
+Layout                           ``fluting.gds``              Copy of the flow's GDS of the database
+Abstract                         ``fluting.lef``              ``write_abstract_lef -bloat_occupied_layers``
+Netlist                          ``fluting.v``                ``write_verilog``
+Netlist with supplies            ``fluting.pwr.v``            ``write_verilog -include_pwr_gnd``
+Parasitics, one file a corner    ``spef/fluting_CORNER.spef`` OpenRCX with the kit's rules for the corner
+Constraints, one file a mode     ``sdc/fluting_MODE.sdc``     ``write_sdc`` after the project's constraints
+Timing models, one file a corner ``lib/fluting_CORNER.lib``   ``write_timing_model`` in mode ``func``
+Pin order                        ``pin_order.txt``            Pin positions of the database
+================================ ============================ ===================================================
+
+The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and
+the modes ``func`` and ``shift``.
+
+2 Building the views
+--------------------
+
+The views are built by ``make handoff`` from the routed database of the flow.
+The target ends with a check that every view exists and is not empty and that
+neither SDC sources a file, names a path or keeps a Tcl variable. The
+settings below select the database and the kit.
+
+=================== ==================================================== ===============================================
+Setting             Default                                              Meaning
+=================== ==================================================== ===============================================
+``HANDOFF_DB``      ``6_final.odb`` of the flow's results                Database
+``HANDOFF_GDS``     GDS of the same name beside the database             Layout to copy
+``HANDOFF_OUT``     ``build/handoff/base``                               Folder of the views
+``HANDOFF_PLACED``  0                                                    1 for a placed database without routes
+``HANDOFF_LIBERTY`` the kit's ``sky130_fd_sc_hd`` Liberty folder         Standard-cell Liberty of the three corners
+``HANDOFF_LIB_SS``  ``sky130_fd_sc_hd__ss_100C_1v60.lib`` in that folder  Liberty of one corner (also ``_TT``, ``_FF``)
+``HANDOFF_SETRC``   the platform's layer RC                              Wire RC of placement estimates
+``HANDOFF_RCX``     the kit's OpenRCX rules                              Extraction rules (``max``, ``nom``, ``min``)
+=================== ==================================================== ===============================================
+
+``make handoff-eco`` builds the views of the kit-update ECO's database into
+``build/handoff/eco`` with the derived Liberty, layer RC and extraction rules,
+and takes the GDS of the ECO's final stage. ``make handoff-readback`` times
+each mode at ss from the project's constraints and from the hand-off SDC and
+fails if the worst setup or hold slack differs.
+
+Each timing view is written in an OpenROAD session of its own, because with
+several corners loaded a fast view takes the slow corner's clock-to-output.
+The SRAM views are the flow's run-time copies of the kit's typical views.
+
+3 Clocks
+--------
+
+Both clocks have a propagated tree inside the block. The periods are listed
+below.
+
+============ ===== ============ ============= =====================================
+Clock        Edge  Period func  Period shift  Tree
+============ ===== ============ ============= =====================================
+``core_clk`` West  13.333 ns    40.0 ns       Trunk, five root gates, three stages
+``ahb_clk``  North 20.0 ns      40.0 ns       Tree builder's tree of the AHB logic
+============ ===== ============ ============= =====================================
+
+The clock tree was measured on the database after the clock tree of run
+cts-p3 (``4_cts.odb``, placed and not routed), with placement parasitics. The
+project's clock-tree report gives the figures below for ``core_clk`` at ss
+with 5% derates and a clkbuf_8 driving the port.
+
+========================================== ========== ==========
+Quantity                                   Measured   Limit
+========================================== ========== ==========
+Sinks                                      7,160
+Earliest arrival (``u_erasure_map`` clk0)  3.084 ns
+Latest arrival, insertion delay            3.940 ns   3.5 ns
+Skew                                       0.809 ns   0.6 ns
+========================================== ========== ==========
+
+Both figures miss their limits on this database. The timing models of the
+same database carry the latency that the top sees at each clock port, without
+a driving cell. Their clock-tree arcs are given below for the rising edge.
+
+============ ============= ============= =============
+Clock        ss min, max   tt min, max   ff min, max
+============ ============= ============= =============
+``core_clk`` 3.411, 3.660  1.952, 2.101  1.328, 1.454
+``ahb_clk``  0.718, 0.738  0.421, 0.433  0.295, 0.304
+============ ============= ============= =============
+
+The figures are in ns. They rest on placement parasitics and on the
+typical-only SRAM views, so they are estimates until they are measured on the
+routed database.
+
+4 Resets
+--------
+
+The resets are active low and are listed below.
+
+============== ============ ===================================================================
+Reset          Clock        Behaviour
+============== ============ ===================================================================
+``core_rst_n`` asynchronous Asserted asynchronously in both domains, released through a
+                            ``reset_sync`` in each clock
+``ahb_rst_n``  ``ahb_clk``  Released synchronously by the fabric, timed as an AHB input (11 ns)
+============== ============ ===================================================================
+
+Both resets are asserted at power-up and can be released in either order. In
+shift mode ``test_mode`` bypasses the reset synchronizers, and the tester
+holds both resets high.
+
+5 Supply
+--------
+
+The block has one supply pair, which is named as in the table below.
+
+========= ====== =================================================================
+Pin       Use    Shapes
+========= ====== =================================================================
+``vccd1`` POWER  met5 straps, 1.6 um wide, east to west across the core
+``vssd1`` GROUND met5 straps, 1.6 um wide, interleaved with those of ``vccd1``
+========= ====== =================================================================
+
+Each net has straps at a pitch of 27.2 um, so that a ``vccd1`` and a
+``vssd1`` strap alternate every 13.6 um. On the abstract of run cts-p3 each
+net has 62 straps from x = 10.12 um to x = 2,202.48 um. Inside the block the
+met5 straps join met4 straps over the logic, the met1 rails of the rows and
+the met4 rings of every SRAM.
+
+The top joins the block on met5. Its own met5 straps are laid over the
+block's straps, at the same pitch and offset, so that they overlap the pin
+shapes. The abstract obstructs met5 over the whole block apart from the pins,
+so a top strap at another offset, or a wire to the ends of the straps,
+breaks the obstruction. Static IR drop is signed off within 3% of the supply
+from these pins inward, and the drop of the top's grid adds to it.
+
+6 Keep-outs and routing layers
+------------------------------
+
+Signals inside the block are routed on met1 to met4, and met5 carries only
+the power grid. The abstract obstructs every layer from li1 to met5 over the
+block, apart from the pins, so the top routes no wire across it and reaches
+only the edge pins and the met5 straps. On the abstract of run cts-p3 the
+obstruction covers x = 0 to 2,212.6 um and y = 18.8 to 1,688.36 um of a block
+of 2,212.6 x 1,688.36 um. The strip along the south edge has no pin and no
+shape.
+
+The signal pins are rectangles at the block's edge. Their layers and sizes
+on the abstract of run cts-p3 are listed below, with the size given along the
+edge first.
+
+===== ===== ============== ================================================
+Edge  Layer Size (um)      Pins
+===== ===== ============== ================================================
+West  met3  0.30 x 0.80    Tone input, ``core_clk``, ``core_rst_n``, scan in
+East  met3  0.30 x 0.80    Tone output, scan out
+North met2  0.14 x 0.49    AHB-Lite slave with ``ahb_clk`` and ``ahb_rst_n``,
+North met4  0.30 x 0.80    alternating between the two layers
+South none                 No signal pins
+===== ===== ============== ================================================
+
+7 Pin order
+-----------
+
+``pin_order.txt`` lists every signal pin in the hand-off pin order of the
+interface datasheet, section 9.1 (Order per edge), one line a pin with its
+name, direction, edge, layer and the x and y of its centre in um, all read
+from the database.
+
+On the database of run cts-p3 every pin is on the edge that the datasheet
+gives, but 196 of the 226 pins are not in the datasheet's order along their
+edge. The flow places each bus from its highest bit in the direction of the
+edge. On the west edge ``core_clk`` and ``core_rst_n`` come first from the
+north, above the tone inputs, and ``scan_en``, ``test_mode`` and the scan
+inputs come last. On the north edge ``ahb_hrdata`` comes first from the west.
+The positions in the file, not the datasheet's order, are where the pins
+are, and the hand-off step reports the count of pins out of order.
+
+8 Timing views
+--------------
+
+The timing models are written in mode ``func`` with ``scan_en`` and
+``test_mode`` held at 0. The constraints of each model are the functional
+hand-off SDC without ``set_driving_cell``, because the model would otherwise
+count the clock port's driving cell into every arc. The arcs include the
+block's derates (5% on cells and wires, 10% on the SRAMs). Shift mode has no
+model, and the top times it from the shift SDC on the block's netlist.
+
+The views have these limits:
+
+* The SRAM macros have a typical view only (1.8 V, 25 C), which every corner
+  takes with a derate of 10%. Every figure that involves the macros is an
+  estimate, at ss and ff above all.
+* The flow holds the SRAMs' address, data, mask and control inputs to
+  0.15 ns at ss, while their views are characterized up to 0.04 ns. The
+  timing of these pins is extrapolated from the edge of the tables.
+* On a routed database the parasitics of each corner are extracted again
+  with the kit's OpenRCX rules (``max`` for ss, ``nom`` for tt, ``min`` for
+  ff), since the flow's SPEF holds one corner. On a placed database the
+  models and the constraints use placement estimates from the layer RC, and
+  no SPEF is written.
+* The port budgets count from the mean clock arrival. Each mode SDC names, as
+  ``-reference_pin``, the register clock pin nearest that mean at all three
+  corners, so the SDC applies only to this netlist and is read on the block
+  flat.
+* The SRAM derates name the lib cells of the SRAM libraries by library name
+  (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib`` and the 1 kbyte one),
+  which the top must read under that name.
+
+9 Verification of the views
+---------------------------
+
+The hand-off has run once, on the placed database after the clock tree of
+run cts-p3, with ``HANDOFF_PLACED=1``. The steps and their results are listed
+below.
+
+=============================================== ====================================================
+Step                                            Result on the database of run cts-p3
+=============================================== ====================================================
+Abstract, netlists                              written
+Pin order                                       226 pins, all on their edge, 196 out of order
+Mode SDCs                                       written, with case analysis, derates and every
+                                                budget as a number
+Timing models at ss, tt and ff                  written from placement estimates
+Hand-off check                                  PASS with 10 views, and FAIL with one model removed
+Read-back at ss, ``func``                       setup +0.131 ns, hold +0.168 ns from both SDCs
+Read-back at ss, ``shift``                      setup +16.125 ns, hold +0.168 ns from both SDCs
+=============================================== ====================================================
+
+The read-back fails on a functional SDC whose period was changed to
+12.333 ns. The GDS copy, the extraction of the three corners and the timing
+models on extracted parasitics need a routed database and have not run. No
+timing model has been compared with flat timing of the block at the top, and
+the abstract has not been read by a top-level flow.
