@@ -106,7 +106,12 @@ foreach bterm [$block getBTerms] {
         lappend signals [$bterm getName]
     }
 }
-set missing [lmap pin $signals {expr {$pin in $listed ? [continue] : $pin}}]
+set missing {}
+foreach pin $signals {
+    if {$pin ni $listed} {
+        lappend missing $pin
+    }
+}
 if {[llength $missing] || [llength $listed] != [llength [lsort -unique $listed]]} {
     error "pin order: ports not listed once: $missing"
 }

@@ -1,5 +1,5 @@
 # ==============================================================================
-# readback.tcl  Slack of a mode from its hand-off or project constraints
+# readback.tcl  Worst slack of a mode from given constraints
 # ==============================================================================
 
 source [file join [file dirname [info script]] views.tcl]
