@@ -11,6 +11,7 @@ MODEL_FILES = $(sort $(wildcard tb/models/*.v))
 
 include flow/Makefile.inc
 include eco/Makefile.inc
+include handoff/Makefile.inc
 
 .PHONY: all lint cases cases-check check mutants fourstate scan-check scan-shift ci signoff signoff-checks clean
 
