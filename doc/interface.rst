@@ -569,34 +569,38 @@ of the stitched netlist.
 ~~~~~~~~~~~~~~~~~~
 
 The flow places the pins in the order below, which is the hand-off pin order.
-Each bus is placed bit 0 first in the direction given. West and east pins are
-on met3, and north pins on met2 and met4. On the west and east edges the pins
-are spread over the span of the central band, and on the north edge over the
-gap between ``u_bank_b1`` and ``u_bank_b2`` (the specification, section 10).
+Each bus is placed from its highest bit in the direction given. West and east
+pins are on met3, and north pins on met2 and met4. On the west and east edges
+the pins are spread over the span of the central band, and on the north edge
+over the gap between ``u_bank_b1`` and ``u_bank_b2`` (the specification,
+section 10).
 
 ===== ============== =============================================================================
 Edge  Direction      Pins in order
 ===== ============== =============================================================================
-West  north to south ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[3]``, ``in_valid``,
-                     ``in_sos``, ``in_dtu``, ``in_tone0_i``, ``in_tone0_q``, ``core_clk``,
-                     ``core_rst_n``, ``in_tone1_i``, ``in_tone1_q``, ``scan_in[4]`` to
-                     ``scan_in[7]``
-East  north to south ``scan_out[0]`` to ``scan_out[3]``, ``out_valid``, ``out_sos``,
-                     ``out_erase``, ``out_dtu``, ``out_tone0_i``, ``out_tone0_q``,
-                     ``out_tone1_i``, ``out_tone1_q``, ``scan_out[4]`` to ``scan_out[7]``
-North west to east   ``ahb_clk``, ``ahb_rst_n``, ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``,
-                     ``ahb_hsize``, ``ahb_hready``, ``ahb_haddr``, ``ahb_hwdata``,
-                     ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq``
+West  north to south ``core_clk``, ``core_rst_n``, ``in_valid``, ``in_sos``, ``in_dtu[6]`` to
+                     ``in_dtu[0]``, ``in_tone0_i``, ``in_tone0_q``, ``in_tone1_i``,
+                     ``in_tone1_q`` (each ``[11]`` to ``[0]``), ``scan_en``, ``test_mode``,
+                     ``scan_in[7]`` to ``scan_in[0]``
+East  north to south ``out_valid``, ``out_sos``, ``out_erase``, ``out_dtu[6]`` to ``out_dtu[0]``,
+                     ``out_tone0_i``, ``out_tone0_q``, ``out_tone1_i``, ``out_tone1_q`` (each
+                     ``[11]`` to ``[0]``), ``scan_out[7]`` to ``scan_out[0]``
+North west to east   ``ahb_hrdata[31]`` to ``ahb_hrdata[0]``, ``ahb_hresp``, ``ahb_hreadyout``,
+                     ``ahb_irq``, ``ahb_clk``, ``ahb_rst_n``, ``ahb_hsel``, ``ahb_hready``,
+                     ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+                     ``ahb_haddr[13]`` to ``ahb_haddr[0]``, ``ahb_hwdata[31]`` to
+                     ``ahb_hwdata[0]``
 South n/a            No signal pins
 ===== ============== =============================================================================
 
-``core_clk`` and ``core_rst_n`` are placed at the mid-height of the west edge.
-The west edge has 69 pins, the east edge 66 and the north edge 91.
+``core_clk`` and ``core_rst_n`` are placed at the top of the west pins, above
+the tone map and level with the row where the root clock gates stand. The
+west edge has 69 pins, the east edge 66 and the north edge 91.
 
 9.2 Supply
 ~~~~~~~~~~
 
-The supply nets ``VDD`` and ``VSS`` are block pins on the met5 straps of the
+The supply nets ``vccd1`` and ``vssd1`` are block pins on the met5 straps of the
 power grid, which run over the whole block. Static IR drop is signed off
 within 3% of the supply on each net from these pins inward, so the drop of the
 grid above the block adds to it.
