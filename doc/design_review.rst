@@ -295,8 +295,9 @@ are its findings.
        the channels is used to about 51%.
      - high
      - The row of tables was lowered by 55 um (4,976 against 8,204 on the
-       same netlist, runs grt-c50 and grt-p2). Zero overflow is the
-       acceptance of the next route.
+       same netlist and a trial outline, runs grt-c50 and grt-p2; 3,821 on
+       the frozen outline, run grt-p4). Zero overflow, the acceptance of a
+       detailed route, is not reached yet.
      - global route of the routed run
    * - M3
      - The placement paragraph of 10.2 still gave the R0 assignment, fit

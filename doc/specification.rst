@@ -634,10 +634,11 @@ because the channel between the rows took the read path of every table
 (record floorplan-routability).
 
 The row of tables sits 55 um below the band's middle, so that the upper
-sub-band is 246 um high and the lower one 133 um. With the row centred, the
+sub-band is 253 um high and the lower one 140 um. With the row centred, the
 upper sub-band overflowed its horizontal tracks in global routing, because
 it carries the bank B port registers, the basis port 0 path and most of the
-east-west buses (runs grt-p2 and grt-c50, 8,204 against 4,976).
+east-west buses (runs grt-p2 and grt-c50 on a trial outline 2.5% smaller,
+8,204 against 4,976; 3,821 on the frozen outline, run grt-p4).
 
 Ingress and the detector sit at the west end of the upper sub-band, the
 erasure unit and the registers in its middle, the AHB slave and the bridge

@@ -77,11 +77,13 @@ put_macro [find_macro u_bank_a2]   [expr {[$core xMax] - $bank_width}] $south MX
 # to the core edge takes the side pins that face it.
 #
 # The row of tables sits 55 um below the band's middle, so that the upper
-# sub-band is 246 um high and the lower one 133 um. Centred, the upper
+# sub-band is 253 um high and the lower one 140 um. Centred, the upper
 # sub-band carried the bank B port registers, the basis port 0 path, the
 # registers, the AHB side and the east-west buses and overflowed its
-# horizontal tracks, 8,204 in all on the same global route, against 6,716
-# 35 um lower and 4,976 55 um lower (runs grt-p2, grt-c30, grt-c50).
+# horizontal tracks. On a 2.5% smaller trial outline the same global route
+# overflowed by 8,204 centred, 6,716 35 um lower, 4,976 55 um lower and
+# over 10,000 at 75 and 95 um (runs grt-p2 to grt-c95), and by 3,821 on the
+# frozen outline 55 um lower (run grt-p4).
 set tone_map    [find_macro u_tone_map]
 set basis       [find_macro u_basis]
 set erasure_map [find_macro u_erasure_map]

@@ -63,6 +63,10 @@ grt-c95        (c)      place   6      58,639  530,245   -1.426  -10.437    +0.2
 place-p3       b18c720  place   6      58,639  530,245   +0.29                                         route-pass3
 grt-p3         b18c720  place   6      58,639  530,245   -0.766  -12.393    +0.275   4,976             route-pass3
 cts-p3         13b010a  cts     6      58,639  530,245   +0.131  0.00       +0.097                     route-pass3
+drt-p3         13b010a  route   6      58,639  530,245                                         9,226   route-pass3
+place-p4       303d59c  place   6      58,639  530,245   +0.26                                         route-pass3
+grt-p4         303d59c  place   6      58,639  530,245   -0.763  -11.596    +0.332   3,821             route-pass3
+cts-p4         303d59c  cts     6      58,639  530,245   +0.034  0.00       +0.100                     route-pass3
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -97,6 +101,13 @@ slack at the slow corner and hold at the fast one.
 clock pin behind a lower gate a leaf of its own, run from the placed
 database of place-p3 at 3 threads. The change was committed after the
 second pass had left the tree step.
+
+(e) Every run from synth-bfa to drt-p3, the trials among them, ran on the
+outline that flow/floorplan.tcl computed from the Booth netlist's smaller
+cell area, a die of 2,212.60 x 1,688.36 um, 2.5% under the frozen one
+(2,250.32 x 1,701.96 um). Commit 303d59c puts the frozen outline back in
+the flow settings, and place-p4 onwards run on it. synth-ref ran on the
+frozen outline, since its area is the freeze's.
 
 The function runs are these.
 
@@ -148,6 +159,8 @@ synth2-checks  8d0ea3f  gatesim 24 of 24, size, structure and crossings PASS on 
 cts-t1         (c)      tree trial, lower gates driving their own leaves: latest   design_review M1
                         arrival 4.198 ns against 4.091 (cts-p2), not taken
 tree-p3        13b010a  4_cts of cts-p3: insertion 3.940 ns, skew 0.809 ns, FAIL   route-pass3
+tree-p4        303d59c  4_cts of cts-p4: insertion 4.153 ns (FAIL), skew 0.594 ns  route-pass3
+                        (PASS)
 power-t1       (c)      4_cts of cts-t1, placement parasitics: idle against        route-pass3
                         full-load power 0.098 (2.664 against 27.255 mW), PASS
 cts-t2         (d)      tree trial, SRAM pins behind lower gates on leaves of      route-pass3

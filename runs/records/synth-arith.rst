@@ -23,6 +23,12 @@ synth-bfa0  ABC_AREA 0, kit adder map, -noabc -booth      56,233  545,184   40.9
 synth-wrap  wrapped operators (Booth, Han-Carlson)        68,558  n/a       n/a
 =========== ============================================= ======= ========= ======== ========== ==========
 
+synth-bspd and synth-bfa were placed on an outline that the flow computed
+from their own cell area, 2.5% under the frozen one (2,212.60 x 1,688.36 um
+against 2,250.32 x 1,701.96 um), so their overflow and slack are, if
+anything, pessimistic against synth-ref's. The frozen outline was put back
+in the flow settings later (record route-pass3).
+
 Utilization is the synthesized standard-cell area over the core outside the
 macros (1,332,163 um2), as in the specification's section 10.1. The
 overflow is that of a global route at the realistic layer adjustments (0.45,
