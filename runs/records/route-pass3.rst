@@ -63,8 +63,42 @@ With 55 um, the overflow left is over the basis (vertical crossings
 between the sub-bands) and in the lower sub-band west of it. The flow's
 global route of the pass, with the tree in place, overflowed by 7,469
 against 11,873 for the same tree step on the centred row (grt-p2cts), so
-the acceptance of zero overflow is not met and the pass continues with
+the acceptance of zero overflow is not met and the pass continued with
 ``-allow_congestion`` to learn how the detailed router copes.
+
+Detailed routing and the outline
+================================
+
+The detailed router of that pass (drt-p3) ran without a cap on its rounds,
+12 to 13 minutes a round on 12 threads:
+
+====== =========== ======================================================
+Round  Violations  Note
+====== =========== ======================================================
+0      57,189      first pass, same stage: 241,017
+1      31,995
+2      30,925      16,877 met1 shorts and 5,014 met1 spacing among them
+3      14,529
+4      9,226
+====== =========== ======================================================
+
+Met1 carried 904 mm of wire, as much as met2 or met3, and met4 only
+352 mm, so most violations were shorts on met1 where horizontal wires
+crowd the cells' pins.
+
+The route was stopped in its fifth round, because the hand-off views of
+the placed database showed a die of 2,212.60 x 1,688.36 um, not the frozen
+2,250.32 x 1,701.96 um. flow/floorplan.tcl sizes the core from the
+synthesized cell area where the settings give no outline, and the Booth
+netlist's smaller area shrank it. Every run from synth-bfa to drt-p3 used
+that outline. Commit 303d59c gives DIE_AREA and CORE_AREA in the flow
+settings, and the pass was run again from the floorplan (place-p4 onwards)
+on the frozen outline, where the bank channels are 90.5 um wide against
+71.5 um. The same global-route trial overflowed by 3,821 there (grt-p4),
+with setup at -0.763 ns on global-route parasitics, and the tree step met
+setup at ss (+0.034 ns) and hold at ff (+0.100 ns), with an insertion delay
+of 4.153 ns (limit 3.5) and a skew of 0.594 ns (limit 0.6), after the SRAM
+pins behind lower gates got leaves of their own.
 
 Clock tree
 ==========

@@ -81,7 +81,7 @@ The test command is `make ci`, which runs these steps and ends with a
 |------|---------|----------------|
 | cases | `make cases-check` | the committed test cases equal a fresh run of `tests/generate_cases.py` |
 | lint | `make lint` | Verilator lint of the RTL |
-| function | `signoff run signoff/fluting.toml --only lock,design,bench,coverage,mutants` | locked limits, design description, the twelve testbench runs, coverage, mutation score |
+| function | `signoff run signoff/fluting.toml --only lock,design,bench,coverage,mutants` | locked limits, design description, the twelve testbench runs, coverage, mutation score; it runs beside the flow steps, and its verdict is taken after them |
 | fourstate | `make fourstate` | Icarus run with no unknown control output after reset |
 | flow | `make flow-ci` | synthesis, floorplan and placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply, then the floorplan check |
 | early | `signoff run signoff/fluting.toml --early <placed database>` | constraints and taps on the placed database |
@@ -93,9 +93,21 @@ Other targets: `make check` (lock, design and bench only), `make mutants`,
 router report lists over 1,000 markers), `make flow-final`, `make flow-gds`,
 `make flow-routed-image`, `make flow-clock-tree` and `make flow-hold-buffers`
 (skew, insertion and hold-buffer share of a stage, `FLOW_STAGE=4_cts`),
+`make flow-sram-pins` (the slowest input slew at the SRAM data and control
+pins at ss, against the 0.15 ns that the flow holds them to),
 `make power-idle` (idle against full-load power of a stage) and
 `make signoff` (the level to GDS, the full sign-off run and the project's
 own scripts; 231 minutes with `CORES=14` in run signoff-pass1).
+
+For the kit update: `make kit-update` (the derived kit in build/kit-update,
+with its own check), `make eco-flow` (barred cells replaced, timing repaired
+and the touched nets routed again on the base database), `make
+eco-check-banned`, `make eco-changes`, `make eco-final` (fill and GDS of the
+ECO database) and `make eco-signoff` (sign-off against the derived kit, with
+the base as the frozen start). `make handoff` writes the hand-off views of a
+routed database (GDS, abstract LEF, Liberty models at ss, tt and ff, netlists
+with and without supply pins, SPEF per corner, SDC per mode and the pin
+order), as doc/integration.rst describes.
 
 ## Layout of the repository
 
@@ -107,9 +119,11 @@ own scripts; 231 minutes with `CORES=14` in run signoff-pass1).
 | tests/ | case generator and the generated cases |
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | OpenROAD-flow-scripts settings and the project's hook scripts |
-| scripts/ | floorplan check, four-state run, CI steps |
+| scripts/ | floorplan check, four-state run, clock-tree, SRAM pin, hold-buffer and idle-power reports, congestion map, CI steps |
+| eco/ | derived kit of the kit update and the ECO stage on the base database |
+| handoff/ | hand-off views of a routed database |
 | signoff/ | sign-off configuration, the locked limits and the pending list of open misses |
-| doc/ | specification, interface datasheet, design review table |
+| doc/ | specification, interface datasheet, design review table, kit update, integration notes |
 | runs/ | run table and run records |
 
 ## Open items
@@ -117,51 +131,37 @@ own scripts; 231 minutes with `CORES=14` in run signoff-pass1).
 Each miss of the sign-off run stands in `signoff/pending` with its figure;
 the project's own scripts' misses stand there under `project:` keys.
 
-* Routing does not close. The first pass (record signoff-pass1) opened the
-  channels between the banks to cells; global routing then overflowed by
-  45,296 with realistic layer adjustments, mostly over the basis and the
-  north sub-band above it, and the detailed router stopped after three
-  rounds with 237,001 violations. The sign-off's router check finds 35,197
-  violations and 53,416 shorts, DRC 47,141 markers, LVS 3,780 shorts and
-  75,019 wire contacts at macro edges, and 1,154 nets break an antenna
-  rule (antenna repair was skipped on this pass).
-* A trial on a copy of the flow (runs place-mx and grt-mx, not committed)
-  put the soft blockages back over the channels and turned the basis to
-  MX, so that its read port faces the fit engine in the south sub-band:
-  the global-route overflow fell from 37,508 to 15,326 on the placed
-  design, and the placed slack rose from -0.543 to +1.042 ns. That
-  floorplan, with the floorplan check and the specification brought in
-  line, is the next pass.
-* Setup misses by 3.368 ns at the slow corner (115 endpoints, TNS
-  -140.8 ns) on wires that detour around the congestion, and hold by
-  0.049 ns at ff and 0.011 ns at tt on six endpoints in all. The repair on
-  the routed database (flow/eco_timing.tcl) skips a layout whose router
-  report lists over 1,000 markers, so it has not run on a routed design
-  yet.
-* The clock tree misses its limits: insertion 4.973 ns against 3.5 and
-  skew 1.163 ns against 0.6 on the final database (4.375 and 0.609 ns after
-  the tree step), port-register skew 0.771 ns against 0.5, and 43 clock pins
-  over 150 ps at the typical corner. The latest sinks are the read captures
-  of bank b0 in the die's north-west corner. The specification's
-  level-by-level budget (review finding R10) is not confirmed.
-* Idle power is 0.223 of full load against 0.15; the clock tree takes
-  4.867 of the 7.306 mW that stay when the core is idle.
-* The electrical check stopped on a configuration error in the full run (a
-  `[[timing.macro_pin]]` pattern, since mended); run separately
-  (signoff-elec) it fails on 3,123 slew and 81 capacitance misses at the
-  slow corner.
+* Routing does not close. The second pass (record route-pass3) cut the
+  netlist from 97,087 to 58,639 cells with Booth multipliers and the kit's
+  adder cells, blocked the bank channels again, turned the basis to MX and
+  lowered the row of tables by 55 um. The global-route overflow at the
+  realistic adjustments fell from 45,296 (first pass) to 7,029 with the tree
+  in place, and to 3,821 without it (grt-p4), but not to zero, so the
+  acceptance for a detailed route is not met. On the earlier, smaller
+  outline the detailed router went from 57,189 to 9,226 violations in five
+  rounds (drt-p3), most of them met1 shorts where horizontal wires crowd the
+  cells' pins.
+* The runs from synth-bfa to drt-p3 used an outline that the flow computed
+  from the new netlist's smaller area, 2.5% under the frozen one. The flow
+  settings now hold the frozen outline (commit 303d59c).
+* The clock tree misses its insertion limit: 4.153 ns against 3.5 ns after
+  the tree step of the second pass (tree-p4), with skew 0.594 ns against
+  0.6 ns. Lower gates hung on the head buffers set the latest arrival
+  (design review, row M1).
+* Idle power measured 0.098 of full load on a tree trial with placement
+  parasitics (power-t1), after the clock gates below the ungated branch, but
+  not yet on a routed database.
 * `runs/signoff.csv` is not written yet, so the sign-off's record check is
   open; it is written once a pass routes clean.
-* The cell count, 97,087 at 6 slots, is 2.6 times the 37,000 estimate. The
-  only synthesis tried that meets timing maps arithmetic into many small
-  cells (record synth-settings).
+* The cell count, 58,639 at 6 slots, is 1.6 times the 37,000 estimate. The
+  specification's section 12.2 compares each unit with its estimate and
+  gives the causes.
 * Two mutants of 30 and four control mutants of 20 survive (run
   mutants-tb2), above the limits of 85% and 70%. The two take away the
   resets of the fit engine's `mul2_valid` and `sel_valid`, which clear from
   their inputs in any reset; the four lie in the reconstruction descriptor
   queue's second entry, which no input fills (specification, section 5.2).
-* CI takes about 35 to 70 minutes, over the 20-minute aim; timing-driven
-  global placement is most of it.
-* The hold buffers are dlygate4sd3_1 cells (432 on the first pass, 0.58% of
-  cell area), which the kit update bars.
-* The kit update and its ECO have not been started.
+* The hand-off views have run only on a placed database (record in
+  doc/integration.rst), and the kit-update ECO only on the placed database
+  after the tree (doc/kit_update.rst); neither has a routed base database
+  yet, and the ECO's sign-off has not run.
