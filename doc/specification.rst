@@ -826,7 +826,9 @@ its address registers by bank, and the table port, answer and counter
 registers of ``reg_file``, the input data registers of ``ingress`` and the
 held answer of ``bus_bridge`` by their load events. The macros' clock pins
 take an edge only in a cycle with an access and in the cycle after the last
-one. The idle figure of this RTL will be measured on the next routed database.
+one. On a tree trial of this RTL with placement parasitics the ratio was
+0.098 (2.664 against 27.255 mW, run power-t1). It is measured again on the
+routed database.
 
 The gates at the root stop the front, reconstruction, statistics and register
 groups at idle, except for the few cycles of a table access. At idle only the
