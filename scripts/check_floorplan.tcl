@@ -78,9 +78,15 @@ puts [format "%-44s %14.1f %%" "placed utilization outside macros" [expr {100 * 
 # Outline
 # ------------------------------------------------------------------------------
 
+# The outline was fixed at the RTL freeze (4d0947e) at 44.0% of the core
+# outside the macros. A later netlist keeps that outline, and its own
+# starting utilization may only fall below the freeze's.
+set frozen_die {2250.32 1701.96}
+set die_size [list [format %.2f [microns [$die dx]]] [format %.2f [microns [$die dy]]]]
+check "die frozen at 2250.32 x 1701.96" [join $die_size " x "] [expr {$die_size eq $frozen_die}] um
 set utilization [expr {100 * $cell_area / $free_area}]
-check "utilization outside macros (42 to 45)" [format %.1f $utilization] \
-    [expr {$utilization >= 42 && $utilization <= 45}] %
+check "utilization outside macros (44.0 at freeze, at most 45)" [format %.1f $utilization] \
+    [expr {$utilization <= 45}] %
 set aspect [expr {$core_width / $core_height}]
 check "core aspect W:H (1.30 to 1.40)" [format %.3f $aspect] [expr {$aspect >= 1.30 && $aspect <= 1.40}]
 check "macros" [llength $macros] [expr {[llength $macros] == 9}]
