@@ -536,6 +536,12 @@ the macros. The requirements say that the macros take most of the die, which
 holds only if they are not counted inside the 44%. A project script measures
 it, because the sign-off utilization figure includes the macros.
 
+The outline below was fixed at the RTL freeze, with the freeze netlist at
+44.0%, and the flow settings give it as it is. The Booth synthesis of the
+same RTL (section 12.2) fills the same outline to 39.8% (58,639 cells and
+530,245 um2, run place-p4). The floorplan check holds the die to the frozen
+outline and the netlist in use to at most 45%.
+
 The macro area follows from the macro sizes below.
 
 ======================================= ===== ================== ==============
