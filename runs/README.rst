@@ -67,6 +67,9 @@ drt-p3         13b010a  route   6      58,639  530,245                          
 place-p4       303d59c  place   6      58,639  530,245   +0.26                                         route-pass3
 grt-p4         303d59c  place   6      58,639  530,245   -0.763  -11.596    +0.332   3,821             route-pass3
 cts-p4         303d59c  cts     6      58,639  530,245   +0.034  0.00       +0.100                     route-pass3
+grt-p4cts      303d59c  groute  6      58,639  530,245   -1.411  -33.595    -1.175   7,029             route-pass3
+drt-p4         303d59c  route   6      58,639  530,245                                         6,283   route-pass3
+final-p4       303d59c  final   6      58,639  530,245   -1.126  -14.057    -1.731             6,283   route-pass3
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -101,6 +104,11 @@ slack at the slow corner and hold at the fast one.
 clock pin behind a lower gate a leaf of its own, run from the placed
 database of place-p3 at 3 threads. The change was committed after the
 second pass had left the tree step.
+
+grt-p4cts is the flow's own global route of pass 4, with the tree, and
+drt-p4 its detailed route, capped at five rounds on the command line.
+final-p4 gives the flow's final report on extracted parasitics: setup and
+the worst hold, both at ss.
 
 (e) Every run from synth-bfa to drt-p3, the trials among them, ran on the
 outline that flow/floorplan.tcl computed from the Booth netlist's smaller

@@ -113,3 +113,37 @@ own leaves was slower (cts-t1, 4.198 ns against 4.091 ns on place-p2).
 Idle power on the tree of cts-t1 with placement parasitics was 0.098 of
 full load (2.664 against 27.255 mW), against 0.223 in the first pass: the
 ungated branch now holds 133 sinks and no SRAM clock pin.
+
+Capped route on the frozen outline
+==================================
+
+To leave time for a full sign-off run in the same working day, the route
+of pass 4 (run drt-p4, the flow of commit 303d59c, which later commits
+changed only in comments) was capped on the command line at five rounds
+(``DETAILED_ROUTE_END_ITERATION=4``) and ran without the antenna repair
+(``SKIP_ANTENNA_REPAIR_POST_DRT=1``). The committed settings have neither.
+The flow's global route overflowed by 7,029 with the tree in place.
+
+====== =========== ======================================================
+Round  Violations  Time (14 threads)
+====== =========== ======================================================
+0      51,045      round 0 of drt-p3: 57,189
+1      28,562
+2      27,354
+3      10,664
+4      6,283       2,363 met1, 1,133 met2, 1,551 met3, 855 met4
+====== =========== ======================================================
+
+The five rounds took 48.6 minutes. The fall from round 3 to 4 and the last
+rounds' shorter times suggest that the uncapped router would have gone on
+converging, but that was not run. The repair on the routed database was
+skipped, since the router's report lists 6,283 markers.
+
+The flow's final report gives setup at ss of -1.126 ns and hold of
+-1.731 ns at ss and -1.433 ns at ff (TNS -415.3 ns). The worst hold paths
+start at the ungated branch: its head buffer clock_free_head_0 drives 20
+loads, most of them lower gates spread over the die, on 1.07 pF of routed
+wire, and the wire to one load has a slew of 3.33 ns and a delay of
+1.73 ns. The tree step, on placement estimates, did not see it. The heads
+of the ungated branch must not drive lower gates across the die (design
+review, row M1).
