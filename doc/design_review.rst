@@ -283,12 +283,14 @@ are its findings.
        0.78 ns. About 35 lower gates on four heads, chosen by load, give
        each head some ten loads across the die.
      - high
-     - Tried: the lower gate driving its leaves itself, in the place of a
-       middle buffer, on the nearest head. The latest arrival rose from
-       4.091 to 4.198 ns, so the tree keeps a clkbuf_16 behind each lower
-       gate, and the insertion and skew misses stay listed.
-     - tree trials cts-p2 and cts-t1; skew and insertion report on the
-       routed run
+     - Open. Tried: the lower gate driving its leaves itself, on the
+       nearest head (cts-t1, latest arrival 4.198 against 4.091 ns), and the
+       lower gates on the nearest middle buffer (cts-t3, head loads 3 in
+       place of 20, insertion 5.056 ns). Neither was taken. On the routed
+       database each head drove 1.07 pF of wire, with slews up to 3.3 ns,
+       which set the hold and port-skew misses of signoff-pass2. The heads
+       need repeaters or a placement beside their lower gates.
+     - tree trials cts-p2, cts-t1 and cts-t3; signoff-pass2
    * - M2
      - The adopted floorplan still overflowed global routing (15,326 in
        grt-mx), before the lower gates' nets, and the free area outside

@@ -70,6 +70,7 @@ cts-p4         303d59c  cts     6      58,639  530,245   +0.034  0.00       +0.1
 grt-p4cts      303d59c  groute  6      58,639  530,245   -1.411  -33.595    -1.175   7,029             route-pass3
 drt-p4         303d59c  route   6      58,639  530,245                                         6,283   route-pass3
 final-p4       303d59c  final   6      58,639  530,245   -1.126  -14.057    -1.731             6,283   route-pass3
+signoff-pass2  303d59c  final   6      58,639  530,245   -1.934  -40.52     -2.612             6,276   route-pass3
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -103,7 +104,9 @@ slack at the slow corner and hold at the fast one.
 (d) A copy of the flow at 13b010a whose flow/clock_tree.tcl gives each SRAM
 clock pin behind a lower gate a leaf of its own, run from the placed
 database of place-p3 at 3 threads. The change was committed after the
-second pass had left the tree step.
+tree step of cts-p3 and is in cts-p4. cts-t3 is a copy at 5a25aab that hangs
+the lower gates on the nearest middle buffer, run from the placed database
+of place-p4 at 2 threads.
 
 grt-p4cts is the flow's own global route of pass 4, with the tree, and
 drt-p4 its detailed route, capped at five rounds on the command line.
@@ -169,10 +172,23 @@ cts-t1         (c)      tree trial, lower gates driving their own leaves: latest
 tree-p3        13b010a  4_cts of cts-p3: insertion 3.940 ns, skew 0.809 ns, FAIL   route-pass3
 tree-p4        303d59c  4_cts of cts-p4: insertion 4.153 ns (FAIL), skew 0.594 ns  route-pass3
                         (PASS)
+signoff-pass2  303d59c  signoff run at 5a25aab on the final database of final-p4:  route-pass3
+                        SIGNOFF FAIL, 22 checks passed; equiv, rtl, gatesim,
+                        crossings, power and IR drop PASS; DRC 4,865 markers,
+                        LVS 137 shorts
+project-p4     5a25aab  project scripts on the same database: floorplan, scan      route-pass3
+                        shift, four-state, hold buffers (0.50%) and idle power
+                        (0.102) PASS; tree (insertion 6.838 ns, skew 3.427 ns)
+                        and SRAM pins (0.589 ns) FAIL
+ci-5a25aab     5a25aab  CI from an empty build folder, CI_CORES=4, beside the      ci-clean-checkout
+                        second pass: 7 passed, 0 failed
 power-t1       (c)      4_cts of cts-t1, placement parasitics: idle against        route-pass3
                         full-load power 0.098 (2.664 against 27.255 mW), PASS
+cts-t3         (d)      tree trial, lower gates on the nearest middle buffer:      design_review M1
+                        head loads 3 in place of 20, insertion 5.056 ns, skew
+                        0.674 ns; not taken
 cts-t2         (d)      tree trial, SRAM pins behind lower gates on leaves of      route-pass3
                         their own: insertion 3.937 ns, skew 0.563 ns (0.809 ns
-                        on tree-p3); taken into the flow after the second pass
+                        on tree-p3); taken into the flow for cts-p4         
 ============== ======== ========================================================== =====================
 

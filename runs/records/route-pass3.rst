@@ -147,3 +147,48 @@ wire, and the wire to one load has a slew of 3.33 ns and a delay of
 1.73 ns. The tree step, on placement estimates, did not see it. The heads
 of the ungated branch must not drive lower gates across the die (design
 review, row M1).
+
+Sign-off of the second pass
+===========================
+
+``signoff run signoff/fluting.toml`` on the final database of final-p4
+(run signoff-pass2, 40 minutes at ``-j 12``) ended SIGNOFF FAIL with 22
+checks passed. The project's scripts of ``make signoff-checks`` ran beside
+it on the same database (run project-p4).
+
+================================ ======================= =======================
+Figure                           signoff-pass1           signoff-pass2
+================================ ======================= =======================
+Cells                            97,087                  58,639
+Setup WNS at ss (func)           -3.368 ns (115 ep.)     -1.934 ns (82 ep.)
+Hold WNS at ss / tt / ff         +0.054 / -0.011 /       -2.612 / -1.670 /
+                                 -0.049 ns               -0.958 ns
+Router check, rule violations    35,197                  6,276
+Router check, shorts             53,416                  605
+DRC markers                      47,141                  4,865
+LVS shorts                       3,780                   137
+LVS contacts at macro edges      75,019                  25,513
+Antenna nets                     1,154                   847
+Tree insertion / skew, final     4.973 / 1.163 ns        6.838 / 3.427 ns
+Port-register skew at ss         0.771 ns                2.515 ns
+Idle against full-load power     0.223                   0.102
+Hold-buffer share                0.58%                   0.50%
+IR drop, worst rail              0.046%                  0.031%
+================================ ======================= =======================
+
+Routing, DRC and LVS fell by an order of magnitude with the smaller netlist
+and the new floorplan, although the route was capped at five rounds. Timing
+got worse at the clock tree: the ungated branch's two heads each drive
+about 20 loads, most of them lower gates at the nine macros and across the
+die, on 1.07 pF of routed wire with slews up to 3.3 ns (5.44 ns at the
+lower gates' clock pins at ss). That one structure sets the hold misses
+(-2.612 ns at ss), the port-register skew (ingress input registers behind
+their lower gate) and most of the 1,702 slew misses. Equivalence with the
+Booth netlist was proved in full; the RTL match rests 953 of 22,434
+compare points (the Booth multipliers) on random runs, as the sign-off
+allows. Idle power passes at 0.102 on the routed database.
+
+The next pass keeps this netlist and floorplan, gives the ungated branch
+heads beside its lower gates (or repeaters on its long nets), runs the
+detailed route uncapped with antenna repair, and lets the repair on the
+routed database take the hold misses.

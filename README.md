@@ -10,62 +10,72 @@ is one flat sky130hd block with nine SRAM macros, clocked at 75 MHz, with a
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of the first full sign-off pass (run signoff-pass1): six
-512x32 buffer banks along the long edges, the tone map and erasure map at
-the ends of the central band and the basis table in its middle, with the
-standard cells in the band, the sub-bands and the channels between the
-banks. Wires that global routing sent over the basis and over the middle
-north bank show where the design does not route yet.
+The routed layout of the second full sign-off pass (run signoff-pass2): six
+512x32 buffer banks along the long edges, the tone map, the basis table and
+the erasure map in a row 55 um below the middle of the central band, and the
+standard cells in the two sub-bands and the gaps beside the basis. Wires
+that the router left over the basis and the middle banks show where the
+layout does not route yet.
 
-The design is **not signed off**. `make signoff` has run once in full on
-the routed design, with the verdict SIGNOFF FAIL: the detailed route is
-unfinished (35,197 router violations, 47,141 DRC markers), setup misses by
-3.37 ns at the slow corner, and the clock tree misses its insertion and
-skew limits. Every miss stands in `signoff/pending` with its figure and is
-listed at the end of this page.
+The design is **not signed off**. The second pass rebuilt the level from
+synthesis with Booth multipliers and the kit's adder cells (58,639 cells
+against 97,087), clock gates below the ungated branch, and a floorplan with
+the bank channels blocked, the basis in MX and the row of tables lowered.
+Its global route still overflowed by 7,029, and to fit a full sign-off run
+into the working day its detailed route was capped at five rounds on the
+command line (6,283 violations left). The sign-off verdict is SIGNOFF FAIL,
+and each miss stands in `signoff/pending` and at the end of this page. Idle
+power, the hold-buffer share, scan, equivalence and the function checks
+pass on the routed database.
 
-**RTL freeze:** commit 4d0947e. Its RTL is that of d7085c6, and its synthesis
-gives the outline in section 10.1 of the specification: a core of
-2,230.08 x 1,672.80 um in a die of 2,250.32 x 1,701.96 um, at 44.0%
-utilization outside the macros. A later RTL change needs a reason from a
-report, a review or a failing test.
+**RTL freeze:** commit 4d0947e, with the outline of section 10.1 of the
+specification: a core of 2,230.08 x 1,672.80 um in a die of 2,250.32 x
+1,701.96 um, at 44.0% utilization outside the macros with the freeze
+netlist. The flow settings hold that outline. One RTL change followed the
+freeze, with the idle-power report of the first pass as its reason: the
+clock gates below the ungated branch (commit e02bf08), with bench, gate
+simulation, coverage, mutants and the four-state run passing on it.
 
 ## Targets and results
 
 Each measured figure names the run and commit that produced it. Runs are
-recorded in [runs/](runs/README.rst); signoff-pass1 is the full
-`make signoff` of record signoff-pass1 (its flow stages at 0f9c82e, the
-repair stage and sign-off at eaa5dac, which changed only the repair stage).
-Its timing is from extracted parasitics with 5% derates. Figures that
-involve the SRAM macros rest on their typical-only views, so they are
-estimates.
+recorded in [runs/](runs/README.rst). signoff-pass2 is the second full pass
+(record route-pass3): the flow stages of commit 303d59c run by
+`make flow-place`, `flow-cts`, `flow-route`, `flow-eco`, `flow-final` and
+`flow-gds` at 14 threads, with the detailed route capped at five rounds and
+without antenna repair on the command line, then `signoff run` and the
+project's scripts of `make signoff-checks`, started side by side, at commit
+5a25aab. Its timing is from extracted parasitics with 5% derates. Figures
+that involve the SRAM macros rest on their typical-only views, so they are
+estimates, and SRAM pin timing is extrapolated past the views' 40 ps range.
 
 | Target | Specification | Measured | Run (commit) |
 |--------|---------------|----------|--------------|
-| Throughput | 2 tones per cycle | 2.000 tones per cycle | signoff-pass1 (eaa5dac) |
-| Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots, 50 at 12 | signoff-pass1 (eaa5dac), bench-n12 (66fc2ce) |
-| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -3.368 ns on 115 of 17,366 endpoints, TNS -140.8 ns (miss); tt +2.945 ns, ff +3.844 ns | signoff-pass1 (eaa5dac) |
-| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ff -0.049 ns on 4 endpoints (TNS -0.085 ns), tt -0.011 ns on 2 (TNS -0.014 ns), ss +0.054 ns (miss); hold buffers 0.58% of cell area (432 cells) | signoff-pass1 (eaa5dac) |
-| Shift mode, 40 ns | met | setup +14.206 ns at ss; hold as in func (ff -0.049 ns, tt -0.011 ns) | signoff-pass1 (eaa5dac) |
-| AHB clock | 20 ns, asynchronous | crossings PASS: 121 crossings, each with its scheme; AHB port-register skew 0.012 ns | signoff-pass1 (eaa5dac) |
-| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 1.163 ns, insertion 4.973 ns (misses); 0.609 and 4.375 ns after the tree step | signoff-pass1, cts-ch (0f9c82e) |
-| Port-register skew, core clock | 0.5 ns | 0.771 ns at ss (miss), 0.403 ns at tt | signoff-pass1 (eaa5dac) |
-| Clock-pin slew, typical corner | at most 150 ps | 43 of 7,248 clock pins over, up to 192.1 ps (miss) | signoff-pass1 (eaa5dac) |
-| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global route overflow 45,296; the router's check finds 35,197 violations and 53,416 shorts (miss) | grt-ch (0f9c82e), signoff-pass1 (eaa5dac) |
-| Antennas | none | 1,154 nets over the ratio (miss; repair skipped on this pass) | signoff-pass1 (eaa5dac) |
-| DRC | clean | 47,141 KLayout markers (miss) | signoff-pass1 (eaa5dac) |
-| LVS | clean | 0 opens; 3,780 shorts and 75,019 wire contacts at macro edges (miss) | signoff-pass1 (eaa5dac) |
-| Static IR drop | within 3% per rail | vccd1 0.046% (0.822 mV), vssd1 0.034% (0.617 mV), estimate | signoff-pass1 (eaa5dac) |
-| Power | - | 95.87 mW on the workload at tt, 62.07 mW of it the macros' locked figures (estimate) | signoff-pass1 (eaa5dac) |
-| Idle power | within 15% of full load | 0.223 of full load: 7.306 mW idle against 32.797 mW, standard cells at tt with the macros left out (miss) | signoff-pass1 (eaa5dac) |
-| Scan shift | 40 ns, eight chains | 7 core chains of 1,018 or 1,019 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | signoff-pass1 (eaa5dac) |
-| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | signoff-pass1 (eaa5dac) |
-| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | signoff-pass1 (eaa5dac) |
-| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um, 44.0%; frozen at 4d0947e | signoff-pass1 (eaa5dac) |
-| Cells | about 37,000, `NOTCHES` 6 to 12 | 97,087 at `NOTCHES` = 6; sign-off size check PASS (at most 1.5 times its planned count) | signoff-pass1 (eaa5dac) |
-| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL, on the synthesized and on the final netlist; 97.46% lines, 97.22% branches; mutants 28 of 30 and 16 of 20 | signoff-pass1 (eaa5dac) |
-| Equivalence, RTL match, structure | pass | PASS | signoff-pass1 (eaa5dac) |
-| Four-state reset | no unknown control output | PASS, 98,596 edges | signoff-pass1 (eaa5dac) |
+| Throughput | 2 tones per cycle | 2.000 tones per cycle | signoff-pass2 (5a25aab) |
+| Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots, 50 at 12 | signoff-pass2 (5a25aab), bench-n12 (66fc2ce) |
+| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -1.934 ns on 82 of 17,145 endpoints, TNS -40.5 ns (miss); tt +0.879 ns, ff +2.526 ns | signoff-pass2 (303d59c) |
+| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss -2.612 ns (459 endpoints), tt -1.670 ns (539), ff -0.958 ns (510) (miss); hold buffers 0.50% of cell area (329 cells) | signoff-pass2 (303d59c) |
+| Shift mode, 40 ns | met | setup +11.399 ns at ss, +14.213 ns at tt, +15.860 ns at ff; hold as in func (miss) | signoff-pass2 (303d59c) |
+| AHB clock | 20 ns, asynchronous | crossings PASS | signoff-pass2 (303d59c) |
+| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 3.427 ns, insertion 6.838 ns on the final database (misses); 0.594 and 4.153 ns after the tree step | signoff-pass2, tree-p4 (303d59c) |
+| Port-register skew, core clock | 0.5 ns | 2.515 ns at ss, 1.507 ns at tt (miss) | signoff-pass2 (303d59c) |
+| Clock-pin slew, typical corner | at most 150 ps | 11 of 7,267 clock pins over, up to 216.5 ps (miss) | signoff-pass2 (303d59c) |
+| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global-route overflow 7,029 with the tree; router check 6,276 rule violations and 605 shorts after a route capped at five rounds (miss) | grt-p4cts, signoff-pass2 (303d59c) |
+| Antennas | none | 847 nets over the ratio (miss; repair skipped with the cap) | signoff-pass2 (303d59c) |
+| DRC | clean | 4,865 KLayout markers, 3,399 of them m1.2 and 1,048 m2.2 spacing (miss) | signoff-pass2 (303d59c) |
+| LVS | clean | 137 shorts, and 25,513 wire contacts at macro edges (miss) | signoff-pass2 (303d59c) |
+| Static IR drop | within 3% per rail | worst rail 0.031% (0.552 mV), PASS, estimate | signoff-pass2 (303d59c) |
+| Power | - | 78.26 mW on the workload at tt, 50.25 mW of it the macros' locked figures (estimate) | signoff-pass2 (303d59c) |
+| Idle power | within 15% of full load | 0.102 of full load: 2.798 mW idle against 27.540 mW, standard cells at tt with the macros left out, PASS | signoff-pass2 (303d59c) |
+| SRAM input slew | 0.15 ns at ss, held by the flow | 0.589 ns on the final database (miss) | signoff-pass2 (303d59c) |
+| Scan shift | 40 ns, eight chains | 7 core chains of 1,021 or 1,022 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | signoff-pass2 (303d59c) |
+| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | signoff-pass2 (303d59c) |
+| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | signoff-pass2 (303d59c) |
+| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um; 44.0% with the freeze netlist, 39.8% with the Booth netlist | signoff-pass2 (303d59c) |
+| Cells | about 37,000, `NOTCHES` 6 to 12 | 58,639 at `NOTCHES` = 6; sign-off size check PASS | signoff-pass2 (303d59c) |
+| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL and on the final netlist; coverage 97.49% lines, 97.20% branches; mutants 28 of 30 and 16 of 20 | signoff-pass2 (5a25aab) |
+| Equivalence, RTL match, structure | pass | PASS (953 of 22,434 RTL compare points on random runs, Booth multipliers) | signoff-pass2 (5a25aab) |
+| Four-state reset | no unknown control output | PASS, 98,596 edges | signoff-pass2 (5a25aab) |
 
 ## Using the repository
 
@@ -136,21 +146,22 @@ the project's own scripts' misses stand there under `project:` keys.
   adder cells, blocked the bank channels again, turned the basis to MX and
   lowered the row of tables by 55 um. The global-route overflow at the
   realistic adjustments fell from 45,296 (first pass) to 7,029 with the tree
-  in place, and to 3,821 without it (grt-p4), but not to zero, so the
-  acceptance for a detailed route is not met. On the earlier, smaller
-  outline the detailed router went from 57,189 to 9,226 violations in five
-  rounds (drt-p3), most of them met1 shorts where horizontal wires crowd the
-  cells' pins.
-* The runs from synth-bfa to drt-p3 used an outline that the flow computed
-  from the new netlist's smaller area, 2.5% under the frozen one. The flow
-  settings now hold the frozen outline (commit 303d59c).
-* The clock tree misses its insertion limit: 4.153 ns against 3.5 ns after
-  the tree step of the second pass (tree-p4), with skew 0.594 ns against
-  0.6 ns. Lower gates hung on the head buffers set the latest arrival
-  (design review, row M1).
-* Idle power measured 0.098 of full load on a tree trial with placement
-  parasitics (power-t1), after the clock gates below the ungated branch, but
-  not yet on a routed database.
+  in place and 3,821 without it (grt-p4), but not to zero, so the acceptance
+  for a detailed route is not met. The detailed route of signoff-pass2 was
+  capped at five rounds on the command line and left 6,283 violations, still
+  falling by 40% a round; the committed settings have no cap. Its antenna
+  repair was skipped with the cap (847 nets), and the repair on the routed
+  database did not run (over 1,000 router markers).
+* The clock tree misses: on the final database an insertion delay of
+  6.838 ns and a skew of 3.427 ns, port-register skew 2.515 ns and 11 clock
+  pins over 150 ps. The two heads of the ungated branch each drive about 20
+  lower gates across the die on 1.07 pF of routed wire, with slews up to
+  3.3 ns. That sets the hold misses (-2.612 ns at ss, -1.670 ns at tt,
+  -0.958 ns at ff) and most slew misses. After the tree step the figures
+  were 4.153 and 0.594 ns (tree-p4). Design review row M1 has the trials.
+* Setup misses by 1.934 ns at ss on 82 endpoints (bank b0's read capture).
+* The SRAM inputs reach 0.589 ns of slew on the routed database against
+  the 0.15 ns that the flow holds them to.
 * `runs/signoff.csv` is not written yet, so the sign-off's record check is
   open; it is written once a pass routes clean.
 * The cell count, 58,639 at 6 slots, is 1.6 times the 37,000 estimate. The
@@ -161,7 +172,12 @@ the project's own scripts' misses stand there under `project:` keys.
   resets of the fit engine's `mul2_valid` and `sel_valid`, which clear from
   their inputs in any reset; the four lie in the reconstruction descriptor
   queue's second entry, which no input fills (specification, section 5.2).
-* The hand-off views have run only on a placed database (record in
-  doc/integration.rst), and the kit-update ECO only on the placed database
-  after the tree (doc/kit_update.rst); neither has a routed base database
-  yet, and the ECO's sign-off has not run.
+* The runs from synth-bfa to drt-p3 used an outline that the flow computed
+  from the new netlist's smaller area, 2.5% under the frozen one; the flow
+  settings and the floorplan check now hold the frozen outline.
+* The hand-off views ran only on a placed database of that smaller outline
+  (doc/integration.rst), and the kit-update ECO only on the placed database
+  after the tree (doc/kit_update.rst). Neither has run on a routed base
+  database, and the ECO's sign-off (`make eco-signoff`) has not run.
+* The hold buffers are dlygate4sd3_1 cells (329 in signoff-pass2), which the
+  kit update bars; the ECO stage replaces them.
