@@ -77,23 +77,27 @@ Clock        Edge  Period func  Period shift  Tree
 ``ahb_clk``  North 20.0 ns      40.0 ns       Tree builder's tree of the AHB logic
 ============ ===== ============ ============= =====================================
 
-The clock tree was measured on the database after the clock tree of run
-cts-p3 (``4_cts.odb``, placed and not routed), with placement parasitics. The
-project's clock-tree report gives the figures below for ``core_clk`` at ss
-with 5% derates and a clkbuf_8 driving the port.
+The project's clock-tree report gives the figures below for ``core_clk`` at
+ss with 5% derates and a clkbuf_8 driving the port, on the final database of
+run signoff-pass2 (extracted parasitics) and, for comparison, after the tree
+step of the same pass (run tree-p4, placement parasitics).
 
-========================================== ========== ==========
-Quantity                                   Measured   Limit
-========================================== ========== ==========
-Sinks                                      7,160
-Earliest arrival (``u_erasure_map`` clk0)  3.084 ns
-Latest arrival, insertion delay            3.940 ns   3.5 ns
-Skew                                       0.809 ns   0.6 ns
-========================================== ========== ==========
+========================================== ============= ============ ==========
+Quantity                                   signoff-pass2 tree-p4      Limit
+========================================== ============= ============ ==========
+Sinks                                      7,160         7,160
+Latest arrival, insertion delay            6.838 ns      4.153 ns     3.5 ns
+Skew                                       3.427 ns      0.594 ns     0.6 ns
+========================================== ============= ============ ==========
 
-Both figures miss their limits on this database. The timing models of the
-same database carry the latency that the top sees at each clock port, without
-a driving cell. Their clock-tree arcs are given below for the rising edge.
+On the routed database the two heads of the ungated branch drive lower gates
+across the die on long wires, with slews up to 3.3 ns, which sets both
+figures.
+
+The timing models of a database carry the latency that the top sees at each
+clock port, without a driving cell. The clock-tree arcs of the models of run
+cts-p3 are given below for the rising edge; those of signoff-pass2 were
+written but not read out.
 
 ============ ============= ============= =============
 Clock        ss min, max   tt min, max   ff min, max
@@ -181,14 +185,12 @@ interface datasheet, section 9.1 (Order per edge), one line a pin with its
 name, direction, edge, layer and the x and y of its centre in um, all read
 from the database.
 
-On the database of run cts-p3 every pin is on the edge that the datasheet
-gives, but 196 of the 226 pins are not in the datasheet's order along their
-edge. The flow places each bus from its highest bit in the direction of the
-edge. On the west edge ``core_clk`` and ``core_rst_n`` come first from the
-north, above the tone inputs, and ``scan_en``, ``test_mode`` and the scan
-inputs come last. On the north edge ``ahb_hrdata`` comes first from the west.
-The positions in the file, not the datasheet's order, are where the pins
-are, and the hand-off step reports the count of pins out of order.
+The datasheet gives the order in which the flow places the pins, each bus
+from its highest bit. On the final database of run signoff-pass2 every pin
+is on its edge and in that order, and the hand-off step reports the count
+of pins off their edge or out of order (0 and 0 there). On the earlier
+database of run cts-p3, before the datasheet was brought in line, 196 of
+the 226 pins were out of the order it then gave.
 
 8 Timing views
 --------------
@@ -224,9 +226,14 @@ The views have these limits:
 9 Verification of the views
 ---------------------------
 
-The hand-off has run once, on the placed database after the clock tree of
-run cts-p3, with ``HANDOFF_PLACED=1``. The steps and their results are listed
-below.
+The hand-off has run on the final database of run signoff-pass2 (routed,
+with the detailed route capped at five rounds, so its views carry that
+layout's timing misses): ``make handoff`` wrote all 14 views in 6 minutes
+(extraction 33 to 35 s a corner, mode SDCs 75 and 90 s, timing models 27
+to 32 s a corner) and the hand-off check passed. Before that it ran on the
+placed database after the clock tree of run cts-p3, on the trial outline
+2.5% under the frozen one, with ``HANDOFF_PLACED=1``. The steps and their
+results on that database are listed below.
 
 =============================================== ====================================================
 Step                                            Result on the database of run cts-p3

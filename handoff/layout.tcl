@@ -21,21 +21,22 @@ write_verilog -include_pwr_gnd $output/fluting.pwr.v
 # ------------------------------------------------------------------------------
 
 # Edge, direction along it, and pins in the order of the interface
-# datasheet, section 9.1. A bus name stands for its bits from bit 0 up.
+# datasheet, section 9.1. A bus name stands for its bits from the highest
+# down.
 set order {
     west  south {
-        scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] in_valid in_sos in_dtu
-        in_tone0_i in_tone0_q core_clk core_rst_n in_tone1_i in_tone1_q
-        scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+        core_clk core_rst_n in_valid in_sos in_dtu in_tone0_i in_tone0_q in_tone1_i in_tone1_q
+        scan_en test_mode scan_in[7] scan_in[6] scan_in[5] scan_in[4]
+        scan_in[3] scan_in[2] scan_in[1] scan_in[0]
     }
     east  south {
-        scan_out[0] scan_out[1] scan_out[2] scan_out[3] out_valid out_sos out_erase out_dtu
-        out_tone0_i out_tone0_q out_tone1_i out_tone1_q
-        scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+        out_valid out_sos out_erase out_dtu out_tone0_i out_tone0_q out_tone1_i out_tone1_q
+        scan_out[7] scan_out[6] scan_out[5] scan_out[4]
+        scan_out[3] scan_out[2] scan_out[1] scan_out[0]
     }
     north east {
-        ahb_clk ahb_rst_n ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_haddr
-        ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp ahb_irq
+        ahb_hrdata ahb_hresp ahb_hreadyout ahb_irq ahb_clk ahb_rst_n ahb_hsel ahb_hready
+        ahb_htrans ahb_hwrite ahb_hsize ahb_haddr ahb_hwdata
     }
 }
 
@@ -53,7 +54,7 @@ proc bus_bits {name} {
     if {![llength $bits]} {
         error "pin order: no port $name in the database"
     }
-    return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+    return [lmap bit [lsort -integer -decreasing -index 0 $bits] {lindex $bit 1}]
 }
 
 proc pin_edge {x y} {
