@@ -180,6 +180,9 @@ project-p4     5a25aab  project scripts on the same database: floorplan, scan   
                         shift, four-state, hold buffers (0.50%) and idle power
                         (0.102) PASS; tree (insertion 6.838 ns, skew 3.427 ns)
                         and SRAM pins (0.589 ns) FAIL
+handoff-p4     3afba2f  make handoff on the final database of signoff-pass2: 14    integration notes
+                        views in 6 minutes, pin order 0 pins out of order, check
+                        PASS
 ci-5a25aab     5a25aab  CI from an empty build folder, CI_CORES=4, beside the      ci-clean-checkout
                         second pass: 7 passed, 0 failed
 power-t1       (c)      4_cts of cts-t1, placement parasitics: idle against        route-pass3

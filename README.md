@@ -175,9 +175,9 @@ the project's own scripts' misses stand there under `project:` keys.
 * The runs from synth-bfa to drt-p3 used an outline that the flow computed
   from the new netlist's smaller area, 2.5% under the frozen one; the flow
   settings and the floorplan check now hold the frozen outline.
-* The hand-off views ran only on a placed database of that smaller outline
-  (doc/integration.rst), and the kit-update ECO only on the placed database
-  after the tree (doc/kit_update.rst). Neither has run on a routed base
-  database, and the ECO's sign-off (`make eco-signoff`) has not run.
+* The hand-off views were built on the routed database of signoff-pass2
+  (run handoff-p4), which is not signed off. The kit-update ECO has run only
+  on the placed database after the tree (doc/kit_update.rst): not on a
+  routed base, and the ECO's sign-off (`make eco-signoff`) has not run.
 * The hold buffers are dlygate4sd3_1 cells (329 in signoff-pass2), which the
   kit update bars; the ECO stage replaces them.
