@@ -95,8 +95,8 @@ databases of place-ch and place-mx.
 tables 30, 50, 75 or 95 um lower (35, 55, 75 and 95 um after the snap to
 the routing tiles), placed at 3 or 4 threads from the synthesis of
 place-p2. Placement gave the same database at 4 and at 12 threads
-(grt-c50 and grt-p3 agree to the last figure). The grt runs of this
-session ran the same global route as grt-mx, five rounds without a tree
+(grt-c50 and grt-p3 agree to the last figure). The grt runs from grt-bfa
+on ran the same global route as grt-mx, five rounds without a tree
 unless the name ends in cts; their timing is setup and hold at the slow
 corner on global-route parasitics. The cts rows give the tree step's own
 slack at the slow corner and hold at the fast one.
