@@ -739,9 +739,17 @@ register outputs, or ``in_valid``, which arrives at its 5.3 ns input delay,
 so it settles well before the edge that the gate passes. Where a gate's
 enable is wider than its registers' load enable, the registers keep their own
 load enable as well. Each lower gate is a ``clock_gate`` with ``test_mode``,
-so scan shift opens it. Each hangs on the least loaded head buffer of the
-ungated branch and drives one clkbuf_16 beside it, which drives leaves of its
-own.
+so scan shift opens it. A lower gate stands in the place of a middle buffer:
+it moves to the centroid of its leaves and drives them itself, or, where it
+has more than three leaves or its registers span more than 400 um, drives
+one clkbuf_16 beside it that drives them. The lower gates are grouped by
+place, at most four to a group, and a clkbuf_16 repeater at each group's
+centroid drives the group's clock pins. The heads of the ungated branch are
+then built again over all their loads (middle buffers and repeaters), at most
+four to a head. In the second full pass every lower gate hung on one of two
+heads beside the root, each head drove about 20 gates across the die on
+1.07 pF of routed wire at slews up to 3.3 ns, and that one stage set the
+insertion delay, the skew and the hold misses (record signoff-pass2).
 
 The project's tree script builds every branch with the same three buffer
 stages behind its gate: head buffers a tenth of the way from the gate to

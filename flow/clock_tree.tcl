@@ -22,17 +22,31 @@ if {![info exists ::head_spread]} {
 if {![info exists ::heads_wide]} {
     set ::heads_wide 4
 }
-# Options for trials, off by default: the ungated branch's own spread,
-# repeaters on the trunk, and lower gates on middle buffers. Each made the
-# insertion delay worse on the frozen placement (record route-fb).
+# Options for trials: the ungated branch's own spread and repeaters on the
+# trunk, off by default, each made the insertion delay worse on the frozen
+# placement (record route-fb). The lower gates' group size, the leaves a
+# lower gate drives without a buffer, and the loads of a head of the
+# ungated branch were set by trials on the placement of signoff-pass2
+# (runs cts-q1 to cts-q11): spreading those heads towards their loads made
+# the latest arrival 0.86 ns later, and groups of two to five moved it by
+# up to 0.3 ns either way.
 if {![info exists ::free_spread]} {
     set ::free_spread $::head_spread
 }
 if {![info exists ::trunk_repeaters]} {
     set ::trunk_repeaters 0
 }
-if {![info exists ::subgate_parent]} {
-    set ::subgate_parent head
+if {![info exists ::subgate_group]} {
+    set ::subgate_group 4
+}
+if {![info exists ::subgate_direct]} {
+    set ::subgate_direct 3
+}
+if {![info exists ::leaf_span]} {
+    set ::leaf_span 200
+}
+if {![info exists ::head_loads]} {
+    set ::head_loads 4
 }
 if {![info exists ::clock_stages]} {
     set ::clock_stages 3
@@ -199,6 +213,43 @@ proc drive_items {items master name} {
     return [list [$inst findITerm A] $x $y]
 }
 
+# The heads of a branch with lower gates are built again over all their
+# loads, middle buffers and repeaters alike, at most ::head_loads to a
+# head, so that no head drives a wide net of many loads
+proc rehead {gate_name branch heads} {
+    set block [ord::get_db_block]
+    set gate [$block findInst $gate_name]
+    set gclk [[$gate findITerm GCLK] getNet]
+    set gate_box [$gate getBBox]
+    set items {}
+    foreach head $heads {
+        set inst [[lindex $head 0] getInst]
+        set net [[$inst findITerm X] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend items [list $iterm {*}[pin_point $iterm]]
+        }
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+        }
+        [$inst findITerm A] disconnect
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $inst
+    }
+    set count [expr {int(ceil(double([llength $items]) / $::head_loads))}]
+    set index 0
+    foreach group [split_points $items $count] {
+        set head [drive_items $group $::buffer_master clock_${branch}_head_$index]
+        [lindex $head 0] connect $gclk
+        set hx [expr {round([$gate_box xMin] + $::free_spread * ([lindex $head 1] - [$gate_box xMin]))}]
+        set hy [expr {round([$gate_box yMin] + $::free_spread * ([lindex $head 2] - [$gate_box yMin]))}]
+        lassign [free_point $hx $hy] hx hy
+        [[lindex $head 0] getInst] setLocation $hx $hy
+        incr index
+    }
+    puts [format "Clock branch %-6s %d heads over %d loads" $branch $count [llength $items]]
+}
+
 proc build_branch {gate_name branch} {
     set block [ord::get_db_block]
     set master $::buffer_master
@@ -282,20 +333,26 @@ proc build_branch {gate_name branch} {
         lset all_heads end $head
     }
     # A gate below the root (read capture in an SRAM wrapper, write data in
-    # the tone buffer) hangs on the nearest head buffer, in the place of a
-    # middle buffer. It drives one clkbuf_16 beside it, which drives leaves of
-    # its own. A gate that drove one leaf of 64 registers gave that leaf a
-    # 0.77 ns slew, and one that drove two leaves across the basis had a
-    # 0.63 ns slew itself and set the insertion delay.
+    # the tone buffer, the table ports) stands in the place of a middle
+    # buffer: it drives its leaves itself and moves to their centroid. The
+    # gates are grouped by place, at most ::subgate_group to a group, and a
+    # repeater at each group's centroid drives the group's clock pins from a
+    # head. With every gate on one of the two heads beside the root, each head
+    # drove about 20 gates across the die on 1.07 pF of routed wire, with
+    # slews up to 3.3 ns, and set the insertion delay, the skew and the hold
+    # misses (record signoff-pass2). A clkbuf_16 between each gate and its
+    # leaves made that path one stage longer than the other branches.
     #
     # An SRAM clock pin behind such a gate gets a leaf of its own, so that the
     # balance can delay it apart from the registers of its gate. On a shared
     # leaf the macro pins came 0.27 ns early, and skew was 0.809 ns against
     # 0.563 ns with leaves of their own (runs tree-p3 and cts-t2).
     set gate_index 0
+    set placed_gates {}
     foreach sub_gate $sub_gates {
         lassign $sub_gate clock_pin gx gy
-        set gate_net [[[$clock_pin getInst] findITerm GCLK] getNet]
+        set gate_inst [$clock_pin getInst]
+        set gate_net [[$gate_inst findITerm GCLK] getNet]
         set gated {}
         set gated_macros {}
         foreach iterm [$gate_net getITerms] {
@@ -306,48 +363,66 @@ proc build_branch {gate_name branch} {
                 lappend gated [list $iterm {*}[pin_point $iterm]]
             }
         }
-        set parts [expr {int(ceil(double([llength $gated]) / $leaf_sinks))}]
-        if {$parts || [llength $gated_macros]} {
-            set leaf_items {}
-            if {$parts} {
-                foreach group [split_points $gated $parts] {
-                    lappend leaf_items [drive_items $group $master clock_${branch}_leaf_$index]
-                    incr index
-                }
-            }
-            foreach item $gated_macros {
-                lappend leaf_items [drive_items [list $item] $master clock_${branch}_leaf_$index]
+        set parts [expr {int(ceil(double([llength $gated]) / $::leaf_sinks))}]
+        set leaf_items {}
+        if {$parts} {
+            foreach group [split_points $gated $parts] {
+                lappend leaf_items [drive_items $group $master clock_${branch}_leaf_$index]
                 incr index
             }
-            set driver [odb::dbInst_create $block $::buffer_master clock_${branch}_middle_gate_$gate_index]
-            lassign [free_point $gx $gy] dx dy
-            $driver setLocation $dx $dy
-            $driver setPlacementStatus PLACED
-            set driver_net [odb::dbNet_create $block clock_${branch}_middle_gate_${gate_index}_net]
-            $driver_net setSigType CLOCK
-            [$driver findITerm X] connect $driver_net
+        }
+        foreach item $gated_macros {
+            lappend leaf_items [drive_items [list $item] $master clock_${branch}_leaf_$index]
+            incr index
+        }
+        set extent 0
+        if {[llength $gated] > 1} {
+            set xs [lmap item $gated {lindex $item 1}]
+            set ys [lmap item $gated {lindex $item 2}]
+            set extent [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+        }
+        if {[llength $leaf_items] > $::subgate_direct || $extent > 2 * $::leaf_span} {
+            # A gate with many leaves drives them through a clkbuf_16 beside
+            # it: on its own, the basis read gate drove nine leaves over
+            # 0.27 pF at a slew of 1.18 ns
+            set driver [drive_items $leaf_items $master clock_${branch}_middle_gate_$gate_index]
+            [lindex $driver 0] connect $gate_net
+            lassign $driver -> gx gy
+            $gate_inst setLocation $gx [expr {$gy + round(2.72 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+            $gate_inst setPlacementStatus PLACED
+        } elseif {[llength $leaf_items]} {
             foreach item $leaf_items {
-                [lindex $item 0] connect $driver_net
+                [lindex $item 0] connect $gate_net
             }
-            [$driver findITerm A] connect $gate_net
-            incr gate_index
+            lassign [free_point {*}[centroid $leaf_items]] gx gy
+            $gate_inst setLocation $gx $gy
+            $gate_inst setPlacementStatus PLACED
         }
-        # The head with the fewest loads takes it, the nearest of those. The
-        # heads stand together near the gates, and by distance alone one head
-        # took five lower gates and drove them at a 0.79 ns slew.
-        set nearest ""
-        set parents [expr {$::subgate_parent eq "middle" ? $all_middles : $all_heads}]
-        foreach candidate $parents {
-            set net [[[[lindex $candidate 0] getInst] findITerm X] getNet]
-            set loads [expr {$::subgate_parent eq "middle" ? 0 : [llength [$net getITerms]] - 1}]
-            set distance [expr {abs([lindex $candidate 1] - $gx) + abs([lindex $candidate 2] - $gy)}]
-            if {$nearest eq "" || $loads < [lindex $nearest 0] ||
-                    ($loads == [lindex $nearest 0] && $distance < [lindex $nearest 1])} {
-                set nearest [list $loads $distance $net]
+        lappend placed_gates [list $clock_pin $gx $gy]
+        incr gate_index
+    }
+    if {[llength $placed_gates]} {
+        set groups [expr {int(ceil(double([llength $placed_gates]) / $::subgate_group))}]
+        set repeater_index 0
+        foreach group [split_points $placed_gates $groups] {
+            set repeater [drive_items $group $master clock_${branch}_middle_sub_$repeater_index]
+            incr repeater_index
+            # The head with the fewest loads takes it, the nearest of those
+            set nearest ""
+            foreach candidate $all_heads {
+                set net [[[[lindex $candidate 0] getInst] findITerm X] getNet]
+                set loads [expr {[llength [$net getITerms]] - 1}]
+                set distance [expr {abs([lindex $candidate 1] - [lindex $repeater 1]) + abs([lindex $candidate 2] - [lindex $repeater 2])}]
+                if {$nearest eq "" || $loads < [lindex $nearest 0] ||
+                        ($loads == [lindex $nearest 0] && $distance < [lindex $nearest 1])} {
+                    set nearest [list $loads $distance $net]
+                }
             }
+            [lindex $repeater 0] connect [lindex $nearest 2]
         }
-        $clock_pin disconnect
-        $clock_pin connect [lindex $nearest 2]
+        rehead $gate_name $branch $all_heads
+        set all_heads {}
     }
 
     # Each SRAM leaf hangs on the nearest middle buffer
