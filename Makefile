@@ -65,11 +65,12 @@ scan-shift: flow-place
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-# Rebuilds the level to GDS, runs every check of the sign-off command, then
-# the project's own scripts. The stages after placement start from the
-# previous stage's results, so a clean build runs them in this order. The
-# project's own checks run whatever the sign-off's verdict, and the target
-# fails if any of them or the sign-off fails.
+# Rebuilds the base to GDS and runs every check of the sign-off command and
+# the project's own scripts on it, then does the same for the kit-update ECO
+# on the base database, and writes the hand-off views of both. The stages
+# after placement start from the previous stage's results, so a clean build
+# runs them in this order. The checks run whatever the verdicts before them,
+# and the target fails if any of them fails.
 signoff:
 	$(MAKE) --no-print-directory flow-place FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-cts FLOW_CORES=$(CORES)
@@ -77,7 +78,16 @@ signoff:
 	$(MAKE) --no-print-directory flow-eco FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-final FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-gds FLOW_CORES=$(CORES)
-	$(MAKE) --no-print-directory signoff-checks
+	status=0; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory kit-update || exit 1; \
+	$(MAKE) --no-print-directory eco-flow ECO_THREADS=$(CORES) || exit 1; \
+	$(MAKE) --no-print-directory eco-final FLOW_CORES=$(CORES) || exit 1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_THREADS=$(CORES) || status=1; \
+	$(MAKE) --no-print-directory handoff-eco HANDOFF_THREADS=$(CORES) || status=1; \
+	exit $$status
 
 # The checks of the full sign-off on the results as they stand
 signoff-checks:

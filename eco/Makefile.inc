@@ -41,7 +41,8 @@ OPENROAD_ECO = openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
 
 ECO_SRAM_LIBS = $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,$(FLOW_VIEWS)/$(m)_TT_1p8V_25C.lib)
 
-.PHONY: eco-flow eco-check-banned eco-check-bad eco-changes eco-base-slack eco-final eco-signoff
+.PHONY: eco-flow eco-check-banned eco-check-bad eco-check-frozen eco-check-frozen-bad eco-changes eco-base-slack \
+	eco-final eco-signoff eco-checks
 
 # Barred cells replaced, timing repaired at all three corners, new and
 # resized cells legalized, touched nets routed again
@@ -79,6 +80,25 @@ eco-changes:
 		|| { tail -n 5 $(ECO_REPORTS)/changes.txt; exit 1; }
 	grep -v "^\[" $(ECO_REPORTS)/changes.txt
 
+# Macro placement and each scan flop's predecessor, which [frozen] of the
+# sign-off does not hold, against the base
+ECO_FROZEN ?= $(ECO_RESULTS)/eco.odb
+eco-check-frozen:
+	mkdir -p $(ECO_LOGS)
+	ECO_BASE_DATABASE=$(ECO_BASE) ECO_DATABASE=$(ECO_FROZEN) $(OPENROAD_ECO) eco/check_frozen.tcl \
+		> $(ECO_LOGS)/check_frozen.log 2>&1; status=$$?; grep -v "^\[INFO" $(ECO_LOGS)/check_frozen.log; exit $$status
+
+# The check must fail on the ECO database with one macro moved by a site,
+# with two scan inputs swapped, and on a missing database
+eco-check-frozen-bad:
+	mkdir -p $(ECO_BUILD)/bad
+	for kind in macro chain; do \
+		FROZEN_BAD_SOURCE=$(ECO_FROZEN) FROZEN_BAD_KIND=$$kind FROZEN_BAD_DATABASE=$(ECO_BUILD)/bad/frozen_$$kind.odb \
+			$(OPENROAD_ECO) eco/unit/make_frozen_bad.tcl > $(ECO_LOGS)/make_frozen_$$kind.log 2>&1 || exit 1; \
+		! $(MAKE) --no-print-directory eco-check-frozen ECO_FROZEN=$(ECO_BUILD)/bad/frozen_$$kind.odb || exit 1; \
+	done
+	! $(MAKE) --no-print-directory eco-check-frozen ECO_FROZEN=$(ECO_BUILD)/bad/missing.odb
+
 # The base under the kit's Liberty, with the kit's and the derived wire
 # capacitance. Barred cells have no timing in the derived Liberty.
 eco-base-slack: flow-views
@@ -111,6 +131,21 @@ eco-final: flow-views flow-layers
 eco-signoff:
 	signoff run signoff/fluting-eco.toml -D results=$(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT) \
 		--out build/signoff/fluting-eco -j $(CORES)
+
+# The project's own targets on the final ECO database: no barred cell, the
+# frozen state, the share changed, and the tree, SRAM pins, hold buffers and
+# idle power as on the base
+ECO_FINAL = $(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT)
+eco-checks:
+	status=0; \
+	$(MAKE) --no-print-directory eco-check-banned ECO_CHECK=$(ECO_FINAL)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory eco-check-frozen ECO_FROZEN=$(ECO_FINAL)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory eco-changes || status=1; \
+	for check in flow-clock-tree flow-sram-pins flow-hold-buffers power-idle; do \
+		$(MAKE) --no-print-directory $$check FLOW_RESULT=$(ECO_FINAL) FLOW_LOGS=$(ECO_LOGS) \
+			POWER_IDLE_OUT=$(ECO_BUILD)/power-idle || status=1; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Barred-cell block
