@@ -40,6 +40,11 @@ remove_fillers
 lassign [fluting_snapshot $block] old_insts old_nets
 
 global_route -start_incremental
+
+# Slew and capacitance first, on the extracted routes. The placed design met
+# them on estimates, but the routed one of signoff-pass2 had 1,702 slew
+# misses at ss, the SRAM inputs (0.589 ns against 0.15) among them.
+repair_design -verbose
 repair_timing -setup_margin 0 -hold_margin $::env(FLUTING_ECO_HOLD_MARGIN) -repair_tns 100 \
     -match_cell_footprint -verbose
 
