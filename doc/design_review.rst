@@ -288,8 +288,8 @@ are its findings.
        lower gates on the nearest middle buffer (cts-t3, head loads 3 in
        place of 20, insertion 5.056 ns). Neither was taken. On the routed
        database each head drove 1.07 pF of wire, with slews up to 3.3 ns,
-       which set the hold and port-skew misses of signoff-pass2. The heads
-       need repeaters or a placement beside their lower gates.
+       which set the hold and port-skew misses of signoff-pass2. Section 4
+       gives the change that followed.
      - tree trials cts-p2, cts-t1 and cts-t3; signoff-pass2
    * - M2
      - The adopted floorplan still overflowed global routing (15,326 in
@@ -317,3 +317,55 @@ are its findings.
        access. The flags behind the port gates reset asynchronously.
      - none aimed at this cycle; test=r7_core_reset resets in mid-traffic
        and passes on this RTL
+
+4 Ungated branch rebuilt
+------------------------
+
+After the second full pass, each lower gate of the ungated branch was given
+a repeater near it and the branch's heads were limited to four loads
+(specification, section 11.1). That section alone was worked through again,
+against the requirements, by a reviewer who had no part in the change. Rows
+T1 to T3 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - T1
+     - A register behind a lower gate with a clkbuf_16 beside it passes
+       seven cells against five on a gated branch. For the input data gate
+       of ``ingress`` (about 60 registers) the reviewer's stage sum is 3.62
+       to 3.77 ns at ss with derates, over the 3.5 ns limit, and the kit
+       update's wire capacitance adds about 0.05 ns.
+     - high
+     - Open. The tree step measures 4.003 ns (cts-p5). Replacing the
+       always-open root gate by a buffer, or a lower gate for each three
+       leaves, changes the netlist after the freeze and was not done. The
+       skew, which sets the hold misses, is within its limit at the tree
+       step.
+     - cts-p5; routed tree of the third pass
+   * - T2
+     - One clkbuf_16 drives the 1.1 mm trunk to five gates. At 0.19 to
+       0.24 pF its slew at the typical corner is 0.19 to 0.25 ns, over
+       150 ps.
+     - medium
+     - No change. The 150 ps limit, as the sign-off measures it, covers the
+       register and SRAM clock pins, and the trunk drives only the five root
+       gates. A trunk repeater (the tree script's trunk option) made the
+       insertion delay worse on an earlier placement (record route-fb).
+     - clock slew of the sign-off run of the third pass
+   * - T3
+     - The registers of the basis read gate lie above and below the basis,
+       so the centroid of its leaves falls inside the macro. The gate is
+       moved to the nearest edge of the macro's halo and reaches the far
+       leaves around it, about 0.13 ns later.
+     - low
+     - No change. The gate and its buffer stand at the halo's edge, and
+       the balance delays the other leaves to the latest one.
+     - cts-p5; routed tree of the third pass
+

@@ -771,36 +771,42 @@ tree-band-97ca208).
 The tree must stay within 0.6 ns of skew and 3.5 ns of insertion delay at the
 slow corner with 5% derates. The balance brings every branch to the slowest
 one, so the insertion delay is that of the slowest path. The table below
-gives that path in the tree of run route-fb (placement parasitics), stage by
+gives that path in the tree of run cts-p5 (placement parasitics), stage by
 stage, as late arrivals at each cell's output.
 
 ====================== ========================================================= ==============
 Stage                  Cell and load                                             Late arrival
 ====================== ========================================================= ==============
-Trunk                  clkbuf_16 beside the pin, 1.1 mm to five gates            0.50 ns
-Root gate              ``u_gate_free``, four heads                               1.28 ns
-Head                   clkbuf_16, three middles and three read gates, slew 0.90  2.23 ns
-Middle                 clkbuf_16, seven loads, slew 0.36                         3.08 ns
-Leaf                   clkbuf_16, 13 write data registers of the tone buffer     3.65 ns
-Register clock pin     ``u_tone_buffer.a_din[34]``                               3.68 ns
+Trunk                  clkbuf_16 beside the pin, 1.1 mm to five gates            0.45 ns
+Root gate              ``u_gate_free``, four heads                               1.16 ns
+Head                   clkbuf_16, four repeaters and middles, 0.32 pF            1.75 ns
+Repeater               clkbuf_16, four lower gates, 0.24 pF                      2.38 ns
+Lower gate             ``u_ingress.u_in_data_gate``, one buffer                  2.79 ns
+Gate buffer            clkbuf_16, six leaves, 0.20 pF                            3.20 ns
+Leaf                   clkbuf_16, nine input registers of ``ingress``            3.61 ns
+Register clock pin     ``u_ingress.in_tones_reg[34]``                            3.62 ns
 Limit                                                                            3.50 ns
 ====================== ========================================================= ==============
 
-The path misses the limit by 0.18 ns. The ungated branch's head drives its
-middles and the read gates over up to 1 mm at a 0.90 ns slew, and the read
-gates of the tone map and the erasure map, at the band's ends, see a 0.6 ns
-slew at the typical corner. Skew is the late arrival at the latest sink
+With 5% derates the tree step reports an insertion delay of 4.003 ns and a
+skew of 0.575 ns for this tree (cts-p5). A register behind a lower gate with
+a buffer passes seven cells, against five on a gated branch, and the balance
+delays the gated branches by 0.7 to 1.6 ns to match it, so the path misses
+the limit by about 0.5 ns. Skew is the late arrival at the latest sink
 against the early arrival at the earliest, less the derate on the trunk that
 both share. Its budget is below.
 
 ================================================================ =========
 Share                                                            Skew (ns)
 ================================================================ =========
-Derates on about 3.1 ns of unshared path, 5% early and 5% late   0.31
+Derates on about 3.5 ns of unshared path, 5% early and 5% late   0.35
 Leaf spread after balancing (one delay step)                     0.26
-Margin                                                           0.03
-Total                                                            0.60
+Total                                                            0.61
 ================================================================ =========
+
+The sum lies 0.01 ns over the limit, so the budget holds only because the
+balanced leaves spread by less than a full step. The tree step measures
+0.575 ns (cts-p5).
 
 The balance buffers add no insertion delay, because they delay only leaves
 that are early. The figures rest on placement parasitics and on the

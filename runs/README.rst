@@ -71,6 +71,9 @@ grt-p4cts      303d59c  groute  6      58,639  530,245   -1.411  -33.595    -1.1
 drt-p4         303d59c  route   6      58,639  530,245                                         6,283   route-pass3
 final-p4       303d59c  final   6      58,639  530,245   -1.126  -14.057    -1.731             6,283   route-pass3
 signoff-pass2  303d59c  final   6      58,639  530,245   -1.934  -40.52     -2.612             6,276   route-pass3
+grt-fp70       (f)      place   6      58,639  530,245   -0.745  -12.850    +0.294   10,823            signoff-pass3
+cts-p5         b104128  cts     6      58,639  530,245   +0.048  0.00       +0.099                     signoff-pass3
+grt-p5cts      b104128  groute  6      58,639  530,245   -1.254  -28.234    -0.134   7,095             signoff-pass3
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -119,6 +122,14 @@ cell area, a die of 2,212.60 x 1,688.36 um, 2.5% under the frozen one
 (2,250.32 x 1,701.96 um). Commit 303d59c puts the frozen outline back in
 the flow settings, and place-p4 onwards run on it. synth-ref ran on the
 frozen outline, since its area is the freeze's.
+
+(f) A copy of the flow at 6b91909 whose flow/macros.tcl puts the basis in
+R180 70 um west of the erasure map, so that the gap west of it is 486 um
+wide and the one east of it 70 um, placed at 5 threads from the synthesis
+of place-p4 and globally routed like grt-p4 (five rounds, no tree). cts-p5
+is the flow's tree step of commit b104128 on the placed database of
+place-p4, at 8 threads, and grt-p5cts the flow's own global route after it,
+at 10 threads.
 
 The function runs are these.
 
@@ -192,6 +203,23 @@ cts-t3         (d)      tree trial, lower gates on the nearest middle buffer:   
                         0.674 ns; not taken
 cts-t2         (d)      tree trial, SRAM pins behind lower gates on leaves of      route-pass3
                         their own: insertion 3.937 ns, skew 0.563 ns (0.809 ns
-                        on tree-p3); taken into the flow for cts-p4         
+                        on tree-p3); taken into the flow for cts-p4
+cts-q0 to      (g)      tree trials without the balance on the placed database     signoff-pass3
+cts-q11                 of place-p4: latest arrival of the ungated branch 4.792
+                        ns with repeaters on the two old heads (cts-q0), 3.995
+                        to 4.858 ns with the heads rebuilt; four gates a
+                        repeater, four loads a head and heads a tenth of the
+                        way out (cts-q6) taken
+tree-p5        b104128  4_cts of cts-p5: insertion 4.003 ns (FAIL), skew 0.575 ns  signoff-pass3
+                        (PASS)
 ============== ======== ========================================================== =====================
+
+(g) The tree script of b104128 before commit, sourced on the placed
+database of place-p4 in a session of its own with placement parasitics and
+no balance, at 2 threads. In cts-q0 to q3 a lower gate with many leaves
+drove them itself (the basis read gate nine leaves at a 1.18 ns slew), and
+from cts-q4 on it drives them through a buffer beside it where its registers
+span over 400 um. cts-q4, q5 and q7 spread the heads half or all
+the way out to their loads (4.383 to 4.858 ns), and cts-q8 to q11 tried two
+to five gates a repeater and three to six loads a head (4.107 to 4.323 ns).
 
