@@ -74,6 +74,10 @@ signoff-pass2  303d59c  final   6      58,639  530,245   -1.934  -40.52     -2.6
 grt-fp70       (f)      place   6      58,639  530,245   -0.745  -12.850    +0.294   10,823            signoff-pass3
 cts-p5         b104128  cts     6      58,639  530,245   +0.048  0.00       +0.099                     signoff-pass3
 grt-p5cts      b104128  groute  6      58,639  530,245   -1.254  -28.234    -0.134   7,095             signoff-pass3
+drt-p5u        b104128  route   6      58,639  530,245                                         4,124   signoff-pass3
+drt-p5         e903b40  route   6      58,639  530,245                                         4,350   signoff-pass3
+final-p5       e903b40  final   6      58,639  530,245   -0.908  -7.489     -0.189             4,350   signoff-pass3
+signoff-pass3  e903b40  final   6      58,639  530,245   -1.161  -14.38     -0.337             4,419   signoff-pass3
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -129,7 +133,11 @@ wide and the one east of it 70 um, placed at 5 threads from the synthesis
 of place-p4 and globally routed like grt-p4 (five rounds, no tree). cts-p5
 is the flow's tree step of commit b104128 on the placed database of
 place-p4, at 8 threads, and grt-p5cts the flow's own global route after it,
-at 10 threads.
+at 10 threads. drt-p5u is its detailed route without a cap, stopped in
+round 9 with 4,124 violations after round 8. drt-p5 is the same route
+capped at eight rounds on the command line, at 11 threads, without antenna
+repair, and final-p5 the flow's final report on it after the routed-database
+repair had been skipped (4,350 markers).
 
 The function runs are these.
 
@@ -212,6 +220,21 @@ cts-q11                 of place-p4: latest arrival of the ungated branch 4.792
                         way out (cts-q6) taken
 tree-p5        b104128  4_cts of cts-p5: insertion 4.003 ns (FAIL), skew 0.575 ns  signoff-pass3
                         (PASS)
+ci-e903b40     e903b40  CI from an empty build folder, CI_CORES=4, beside the      ci-clean-checkout
+                        third pass: 7 passed, 0 failed
+eco-p5         e903b40  routed-database repair on drt-p5 with the marker limit     signoff-pass3
+                        raised: 30 slew and 203 hold buffers, then DRT-1010 on
+                        132 wires of the capped route; not used
+eco-p4t        e903b40  kit-update ECO on the final database of signoff-pass2,     signoff-pass3
+                        three router rounds: 329 barred cells replaced, 7,234
+                        hold buffers on that tree, stopped in the detailed route
+signoff-pass3  e903b40  signoff run at e95baa3 on the final database of final-p5:  signoff-pass3
+                        SIGNOFF FAIL, 22 checks passed; hold -0.337 ns at ss
+                        (from -2.612), port skew 0.740 ns (from 2.515)
+project-p5     e95baa3  project scripts on the same database: floorplan, scan      signoff-pass3
+                        shift, four-state, hold buffers (0.54%) and idle power
+                        (0.115) PASS; tree (insertion 4.839 ns, skew 1.352 ns)
+                        and SRAM pins (0.580 ns) FAIL
 ============== ======== ========================================================== =====================
 
 (g) The tree script of b104128 before commit, sourced on the placed
