@@ -42,20 +42,25 @@ puts "Database $::env(ECO_DATABASE): [expr {$routed ? {routed} : {not routed}}]"
 
 # Routed wires are extracted with the rules that sign-off gives each corner
 # (max, nominal, min), written as SPEF and read back for that corner alone.
-# A database without routes is timed on placement estimates from the layer RC.
+# Extraction runs on a copy in a session of its own, since extraction in
+# this session rewrites the wires and the detailed router then stops on them
+# (DRT-1010, run eco-p5). A database without routes is timed on placement
+# estimates from the layer RC.
 proc eco_parasitics {} {
     global routed corners
     if {!$routed} {
         estimate_parasitics -placement
         return
     }
+    set copy $::env(ECO_RESULTS)/extract.odb
+    write_db $copy
     foreach corner $corners rules {max nom min} {
-        extract_parasitics -ext_model_file $::env(ECO_RCX)/rules.openrcx.sky130A.$rules.calibre
-        write_spef $::env(ECO_RESULTS)/$corner.spef
+        set ::env(EXTRACT_DATABASE) $copy
+        set ::env(EXTRACT_RULES) $::env(ECO_RCX)/rules.openrcx.sky130A.$rules.calibre
+        set ::env(EXTRACT_SPEF) $::env(ECO_RESULTS)/$corner.spef
+        exec openroad -exit -no_init -no_splash $::env(FLUTING_FLOW)/extract_spef.tcl \
+            > $::env(ECO_RESULTS)/extract_$corner.log 2>@1
         read_spef -corner $corner $::env(ECO_RESULTS)/$corner.spef
     }
-}
-
-if {$routed} {
-    define_process_corner -ext_model_index 0 X
+    file delete $copy
 }

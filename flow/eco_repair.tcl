@@ -8,10 +8,21 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires, as the final report extracts them
+# Parasitics of the routed wires, as the final report extracts them, from a
+# copy in a session of its own. Extraction in this session rewrites the
+# wires, and the detailed router then stopped on 132 of them with DRT-1010
+# (non-orthogonal wire, run eco-p5).
 proc fluting_extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set copy $::env(RESULTS_DIR)/5_4_eco_extract.odb
+    set spef $::env(RESULTS_DIR)/5_4_eco_extract.spef
+    write_db $copy
+    set ::env(EXTRACT_DATABASE) $copy
+    set ::env(EXTRACT_RULES) $::env(RCX_RULES)
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -exit -no_init -no_splash $::env(FLUTING_FLOW)/extract_spef.tcl \
+        > $::env(LOG_DIR)/5_4_eco_extract.log 2>@1
+    read_spef $spef
+    file delete $copy
 }
 
 # Cell masters and places, and each net's pins, before the repair

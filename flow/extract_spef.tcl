@@ -1,0 +1,8 @@
+# ==============================================================================
+# extract_spef.tcl  SPEF of a routed database in a session of its own
+# ==============================================================================
+
+read_db $::env(EXTRACT_DATABASE)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF)
