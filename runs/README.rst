@@ -224,7 +224,12 @@ ci-e903b40     e903b40  CI from an empty build folder, CI_CORES=4, beside the   
                         third pass: 7 passed, 0 failed
 eco-p5         e903b40  routed-database repair on drt-p5 with the marker limit     signoff-pass3
                         raised: 30 slew and 203 hold buffers, then DRT-1010 on
-                        132 wires of the capped route; not used
+                        132 wires that its own extraction had rewritten; not
+                        used
+eco-p5b        615b88c  the same with the extraction in a session of its own:     signoff-pass3
+                        710 nets buffered for slew, 280 hold buffers, no
+                        DRT-1010, then DRT-1231 at the end of the first router
+                        round; not used
 eco-p4t        e903b40  kit-update ECO on the final database of signoff-pass2,     signoff-pass3
                         three router rounds: 329 barred cells replaced, 7,234
                         hold buffers on that tree, stopped in the detailed route

@@ -104,19 +104,21 @@ Repair on the routed database
 The flow skips the repair where the router's report lists over 1,000
 markers. To learn what it would do here, it was run with the limit raised
 and two router rounds after it (``FLUTING_ECO_MAX_VIOLATIONS=100000`` and
-``FLUTING_ECO_ROUTE_ROUNDS=1`` on the command line). On extracted
-parasitics before the repair, setup at ss was +1.793 ns and hold -0.122 ns
-at ss and -0.081 ns at ff (244 endpoints). The repair put in 30 buffers for
-slew and 203 hold buffers, and 466 nets were to be routed again. The
-detailed router then stopped on reading the routed database::
+``FLUTING_ECO_ROUTE_ROUNDS=1`` on the command line, run eco-p5). Its
+extraction in the same session read setup at ss as +1.793 ns and hold as
+-0.122 ns at ss and -0.081 ns at ff, figures that the final report and the
+sign-off do not bear out. The repair put in 30 buffers for slew and 203
+hold buffers, and 466 nets were to be routed again. The detailed router
+then stopped on reading the routed database::
 
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2240.2, 338.83)
         end=(2243.42, 338.98), layer met3 on net net393
     Error: eco_timing.tcl, 39 DRT-1010
 
 with 132 such wires on 127 nets (68 on met1, 18 on met2, 21 on met3, 24 on
-met4). The wires come from the capped route, so the repair needs a route
-that has run to its end. The pass went on with the flow's own setting,
+met4). The routed database itself has no such wire (a scan of every wire
+of 5_3_fillcell.odb found none), so the extraction in the repair's session
+had rewritten them. The pass went on with the flow's own setting,
 which skipped the repair (``make flow-eco``, 4,350 markers), to the final
 stage and GDS. The flow's final report gives setup at ss of -0.908 ns and
 hold of -0.189 ns at ss and -0.254 ns at ff, against -1.126, -1.731 and
@@ -154,6 +156,28 @@ Setup at tt (+2.927 ns) and ff (+3.899 ns), the shift mode, IR drop
 estimate), equivalence, the RTL match, gate simulation, scan shift, the
 four-state run and the floorplan check pass.
 
+After the pass, commit 615b88c moved the extraction of the repair (and of
+the kit-update ECO) into a session of its own on a copy, whose SPEF is read
+back. Run again on the same routed database with the same command-line
+limits (run eco-p5b), the repair started from the final report's figures::
+
+    Corner slow  setup worst   -0.908  tns   -7.489  hold worst   -0.189
+    Corner fast  setup worst    3.549  tns    0.000  hold worst   -0.254
+    [INFO RSZ-0038] Inserted 141 buffers in 710 nets.
+    [INFO RSZ-0032] Inserted 280 hold buffers.
+    ECO nets routed again: 2126
+
+and its timing repair ended at +0.019 ns of setup and +0.050 ns of hold on
+global-route parasitics. Its detailed router read the database without
+DRT-1010, but stopped at the end of its first round (16,174 violations at
+90%) with::
+
+    [ERROR DRT-1231] Pin u_ahb_slave.wait_count\[5\]$_DFFE_PN0P_/RESET_B
+        does not have access point
+
+on a register that the repair had not touched. Destroying the wires of the
+nets at such pins and routing again is the next step; it was not run.
+
 What is left
 ------------
 
@@ -173,6 +197,6 @@ engine nets from one gap to the other, and nets from the north pin gap
 across bank b1. In the global route of the pass, 72 nets had guides inside
 the macros, 5,146 of the 7,095 overflow lie in tiles over them, and the
 detailed router leaves its shorts and the LVS faults at macro edges there.
-The routed-database repair needs a route that ran to its end, which at
-about 4.5 minutes a round and 5% fewer violations a round was not reached
-in this pass.
+A route that runs to its end was not reached in this pass, at about 4.5
+minutes a round and 5% fewer violations a round, and the repair on the
+capped route stops with DRT-1231.

@@ -160,11 +160,14 @@ the project's own scripts' misses stand there under `project:` keys.
   fell by only 5 to 18% a round after its fifth (4,124 after round 8) and
   was stopped; the pass used a route capped at eight rounds. Its antenna
   repair was skipped with the cap (900 nets).
-* The repair on the routed database does not run on a capped route: with
-  its marker limit raised, its detailed router stopped on 132 wires of the
-  capped route with non-orthogonal segments (DRT-1010, run eco-p5). Setup
-  misses by 1.161 ns at ss on 49 endpoints, hold by 0.337 ns at ss,
-  0.236 ns at tt and 0.149 ns at ff, with 1,714 slew misses at ss.
+* The repair on the routed database did not run in the pass (4,350 router
+  markers, over its limit of 1,000). Run afterwards with the limit raised,
+  its detailed router first stopped on wires that the repair's own
+  extraction had rewritten (DRT-1010, run eco-p5; extraction moved to a
+  session of its own in 615b88c), then on a pin without an access point
+  (DRT-1231, run eco-p5b). Setup misses by 1.161 ns at ss on 49 endpoints,
+  hold by 0.337 ns at ss, 0.236 ns at tt and 0.149 ns at ff, with 1,714
+  slew misses at ss.
 * The clock tree misses on the final database: insertion 4.839 ns and skew
   1.352 ns (4.003 and 0.575 ns after the tree step), port-register skew
   0.740 ns at ss and 16 clock pins over 150 ps. The heads of the ungated
