@@ -348,7 +348,7 @@ T1 to T3 are its findings.
        leaves, changes the netlist after the freeze and was not done. The
        skew, which sets the hold misses, is within its limit at the tree
        step.
-     - cts-p5; routed tree of the third pass
+     - cts-p5; project-p5 on the routed database (insertion 4.839 ns)
    * - T2
      - One clkbuf_16 drives the 1.1 mm trunk to five gates. At 0.19 to
        0.24 pF its slew at the typical corner is 0.19 to 0.25 ns, over
@@ -358,7 +358,8 @@ T1 to T3 are its findings.
        register and SRAM clock pins, and the trunk drives only the five root
        gates. A trunk repeater (the tree script's trunk option) made the
        insertion delay worse on an earlier placement (record route-fb).
-     - clock slew of the sign-off run of the third pass
+     - signoff-pass3: 16 of the 7,267 register clock pins that the check
+       covers are over 150 ps (up to 243.1 ps, basis read registers)
    * - T3
      - The registers of the basis read gate lie above and below the basis,
        so the centroid of its leaves falls inside the macro. The gate is
@@ -367,5 +368,6 @@ T1 to T3 are its findings.
      - low
      - No change. The gate and its buffer stand at the halo's edge, and
        the balance delays the other leaves to the latest one.
-     - cts-p5; routed tree of the third pass
+     - cts-p5; project-p5 (skew 1.352 ns on the routed database, set by
+       the ungated branch's head nets, record signoff-pass3)
 
