@@ -230,6 +230,11 @@ eco-p5b        615b88c  the same with the extraction in a session of its own:   
                         710 nets buffered for slew, 280 hold buffers, no
                         DRT-1010, then DRT-1231 at the end of the first router
                         round; not used
+eco-p5c        615b88c  eco-p5b with the nets of cells within 2 um of a changed    signoff-pass3
+                        cell routed again too (a copy of the script, 6,442 more
+                        nets): the same DRT-1231 on the same pin; not used
+ci-615b88c     615b88c  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
+                        failed
 eco-p4t        e903b40  kit-update ECO on the final database of signoff-pass2,     signoff-pass3
                         three router rounds: 329 barred cells replaced, 7,234
                         hold buffers on that tree, stopped in the detailed route

@@ -175,8 +175,11 @@ DRT-1010, but stopped at the end of its first round (16,174 violations at
     [ERROR DRT-1231] Pin u_ahb_slave.wait_count\[5\]$_DFFE_PN0P_/RESET_B
         does not have access point
 
-on a register that the repair had not touched. Destroying the wires of the
-nets at such pins and routing again is the next step; it was not run.
+on a register that the repair had not touched. A copy of the repair script
+that also routed again the nets of every cell within 2 um of a new, resized
+or moved one (6,442 more nets, run eco-p5c) stopped with the same error on
+the same pin, so the pin has lost its access points and not only its
+wires. Finding what blocks it is the next step.
 
 What is left
 ------------
