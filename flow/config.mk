@@ -122,12 +122,13 @@ export MIN_CLK_ROUTING_LAYER = met1
 
 # Global routing goes on with what overflow is left, so that the detailed
 # router and the sign-off's router check judge it. The overflow of each run
-# is in the congestion report and its record. Five extra rounds against
-# overflow, not 30: the later rounds sent nets around the die (a 196 um net
-# over 9 mm of guides) and left -7.6 ns of setup slack at the slow corner
-# for an overflow of 1,227; with five rounds the overflow was 2,376 and the
-# slack -0.29 ns (record route-grt).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -verbose -allow_congestion
+# is in the congestion report and its record. Fifteen extra rounds against
+# overflow: on the tree of the third pass the overflow was 7,095 after five
+# rounds, 5,146 of it in tiles over the macros, where the detailed router
+# can only short against the macros' obstructions. Fifteen rounds left
+# 2,823 (1,297 over the macros) and 30 or 60 rounds more again, 6,154 and
+# 4,249 (runs grt-p5cts, grt-g15, grt-g30 and grt-g60, record route-pass4).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -verbose -allow_congestion
 
 # Repair at this step buffered 472 long nets and put 12 of the buffers over
 # macros, where detailed placement could not legalize them (DPL-0036, run
