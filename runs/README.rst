@@ -78,6 +78,16 @@ drt-p5u        b104128  route   6      58,639  530,245                          
 drt-p5         e903b40  route   6      58,639  530,245                                         4,350   signoff-pass3
 final-p5       e903b40  final   6      58,639  530,245   -0.908  -7.489     -0.189             4,350   signoff-pass3
 signoff-pass3  e903b40  final   6      58,639  530,245   -1.161  -14.38     -0.337             4,419   signoff-pass3
+grt-g15        (h)      groute  6      58,639  530,245   -1.355  -45.0      -1.259   2,823             route-pass4
+grt-g30        (h)      groute  6      58,639  530,245   -2.488             -1.580   6,154             route-pass4
+grt-g60        (h)      groute  6      58,639  530,245   -1.658             -1.529   4,249             route-pass4
+fp0            (h)      place   6      58,639  530,245   -0.763  -11.596             3,821             route-pass4
+fpA            (h)      place   6      58,639  530,245   -0.737                      4,918             route-pass4
+fpB            (h)      place   6      58,639  530,245   -0.557                      4,682             route-pass4
+fpR            (h)      place   6      58,639  530,245   -4.269                      5,702             route-pass4
+fpK            (h)      place   6      58,639  530,245   -3.117  -276.9              3,626             route-pass4
+cts-p6         85c8da4  cts     6      58,639  530,245   +0.048  0.00       +0.099                     route-pass4
+grt-p6         85c8da4  groute  6      58,639  530,245   -2.233  -55.079    -0.843   2,775             route-pass4
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -138,6 +148,17 @@ round 9 with 4,124 violations after round 8. drt-p5 is the same route
 capped at eight rounds on the command line, at 11 threads, without antenna
 repair, and final-p5 the flow's final report on it after the routed-database
 repair had been skipped (4,350 markers).
+
+(h) Trials of the fourth pass at 4 threads. grt-g15, g30 and g60 ran the
+flow's global route with 15, 30 and 60 rounds against overflow on the tree
+database of cts-p5 (timing on global-route parasitics, hold at ss). fp0 to
+fpK took the synthesis of the main build through floorplan and
+placement on a copy of the flow with one change each (fp0 none, fpA bank
+b1 in MY, fpB the basis in R180 in its place, fpR GPL_ROUTABILITY_DRIVEN =
+1, fpK GPL_KEEP_OVERFLOW = 0) and ran the global route of grt-p4 (five
+rounds, no tree). cts-p6 and grt-p6 are the flow's own steps at 85c8da4
+from synthesis on an empty build folder, at 8 threads up to the tree and
+10 from global routing; cts-p6 gives cts-p5's slack to the last digit.
 
 The function runs are these.
 
