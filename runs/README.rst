@@ -88,6 +88,10 @@ fpR            (h)      place   6      58,639  530,245   -4.269                 
 fpK            (h)      place   6      58,639  530,245   -3.117  -276.9              3,626             route-pass4
 cts-p6         85c8da4  cts     6      58,639  530,245   +0.048  0.00       +0.099                     route-pass4
 grt-p6         85c8da4  groute  6      58,639  530,245   -2.233  -55.079    -0.843   2,775             route-pass4
+base-p6        (h)      place   6      58,639  530,245   -1.643  -24.813    +0.332   1,151             route-pass4
+fpH            (h)      place   6      58,639  530,245   -1.939  -15.889    +0.274   1,093             route-pass4
+cts-rA         (h)      groute  6      58,639  530,245   -4.509  -173.437   -2.074   3,268             route-pass4
+cts-rB         (h)      groute  6      58,639  530,245   -3.949  -45.549    -0.755   2,773             route-pass4
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -159,6 +163,12 @@ b1 in MY, fpB the basis in R180 in its place, fpR GPL_ROUTABILITY_DRIVEN =
 rounds, no tree). cts-p6 and grt-p6 are the flow's own steps at 85c8da4
 from synthesis on an empty build folder, at 8 threads up to the tree and
 10 from global routing; cts-p6 gives cts-p5's slack to the last digit.
+base-p6 and fpH ran the flow's global route (fifteen rounds) without a
+tree, base-p6 on the placed database of the pass at 2 threads, fpH on a
+copy of the flow at 85c8da4 with soft blockages beside the macros' pin
+edges, placed and routed at 4 threads. cts-rA and cts-rB are the tree step
+and the flow's global route on the placed database of the pass, at 2
+threads, with the root gates moved (a copy of flow/clock_tree.tcl).
 
 The function runs are these.
 

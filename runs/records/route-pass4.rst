@@ -84,6 +84,56 @@ its target density from 0.55 to 0.636, timing-driven placement kept 3,264
 and 1,506 buffers and the repair after it added 648 (7,825 buffer cells,
 53.8k um2).
 
+What the overflow is made of
+============================
+
+The congestion report of the pass's global route (grt-p6, 2,775) lists
+2,304 routing tiles over capacity:
+
+* 1,327 of the overflow lie in 1,275 tiles over the macros (no capacity).
+  Only 107 nets cross them, a dozen of them for 60 to 80 tiles each:
+  two-pin nets of placement buffers whose both ends lie in the upper
+  sub-band (for instance the ingress write data from x = 757 to 1204 um at
+  y = 1020 um), sent over bank b1 or the basis, and five clock nets, the
+  trunk and a head of the ungated branch among them. A query of the guides
+  over bank b1 from y = 1320 to 1480 um found four nets.
+* 1,448 lie in tiles with capacity, 1,314 of them horizontal, and 1,050
+  between x = 900 and 1100 um over the full height of the upper sub-band
+  (y = 1008 to 1275 um), between the 72 port-0 pins on the top edge of the
+  basis and the 72 on the bottom edge of bank b1, which span the same
+  x = 859 to 1405 um. The root gates of the clock tree stand at the
+  basis's top edge there (x = 1101 to 1146 um, y = 1033 to 1052 um).
+
+The same global route on the placed database without a tree overflows by
+1,151 (trial base-p6, same rounds), so the tree and its repair add 1,624,
+over the macros (15 to 90 a tile over the basis) and at the root.
+
+Three trials on this diagnosis, each with fifteen rounds:
+
+========= ================================================ ========= ========== ==========
+Run       Change                                           Overflow  Setup ss   Hold ss
+========= ================================================ ========= ========== ==========
+base-p6   no tree (placed database of the pass)            1,151     -1.643     +0.332
+fpH       12 um soft blockage outside every macro edge     1,093     -1.939     +0.274
+          with pins, over the pins' span (no tree)
+grt-p6    tree at the centre (the pass)                    2,775     -2.233     -0.843
+cts-rA    root gates in the channel east of the basis      3,268     -4.509     -2.074
+          (x = 1600, y = 851 um)
+cts-rB    root gates in the lower sub-band below the       2,773     -3.949     -0.755
+          basis (x = 1125, y = 560 um)
+========= ================================================ ========= ========== ==========
+
+The halos took 5% off the overflow and 0.3 ns off the slack: the
+shortage is of horizontal tracks across the sub-band, not of room beside
+the pins. Moving the root east lengthened every western branch and
+overflowed the east channel; moving it below the basis gave the same
+overflow with 1.7 ns less slack, since the trunk then runs down the west
+channel and the heads back up. None was taken. What is left is the
+horizontal demand of the upper sub-band at x = 900 to 1100 um, which
+follows from the data flow (port 0 of the basis and of bank b1 face each
+other across it, and the east-west traffic of the ingress, tone buffer and
+reconstruction runs through it).
+
 Kit-update trial
 ================
 
