@@ -259,9 +259,10 @@ puts "Nets touched by the ECO: $touched"
 if {$routed} {
     global_route -end_incremental -allow_congestion
     eco_time "global route"
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ROUNDS) -verbose 1
+    source $::env(FLUTING_FLOW)/eco_route.tcl
+    fluting_eco_route $reports/eco_drc.rpt $::env(ECO_ROUTE_ROUNDS)
     if {[repair_antennas]} {
-        detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ROUNDS) -verbose 1
+        fluting_eco_route $reports/eco_drc.rpt $::env(ECO_ROUTE_ROUNDS)
     }
     check_antennas -report_file $reports/eco_antennas.log
     filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -124,8 +124,8 @@ foreach net [$block getNets] {
 puts "ECO nets routed again: $touched"
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(FLUTING_ECO_ROUTE_ROUNDS) -verbose 1
+source $::env(FLUTING_FLOW)/eco_route.tcl
+fluting_eco_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(FLUTING_ECO_ROUTE_ROUNDS)
 filler_placement $::env(FILL_CELLS)
 check_placement
 
