@@ -261,8 +261,16 @@ if {$routed} {
     eco_time "global route"
     source $::env(FLUTING_FLOW)/eco_route.tcl
     fluting_eco_route $reports/eco_drc.rpt $::env(ECO_ROUTE_ROUNDS)
-    if {[repair_antennas]} {
-        fluting_eco_route $reports/eco_drc.rpt $::env(ECO_ROUTE_ROUNDS)
+    # Antenna repair puts diodes beside the pins, and on a full layout the
+    # placer could not legalize 11 of them (DPL-0036, first try of run
+    # eco-p6k), which stops the session. ECO_REPAIR_ANTENNAS=0 leaves the
+    # repair out, as the base's route of the fourth pass did.
+    if {![info exists ::env(ECO_REPAIR_ANTENNAS)] || $::env(ECO_REPAIR_ANTENNAS)} {
+        if {[repair_antennas]} {
+            fluting_eco_route $reports/eco_drc.rpt $::env(ECO_ROUTE_ROUNDS)
+        }
+    } else {
+        puts "Antenna repair skipped (ECO_REPAIR_ANTENNAS=0)"
     }
     check_antennas -report_file $reports/eco_antennas.log
     filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
