@@ -78,21 +78,22 @@ Clock        Edge  Period func  Period shift  Tree
 ============ ===== ============ ============= =====================================
 
 The project's clock-tree report gives the figures below for ``core_clk`` at
-ss with 5% derates and a clkbuf_8 driving the port, on the final database of
-run signoff-pass2 (extracted parasitics) and, for comparison, after the tree
-step of the same pass (run tree-p4, placement parasitics).
+ss with 5% derates and a clkbuf_8 driving the port, on the final databases
+of the fourth pass and of its kit-update ECO (runs project-p6 and
+eco-project6, extracted parasitics) and after the tree step of the pass
+(run tree-p6, placement parasitics).
 
-========================================== ============= ============ ==========
-Quantity                                   signoff-pass2 tree-p4      Limit
-========================================== ============= ============ ==========
-Sinks                                      7,160         7,160
-Latest arrival, insertion delay            6.838 ns      4.153 ns     3.5 ns
-Skew                                       3.427 ns      0.594 ns     0.6 ns
-========================================== ============= ============ ==========
+========================================== ============= =============== ========== ==========
+Quantity                                   project-p6    eco-project6    tree-p6    Limit
+========================================== ============= =============== ========== ==========
+Sinks                                      7,160         7,160           7,160
+Latest arrival, insertion delay            6.026 ns      6.445 ns        4.003 ns   3.5 ns
+Skew                                       2.253 ns      2.480 ns        0.575 ns   0.6 ns
+========================================== ============= =============== ========== ==========
 
-On the routed database the two heads of the ungated branch drive lower gates
-across the die on long wires, with slews up to 3.3 ns, which sets both
-figures.
+On the routed database the global route sent the clock trunk and a head of
+the ungated branch over the basis and bank b1, and those detours set both
+figures; the latest sink is a basis port-1 read register.
 
 The timing models of a database carry the latency that the top sees at each
 clock port, without a driving cell. The clock-tree arcs of the models of run
@@ -226,7 +227,13 @@ The views have these limits:
 9 Verification of the views
 ---------------------------
 
-The hand-off has run on the final database of run signoff-pass2 (routed,
+The hand-off has run on the final databases of the fourth pass and of its
+kit-update ECO (runs handoff-p6 and eco-handoff6, neither signed off):
+``make handoff`` and ``make handoff-eco`` wrote all 14 views of each, every
+timing model in a session of its own for its corner, and the hand-off check
+passed on both; the base took 4 minutes at 1 thread. Their clock arcs were
+written but not read out. Earlier it ran on the final database of run
+signoff-pass2 (routed,
 with the detailed route capped at five rounds, so its views carry that
 layout's timing misses): ``make handoff`` wrote all 14 views in 6 minutes
 (extraction 33 to 35 s a corner, mode SDCs 75 and 90 s, timing models 27

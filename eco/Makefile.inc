@@ -119,6 +119,8 @@ eco-final: flow-views flow-layers
 	mkdir -p $(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT)
 	cp $(ECO_RESULTS)/eco.odb $(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT)/5_route.odb
 	cp $(ECO_RESULTS)/eco.sdc $(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT)/5_route.sdc
+	# The sign-off proves the ECO's netlist against the base's synthesis
+	cp $(FLOW_RESULT)/1_2_yosys.v $(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT)/1_2_yosys.v
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
 		LIB_FILES=$(CURDIR)/$(KIT_UPDATE)/platform/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 		SLOW_LIB_FILES="$(CURDIR)/$(KIT_UPDATE)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_SRAM_LIBS)" \

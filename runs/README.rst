@@ -92,6 +92,9 @@ base-p6        (h)      place   6      58,639  530,245   -1.643  -24.813    +0.3
 fpH            (h)      place   6      58,639  530,245   -1.939  -15.889    +0.274   1,093             route-pass4
 cts-rA         (h)      groute  6      58,639  530,245   -4.509  -173.437   -2.074   3,268             route-pass4
 cts-rB         (h)      groute  6      58,639  530,245   -3.949  -45.549    -0.755   2,773             route-pass4
+drt-p6         85c8da4  route   6      58,639  530,245                                         1,214   route-pass4
+final-p6       85c8da4  final   6      58,639  530,245   -1.591  -24.41     -0.937             1,214   route-pass4
+signoff-pass4  85c8da4  final   6      58,639  530,245   -2.024  -52.31     -1.335             1,217   route-pass4
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -169,6 +172,11 @@ copy of the flow at 85c8da4 with soft blockages beside the macros' pin
 edges, placed and routed at 4 threads. cts-rA and cts-rB are the tree step
 and the flow's global route on the placed database of the pass, at 2
 threads, with the root gates moved (a copy of flow/clock_tree.tcl).
+drt-p6 is the flow's detailed route of the pass, capped at ten rounds on
+the command line without antenna repair, final-p6 the flow's final report
+on it (setup at ss, worst hold at ss) at 4 threads, and signoff-pass4 the
+sign-off's extracted timing and router check on that final database, run
+at commit a594dda.
 
 The function runs are these.
 
@@ -257,7 +265,7 @@ eco-p5         e903b40  routed-database repair on drt-p5 with the marker limit  
                         raised: 30 slew and 203 hold buffers, then DRT-1010 on
                         132 wires that its own extraction had rewritten; not
                         used
-eco-p5b        615b88c  the same with the extraction in a session of its own:     signoff-pass3
+eco-p5b        615b88c  the same with the extraction in a session of its own:      signoff-pass3
                         710 nets buffered for slew, 280 hold buffers, no
                         DRT-1010, then DRT-1231 at the end of the first router
                         round; not used
@@ -276,6 +284,37 @@ project-p5     e95baa3  project scripts on the same database: floorplan, scan   
                         shift, four-state, hold buffers (0.54%) and idle power
                         (0.115) PASS; tree (insertion 4.839 ns, skew 1.352 ns)
                         and SRAM pins (0.580 ns) FAIL
+eco-p6         85c8da4  routed-database repair on drt-p6 with the marker limit     route-pass4
+                        raised: 142 slew and 386 hold buffers, 2,458 nets routed
+                        again; its route diverged (4,139 violations after ten
+                        rounds against 1,214) and was stopped; not used
+signoff-pass4  a594dda  signoff run on the final database of final-p6: SIGNOFF     route-pass4
+                        OPEN, 22 checks passed; router 1,217, DRC 829, LVS 13
+                        shorts; setup -2.024 ns and hold -1.335 ns at ss
+project-p6     a594dda  project scripts on the same database: floorplan, scan      route-pass4
+                        shift, four-state, hold buffers (0.54%) and idle power
+                        (0.116) PASS; tree (insertion 6.026 ns, skew 2.253 ns)
+                        and SRAM pins (0.533 ns) FAIL
+handoff-p6     a594dda  make handoff on the same database: 14 views, each timing   route-pass4
+                        model in a session of its own, 4 minutes at 1 thread
+tree-p6        85c8da4  4_cts of cts-p6: insertion 4.003 ns (FAIL), skew 0.575 ns  route-pass4
+                        (PASS), as tree-p5
+ci-a594dda     a594dda  CI from an empty build folder, CI_CORES=4, beside the      ci-clean-checkout
+                        kit-update ECO: 7 passed, 0 failed in 10 minutes
+eco-p6k        655cc08  kit-update ECO on the final database of final-p6, router   route-pass4
+                        capped at ten rounds, antenna repair left out: 357
+                        barred cells replaced, 1,165 hold buffers, 540 cells
+                        resized, 2.526% of the instances changed; 0 barred left
+eco-signoff6   655cc08  make eco-signoff on its final database (derived kit):      route-pass4
+                        setup -2.416 ns at ss, hold met at every corner; router
+                        971, DRC 676, LVS 7 shorts; gatesim, size and equiv
+                        run again once the synthesized netlist was copied in
+eco-project6   655cc08  make eco-checks: barred cells, frozen macros and scan      route-pass4
+                        order, hold buffers (1.52%) and idle power (0.115)
+                        PASS; tree (6.445 ns, 2.480 ns) and SRAM pins (0.773 ns)
+                        FAIL
+eco-handoff6   655cc08  make handoff-eco on the same database: 14 views, check     route-pass4
+                        PASS
 ============== ======== ========================================================== =====================
 
 (g) The tree script of b104128 before commit, sourced on the placed

@@ -134,6 +134,112 @@ follows from the data flow (port 0 of the basis and of bank b1 face each
 other across it, and the east-west traffic of the ingress, tone buffer and
 reconstruction runs through it).
 
+Detailed route
+==============
+
+The route of the pass (drt-p6) ran on the global route of grt-p6 with
+2,775 overflow, so the acceptance for a detailed route was not met. To
+leave time for sign-off and the kit-update ECO on the same database, it
+was capped on the command line at ten rounds
+(``DETAILED_ROUTE_END_ITERATION=9``) without the antenna repair after it
+(``SKIP_ANTENNA_REPAIR_POST_DRT=1``); the committed settings have neither.
+At 10 threads:
+
+====== =========== ======================================================
+Round  Violations  Note
+====== =========== ======================================================
+0      48,173      third pass, same round: 51,045 (drt-p5)
+1      24,288
+2      23,744
+3      7,396
+4      2,971
+5      2,008
+6      1,665
+7      1,477
+8      1,317
+9      1,214       813 shorts, 400 metal spacing, 1 cut spacing
+====== =========== ======================================================
+
+The ten rounds took 37 minutes, the last ones under two minutes each, and
+fell by 8 to 11% a round at the end. The third pass left 4,350 after eight
+rounds on 7,095 overflow. 872 nets break an antenna rule after the route.
+The same capped route, run earlier at the same commit and thread count on
+another machine, gave 1,168, so the router does not repeat to the last
+violation between machines.
+
+The flow's final report on it (final-p6) gives setup at ss of -1.591 ns
+(TNS -24.41 ns, 63 endpoints) and hold of -0.937 ns at ss and -0.793 ns at
+ff (322 endpoints), with 1,825 slew and 102 capacitance misses.
+
+Repair on the routed database
+=============================
+
+The flow's repair (``make flow-eco``) skips a layout whose router report
+lists more than 1,000 markers, as this one does (1,214). Run with the
+limit raised on the command line (run eco-p6, 10 threads), it buffered 765
+nets for slew (142 buffers), put in 386 hold buffers and routed 2,458 nets
+again. Its router did not stop with DRT-1231 this time, but its route did
+not converge: 24,794, 9,525, 6,092, 5,395, 4,986, 4,799, 4,662, 4,527,
+4,372 and 4,139 violations in its first ten rounds, three times what the
+route it started from had left, at 3 to 5% a round. It was stopped in its
+eleventh round, and the pass goes on from the route of drt-p6 without the
+repair. The slew buffers of repair_design, which the kit-update ECO does
+not insert, are the likely cause: the ECO's route on the same database
+(below) fell to about 1,000 within seven rounds.
+
+Sign-off of the fourth pass
+===========================
+
+The final stage (final-p6, 4 threads) and GDS ran on the route of drt-p6,
+then ``make signoff-checks CORES=6`` at commit a594dda (run signoff-pass4
+for ``signoff run``, project-p6 for the project's scripts):
+SIGNOFF OPEN with 22 checks passed and the same eight open as in the third
+pass.
+
+================================ ======================= =======================
+Figure                           signoff-pass3           signoff-pass4
+================================ ======================= =======================
+Global-route overflow            7,095                   2,775
+Router rounds (cap)              8                       10
+Router check, rule violations    4,419                   1,217
+Router check, shorts             339                     85
+DRC markers                      4,689                   829
+LVS shorts                       29                      13
+LVS contacts at macro edges      25,835                  4,196
+Antenna nets                     900                     872
+Setup WNS at ss (func)           -1.161 ns (49 ep.)      -2.024 ns (102 ep.)
+Setup TNS at ss                  -14.4 ns                -52.3 ns
+Hold WNS at ss / tt / ff         -0.337 / -0.236 /       -1.335 / -0.881 /
+                                 -0.149 ns               -0.541 ns
+Slew misses at ss / tt / ff      1,714 / 212 / -         1,837 / 353 / 143
+Tree insertion / skew, final     4.839 / 1.352 ns        6.026 / 2.253 ns
+Port-register skew at ss / tt    0.740 / 0.408 ns        1.189 / 0.639 ns
+Clock pins over 150 ps at tt     16 (243.1 ps)           22 (530.5 ps)
+SRAM input slew, worst           0.580 ns                0.533 ns
+Idle against full-load power     0.115                   0.116
+Hold-buffer share                0.54%                   0.54%
+IR drop, worst rail              0.031%                  0.031%
+Power on the workload at tt      78.68 mW                78.93 mW
+================================ ======================= =======================
+
+Fifteen rounds against overflow and two more router rounds cut the
+router's violations, the DRC markers and the LVS faults to a fifth or a
+quarter. Timing got worse because of the clock: the tree step is the same
+(4.003 ns, 0.575 ns), but the global route sent the trunk, a head of the
+ungated branch and three other clock nets over the macros (the router
+check lists clock_free_head_1_net shorted against the basis's met3 and
+met4 at its top edge), and on those detours the latest sink, a basis
+port-1 read register, arrives at 6.026 ns. Setup, hold, port-register
+skew and clock slew follow from it. Setup at tt (+3.450 ns) and ff
+(+4.192 ns), the shift mode's setup, IR drop, power, equivalence, the RTL
+match, gate simulation, mutants, scan shift, the four-state run and the
+floorplan check pass.
+
+The next step at the cause: route the clock nets before the signal nets
+with their guides kept out of the macros, on a wider non-default rule on
+met3 and met4, so that more rounds against overflow can no longer move
+them.
+
 Kit-update trial
 ================
 
@@ -144,3 +250,58 @@ with DRT-1231 on the same pin as the routed-database repair of that pass
 at the end of round 0 with 6,976 violations. Both ECO scripts share the
 problem, which is in the router's pin access on a routed database and not
 in the kind of change.
+
+Kit-update ECO of the pass
+==========================
+
+``make eco-flow`` on the final database of final-p6 (run eco-p6k, 8
+threads), with its router capped at ten rounds and its antenna repair left
+out on the command line (``ECO_ROUTE_ROUNDS=10 ECO_REPAIR_ANTENNAS=0``).
+A first try with the repair in stopped with DPL-0036: 11 of the repair's
+diodes found no place on the full layout, and the session ended. The ECO
+replaced the 357 dlygate4sd3_1 hold buffers of the base, the only barred
+cells in it, by dlymetal6s6s_1, and its repair at ss, tt and ff on the
+derived kit inserted 7 buffers, 1,165 hold buffers (clkbuf_2) and resized
+258 cells, then routed 3,138 touched nets again:
+
+====== =========== ======================================================
+Round  Violations
+====== =========== ======================================================
+0      9,003
+1      3,284
+2      3,076
+3      1,589
+4      1,306
+5      1,237
+6      1,142
+7      1,079
+8      1,040
+9      1,028       971 after the router's last check
+====== =========== ======================================================
+
+The same rounds came out of a trial at 4 threads on the same database.
+The router did not stop with DRT-1231. Timing from the ECO's own
+extraction, derived views:
+
+================ ======================= =======================
+Corner           Before the repair       After the ECO
+================ ======================= =======================
+ss setup / hold  -2.711 / -1.587 ns      -2.404 / +0.143 ns
+tt setup / hold  +3.382 / -1.006 ns      +2.131 / +0.035 ns
+ff setup / hold  +4.141 / -0.610 ns      +4.133 / +0.022 ns
+================ ======================= =======================
+
+``make eco-final``, ``make eco-signoff`` (run eco-signoff6) and ``make
+eco-checks`` (run eco-project6) followed. The sign-off meets hold at every
+corner in both modes and setup at tt and ff; setup at ss misses by
+2.416 ns, and the routing, DRC, LVS, antenna, electrical and clock misses
+of the base remain, with slightly fewer router violations and more slew
+misses. The first sign-off run could not find the synthesized netlist in
+the ECO's results folder, so gate simulation, the size check and the
+equivalence of the ECO netlist with the synthesized one failed to run;
+eco-final now copies it in, and the three passed on the same database.
+No barred instance is left (own check), macro placement and scan order are
+the base's (own check), the outline, pins and pin order are unchanged
+([frozen]), and 2,073 of the base's 82,057 instances (2.526%) were added or
+resized, none removed or moved. Hold buffers take 1.52% of the cell area
+and idle power is 0.115 of full load.

@@ -10,24 +10,27 @@ is one flat sky130hd block with nine SRAM macros, clocked at 75 MHz, with a
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of the third full sign-off pass (run signoff-pass3): six
+The routed layout of the fourth sign-off pass (run signoff-pass4): six
 512x32 buffer banks along the long edges, the tone map, the basis table and
 the erasure map in a row 55 um below the middle of the central band, and the
-standard cells in the two sub-bands and the gaps beside the basis. Wires
-that the router left over the basis and the middle banks show where the
-layout does not route yet.
+standard cells in the two sub-bands and the gaps beside the basis. The wires
+over bank b1 and the basis are the nets that the global route could not fit
+into the upper sub-band and sent over the macros.
 
-The design is **not signed off**. The third pass kept the netlist and
-placement of the second and rebuilt the ungated branch of the clock tree,
-whose two heads had driven 35 lower gates across the die. Hold at ss went
-from -2.612 to -0.337 ns and port-register skew from 2.515 to 0.740 ns. Its
-global route still overflowed by 7,095, and its detailed route, which fell
-by only 5% a round after the fifth, was capped at eight rounds on the
-command line (4,350 violations left), so the repair on the routed database
-did not run. The sign-off verdict is SIGNOFF FAIL, and each miss stands in
-`signoff/pending` and at the end of this page. Idle power, the hold-buffer
-share, scan, equivalence and the function checks pass on the routed
-database.
+The design is **not signed off**, and release 1.0 has not been made. The
+fourth pass kept the netlist, placement and tree of the third and gave the
+global route fifteen rounds against overflow: the overflow at the realistic
+adjustments fell from 7,095 to 2,775, and the detailed route, capped at ten
+rounds on the command line, left 1,214 violations against 4,350. Router
+check, DRC and LVS fell to a fifth or a quarter. Timing got worse: the
+global route sent the clock trunk and a head of the ungated branch over
+the macros, so insertion rose to 6.026 ns, setup at ss to -2.024 ns and hold
+at ss to -1.335 ns. The routed-database repair diverged the route on this
+layout and was not used. The sign-off verdict is SIGNOFF OPEN (not signed
+off), and each miss stands in `signoff/pending` and at the end of this page.
+Idle power, the hold-buffer share, scan, equivalence and the function checks
+pass on the routed database. The kit-update ECO ran on this base database;
+its figures are in the table below.
 
 **RTL freeze:** commit 4d0947e, with the outline of section 10.1 of the
 specification: a core of 2,230.08 x 1,672.80 um in a die of 2,250.32 x
@@ -39,45 +42,53 @@ simulation, coverage, mutants and the four-state run passing on it.
 
 ## Targets and results
 
-Each measured figure names the run and commit that produced it. Runs are
-recorded in [runs/](runs/README.rst). signoff-pass3 is the third full pass
-(record signoff-pass3): the tree step of commit b104128 (`make flow-cts`,
-8 threads) on the placement of the second pass, then the route, the final
-stage and GDS at commit e903b40 (11 to 14 threads), with the detailed route
-capped at eight rounds and without antenna repair on the command line, then
-`signoff run` and the project's scripts of `make signoff-checks`, started
-side by side, at commit e95baa3. Its timing is from extracted parasitics
-with 5% derates. Figures that involve the SRAM macros rest on their
-typical-only views, so they are estimates, and SRAM pin timing is
-extrapolated past the views' 40 ps range.
+Each measured figure names its run; the runs and their commits are in
+[runs/](runs/README.rst). The base column is the fourth pass (record
+route-pass4), built from an empty build folder at commit 85c8da4: synthesis
+to the tree at 8 threads, then the route at 10 threads with the detailed
+route capped at ten rounds and without antenna repair on the command line
+(`DETAILED_ROUTE_END_ITERATION=9 SKIP_ANTENNA_REPAIR_POST_DRT=1`), the
+final stage and GDS; then `make signoff-checks CORES=6` at commit a594dda
+(runs signoff-pass4 and project-p6). The committed settings have neither
+cap, so `make signoff` from a clean checkout runs a longer route than the
+one reported, and it has not been run end to end. The ECO column is the
+kit-update ECO on that base database (run eco-p6k: `make eco-flow
+ECO_THREADS=8 ECO_ROUTE_ROUNDS=10 ECO_REPAIR_ANTENNAS=0`, then `make
+eco-final`, `make eco-signoff` and `make eco-checks`) at commit 655cc08,
+against the derived kit. Timing is from extracted parasitics with 5%
+derates. Figures that involve the SRAM macros rest on their typical-only
+views, so they are estimates, and SRAM pin timing is extrapolated past the
+views' 40 ps range.
 
-| Target | Specification | Measured | Run (commit) |
-|--------|---------------|----------|--------------|
-| Throughput | 2 tones per cycle | 2.000 tones per cycle | signoff-pass3 (e95baa3) |
-| Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots, 50 at 12 | signoff-pass3 (e95baa3), bench-n12 (66fc2ce) |
-| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -1.161 ns on 49 of 17,145 endpoints, TNS -14.4 ns (miss); tt +2.927 ns, ff +3.899 ns | signoff-pass3 (e903b40) |
-| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss -0.337 ns (110 endpoints), tt -0.236 ns (150), ff -0.149 ns (149) (miss); hold buffers 0.54% of cell area (357 cells) | signoff-pass3 (e903b40) |
-| Shift mode, 40 ns | met | setup +14.162 ns at ss, +16.261 ns at tt, +17.233 ns at ff; hold as in func (miss) | signoff-pass3 (e903b40) |
-| AHB clock | 20 ns, asynchronous | crossings PASS | signoff-pass3 (e903b40) |
-| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 1.352 ns, insertion 4.839 ns on the final database (misses); 0.575 and 4.003 ns after the tree step | signoff-pass3, tree-p5 (b104128) |
-| Port-register skew, core clock | 0.5 ns | 0.740 ns at ss (miss), 0.408 ns at tt, 0.243 ns at ff | signoff-pass3 (e903b40) |
-| Clock-pin slew, typical corner | at most 150 ps | 16 of 7,267 clock pins over, up to 243.1 ps (miss) | signoff-pass3 (e903b40) |
-| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global-route overflow 7,095 with the tree; router check 4,419 rule violations and 339 shorts after a route capped at eight rounds (miss) | grt-p5cts, signoff-pass3 (e903b40) |
-| Antennas | none | 900 nets over the ratio (miss; repair skipped with the cap) | signoff-pass3 (e903b40) |
-| DRC | clean | 4,689 KLayout markers, 2,820 of them m1.2 and 1,329 m2.2 spacing (miss) | signoff-pass3 (e903b40) |
-| LVS | clean | 29 shorts, and 25,835 wire contacts at macro edges (miss) | signoff-pass3 (e903b40) |
-| Static IR drop | within 3% per rail | worst rail 0.031% (0.552 mV), PASS, estimate | signoff-pass3 (e903b40) |
-| Power | - | 78.68 mW on the workload at tt, 50.25 mW of it the macros' locked figures (estimate) | signoff-pass3 (e903b40) |
-| Idle power | within 15% of full load | 0.115 of full load: 3.205 mW idle against 27.968 mW, standard cells at tt with the macros left out, PASS | project-p5 (e95baa3) |
-| SRAM input slew | 0.15 ns at ss, held by the flow | 0.580 ns on the final database, 114 of 463 pins over (miss) | project-p5 (e95baa3) |
-| Scan shift | 40 ns, eight chains | 7 core chains of 1,021 or 1,022 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | project-p5 (e95baa3) |
-| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | signoff-pass3 (e903b40) |
-| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | project-p5 (e95baa3) |
-| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um; 44.0% with the freeze netlist, 39.8% with the Booth netlist | signoff-pass3 (e903b40) |
-| Cells | about 37,000, `NOTCHES` 6 to 12 | 58,639 at `NOTCHES` = 6; sign-off size check PASS | signoff-pass3 (e95baa3) |
-| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL and on the final netlist; coverage 97.49% lines, 97.20% branches; mutants 28 of 30 and 16 of 20 | signoff-pass3 (e95baa3) |
-| Equivalence, RTL match, structure | pass | PASS; the RTL match proves 6,878 of 7,318 register next states (Booth multipliers) and the outputs, and 64 random runs of 20,000 cycles show no difference | signoff-pass3 (e95baa3) |
-| Four-state reset | no unknown control output | PASS, 98,596 edges | project-p5 (e95baa3) |
+| Target | Specification | Base, fourth pass | Kit-update ECO | Runs |
+|--------|---------------|-------------------|----------------|------|
+| Throughput | 2 tones per cycle | 2.000 tones per cycle | not measured on the ECO netlist; its gate simulation passes the 12 runs with the bench's checks | signoff-pass4 |
+| Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots (50 at 12, run bench-n12) | as for throughput | signoff-pass4 |
+| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -2.024 ns on 102 of 17,145 endpoints, TNS -52.3 ns (miss); tt +3.450 ns, ff +4.192 ns | setup -2.416 ns on 89 endpoints, TNS -66.7 ns (miss); tt +2.142 ns, ff +4.115 ns | signoff-pass4, eco-signoff6   |
+| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss -1.335 ns (184 endpoints), tt -0.881 ns (253), ff -0.541 ns (235) (miss); hold buffers 0.54% of cell area (357 cells) | met at ss, tt and ff in both modes; hold buffers 1.52% of cell area (1,522 cells: 1,165 clkbuf_2 and 357 dlymetal6s6s_1) | signoff-pass4, project-p6, eco-signoff6, eco-project6   |
+| Shift mode, 40 ns | met | setup +15.059 ns at ss, +16.784 ns at tt, +17.525 ns at ff; hold as in func (miss) | setup +13.711 ns at ss, +16.675 ns at tt, +17.449 ns at ff; hold met | signoff-pass4, eco-signoff6   |
+| AHB clock | 20 ns, asynchronous | crossings PASS; port skew 0.025 ns at ss | crossings PASS | signoff-pass4, eco-signoff6   |
+| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 2.253 ns, insertion 6.026 ns on the final database (misses); 0.575 and 4.003 ns after the tree step | skew 2.480 ns, insertion 6.445 ns (misses) | project-p6, tree-p6, eco-project6   |
+| Port-register skew, core clock | 0.5 ns | 1.189 ns at ss (miss), 0.639 ns at tt (miss), 0.376 ns at ff | 1.404 ns at ss (miss, and over 1.2 ns in shift), 0.755 ns at tt (miss) | signoff-pass4, eco-signoff6   |
+| Clock-pin slew, typical corner | at most 150 ps | 22 of 7,267 clock pins over, up to 530.5 ps (miss) | 22 pins over, up to 596.0 ps (miss) | signoff-pass4, eco-signoff6   |
+| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global-route overflow 2,775 with the tree; router check 1,217 rule violations and 85 shorts after a route capped at ten rounds (miss) | router check 971 rule violations and 68 shorts after an ECO route capped at ten rounds (miss) | grt-p6, signoff-pass4, eco-signoff6   |
+| Antennas | none | 872 nets over the ratio (miss; repair skipped with the cap) | 892 nets (miss; repair left out) | signoff-pass4, eco-signoff6   |
+| DRC | clean | 829 KLayout markers, 454 of them m1.2 and 261 m2.2 spacing (miss) | 676 KLayout markers (miss) | signoff-pass4, eco-signoff6   |
+| LVS | clean | 13 shorts, and 4,196 wire contacts at macro edges (miss) | 7 shorts, 4,143 wire contacts at macro edges (miss) | signoff-pass4, eco-signoff6   |
+| Static IR drop | within 3% per rail | worst rail 0.031% (0.552 mV), PASS, estimate | 0.031% (0.552 mV), PASS, estimate | signoff-pass4, eco-signoff6   |
+| Power | - | 78.93 mW on the workload at tt, the macros' locked figures included (estimate) | 80.43 mW at tt (estimate) | signoff-pass4, eco-signoff6   |
+| Idle power | within 15% of full load | 0.116 of full load: 3.272 mW idle against 28.262 mW, standard cells at tt with the macros left out, PASS | 0.115 (3.420 against 29.726 mW), PASS | project-p6, eco-project6   |
+| SRAM input slew | 0.15 ns at ss, held by the flow | 0.533 ns on the final database, 118 of 463 pins over (miss) | 0.773 ns, 163 of 463 pins over (miss) | project-p6, eco-project6   |
+| Scan shift | 40 ns, eight chains | 7 core chains of 1,021 or 1,022 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | scan order held: 7,267 scan flops, each with its base predecessor (own check FROZEN PASS) | project-p6, eco-project6   |
+| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | sdc and constrained PASS | signoff-pass4, eco-signoff6   |
+| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | ports, pins, pin order and outline unchanged ([frozen] PASS); macros unchanged (own check) | project-p6, eco-signoff6   |
+| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um; 44.0% with the freeze netlist, 39.8% with the Booth netlist, 49.9% placed | unchanged | project-p6, eco-signoff6   |
+| Cells | about 37,000, `NOTCHES` 6 to 12 | 58,639 synthesized at `NOTCHES` = 6; sign-off size check PASS | 83,590 placed instances against 82,057: 1,533 added, 0 removed, 540 resized, 0 moved, 2.526% of the base's instances changed | signoff-pass4, eco-p6k |
+| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL and on the final netlist; coverage 97.49% lines, 97.20% branches; mutants 28 of 30 and 16 of 20 | gate simulation of the final ECO netlist 24 of 24 PASS; bench, coverage and mutants run on the RTL, which the ECO does not change | signoff-pass4, eco-signoff6   |
+| Equivalence, RTL match, structure | pass | PASS; the RTL match proves 6,878 of 7,318 register next states (Booth multipliers) and the outputs, and 64 random runs of 20,000 cycles show no difference | the ECO's final netlist proved equal to the base's synthesized netlist, PASS | signoff-pass4, eco-signoff6   |
+| Four-state reset | no unknown control output | PASS, 98,596 edges | not run on the ECO netlist | project-p6 |
+| Kit update | no barred cell; share of instances changed reported | 357 barred cells (dlygate4sd3_1) in the base | 0 barred instances of 182,468 (own check BARRED CELLS PASS): 357 dlygate4sd3_1 replaced by dlymetal6s6s_1 | eco-p6k |
+
 
 ## Using the repository
 
@@ -147,59 +158,56 @@ order), as doc/integration.rst describes.
 Each miss of the sign-off run stands in `signoff/pending` with its figure;
 the project's own scripts' misses stand there under `project:` keys.
 
-* Routing does not close. The second pass (record route-pass3) cut the
-  netlist from 97,087 to 58,639 cells with Booth multipliers and the kit's
-  adder cells, blocked the bank channels again, turned the basis to MX and
-  lowered the row of tables by 55 um. The global-route overflow at the
-  realistic adjustments fell from 45,296 (first pass) to 7,095 with the tree
-  in place and 3,821 without it (grt-p4), but not to zero, so the acceptance
-  for a detailed route is not met. 5,146 of the 7,095 lie in tiles over the
-  macros, from nets that cross the band over the basis and the middle banks
-  (record signoff-pass3). Moving the basis beside the erasure map made it
-  worse (10,823, grt-fp70). Uncapped, the detailed router of the third pass
-  fell by only 5 to 18% a round after its fifth (4,124 after round 8) and
-  was stopped; the pass used a route capped at eight rounds. Its antenna
-  repair was skipped with the cap (900 nets).
-* The repair on the routed database did not run in the pass (4,350 router
-  markers, over its limit of 1,000). Run afterwards with the limit raised,
-  its detailed router first stopped on wires that the repair's own
-  extraction had rewritten (DRT-1010, run eco-p5; extraction moved to a
-  session of its own in 615b88c), then on a pin without an access point
-  (DRT-1231, run eco-p5b). Setup misses by 1.161 ns at ss on 49 endpoints,
-  hold by 0.337 ns at ss, 0.236 ns at tt and 0.149 ns at ff, with 1,714
-  slew misses at ss.
-* The clock tree misses on the final database: insertion 4.839 ns and skew
-  1.352 ns (4.003 and 0.575 ns after the tree step), port-register skew
-  0.740 ns at ss and 16 clock pins over 150 ps. The heads of the ungated
-  branch, rebuilt in this pass (design review rows T1 to T3), routed at
-  0.60 pF against 0.32 pF estimated, and the balance runs on placement
-  estimates. A register behind a lower gate passes seven cells against five
-  on a gated branch, so the insertion limit is missed by design (row T1).
-* The SRAM inputs reach 0.580 ns of slew on the routed database against
-  the 0.15 ns that the flow holds them to.
+* Routing does not close. The global route at the realistic adjustments
+  overflows by 2,775 with the tree (1,151 without it) after fifteen rounds
+  against overflow, so the acceptance for a detailed route is not met, and
+  the pass's detailed route was capped at ten rounds (1,214 violations).
+  1,050 of the 1,448 overflow in tiles with capacity lie in the upper
+  sub-band at x = 900 to 1100 um, where the 72 port-0 pins of the basis and
+  of bank b1 face each other, and 1,327 in tiles over the macros, from 107
+  nets sent over them (record route-pass4). Pin-edge halos and two other
+  places for the root gates did not help (runs fpH, cts-rA, cts-rB), nor did
+  the earlier placement and orientation trials (fp0 to fpK). The next step
+  lies in the data flow of that sub-band, not in settings.
+* The clock nets are among those sent over the macros: the trunk and a head
+  of the ungated branch short against the basis at its top edge, and their
+  detours take insertion from 4.003 ns after the tree step to 6.026 ns and
+  skew from 0.575 to 2.253 ns. Setup (-2.024 ns), hold (-1.335 ns at ss),
+  port-register skew (1.189 ns) and clock slew (530.5 ps) follow from them.
+  Routing the clock nets first, with their guides kept out of the macros,
+  is the next step. A register behind a lower gate passes seven cells
+  against five on a gated branch, so the insertion limit is missed by design
+  even after the tree step (design review row T1).
+* The repair on the routed database (`make flow-eco`) skips a layout whose
+  router report lists over 1,000 markers, as the pass's did (1,214). Run with
+  the limit raised (run eco-p6), it put in 142 slew and 386 hold buffers, and
+  its route diverged (4,139 violations after ten rounds); it was not used.
+  The kit-update ECO's repair, without slew buffering, routed to 971 and met
+  hold at every corner on the derived kit.
+* Antenna repair was skipped on the base's route (command line) and left
+  out of the ECO (`ECO_REPAIR_ANTENNAS=0`), whose diodes stopped
+  legalization with DPL-0036: 872 and 892 nets break a rule.
+* The DRT-1231 stop of the third pass's ECO routes did not recur on the
+  fourth pass; flow/eco_route.tcl handles it by routing the named cell's
+  neighbours again, but that branch has not run on a real stop.
+* The SRAM inputs reach 0.533 ns of slew on the routed database (0.773 ns on
+  the ECO's) against the 0.15 ns that the flow holds them to.
 * `runs/signoff.csv` is not written yet, so the sign-off's record check is
   open; it is written once a pass routes clean.
+* Release 1.0 is not made: the base is not signed off, and `make signoff`
+  has not been run end to end from a clean checkout (the reported runs are
+  its stages run one by one, with the caps above on the command line).
 * The cell count, 58,639 at 6 slots, is 1.6 times the 37,000 estimate. The
   specification's section 12.2 compares each unit with its estimate and
   gives the causes.
 * Two mutants of 30 and four control mutants of 20 survive (run
-  mutants-tb2), above the limits of 85% and 70%. The two take away the
+  mutants-tb2; the limits of 85% and 70% are met). The two take away the
   resets of the fit engine's `mul2_valid` and `sel_valid`, which clear from
   their inputs in any reset; the four lie in the reconstruction descriptor
   queue's second entry, which no input fills (specification, section 5.2).
+* The four-state run has not been made on the ECO's netlist.
 * The runs from synth-bfa to drt-p3 used an outline that the flow computed
   from the new netlist's smaller area, 2.5% under the frozen one; the flow
   settings and the floorplan check now hold the frozen outline.
-* The hand-off views were built on the routed database of signoff-pass2
-  (run handoff-p4), which is not signed off. The kit-update ECO has run on
-  the placed database after the tree (doc/kit_update.rst) and, as a trial,
-  on the final database of signoff-pass2 (run eco-p4t), where it replaced
-  all 329 barred cells and was stopped in its detailed route. It has not run
-  on a base whose route ran to its end, and the ECO's sign-off
-  (`make eco-signoff`) has not run. `make signoff` now builds the ECO and
-  both hand-offs after the base, but has not been run end to end.
-* The ECO's own check of macro placement and scan order
-  (`make eco-check-frozen`) has run only on the final database of
-  signoff-pass2 against itself (pass) and against two broken copies (fail).
-* The hold buffers are dlygate4sd3_1 cells (357 in signoff-pass3), which the
-  kit update bars; the ECO stage replaces them.
+* The hand-off views of both databases were built (runs handoff-p6 and
+  eco-handoff6), on databases that are not signed off.
