@@ -184,8 +184,9 @@ Some of the failing lines are shown below.
 Each derived Liberty file was also read by OpenROAD's ``read_liberty`` without
 an error. Each gave 408 cells and none of the barred families, where the
 kit's slow Liberty gives 428. The derived layer RC has since been used in
-the ECO trial of section 6.6. The derived rules have not yet been used in an
-extraction.
+the ECO trial of section 6.6, and the derived rules in the extraction of the
+routed ECO of section 6.7 (run eco-p6k) and its sign-off (run
+eco-signoff6).
 
 6 ECO stage
 -----------
@@ -386,9 +387,29 @@ nets would have been routed again. The run took 102 s on three threads:
 4 s to read the views, 11 s to replace, 50 s to repair, 3 s to legalize and
 34 s for the final timing and the written files.
 
-6.7 Not run
+6.7 On the routed base of the fourth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO ran on the final database of the fourth pass (run eco-p6k, record
+route-pass4), whose route was capped at ten rounds and not repaired for
+antennas, with its own router capped at ten rounds and its antenna repair
+left out (``ECO_ROUTE_ROUNDS=10 ECO_REPAIR_ANTENNAS=0`` on the command line):
+a first try with the repair stopped with DPL-0036 on 11 diodes that found
+no place. It replaced the 357 ``dlygate4sd3_1`` by ``dlymetal6s6s_1``,
+inserted 1,165 hold buffers (``clkbuf_2``) and 7 others, resized 258 cells,
+and routed 3,138 nets again to 971 router violations; 2.526% of the base's
+instances changed. Its extracted timing on the derived views met hold at
+ss, tt and ff (+0.143, +0.035 and +0.022 ns) and missed setup at ss by
+2.404 ns. ``make eco-final``, ``make eco-signoff`` (SIGNOFF OPEN, 23 checks
+passed, run eco-signoff6) and ``make eco-checks`` (no barred cell, macros and
+scan order held, hold buffers 1.52% of cell area, idle power 0.115; tree and
+SRAM pins fail as on the base, run eco-project6) followed, and ``make
+handoff-eco`` wrote its 14 views. The routing, DRC, LVS, antenna, setup and
+clock misses are the base's, as the pending list gives them.
+
+6.8 Not run
 ~~~~~~~~~~~
 
-Steps 2 and 6 for a routed database, the extraction with the derived rules,
-antenna repair, filler cells, ``eco-final`` and sign-off have not run, since
-no routed base database exists. The base flow was not run.
+The ECO has not run on a base whose detailed route ran to its end, nor with
+its antenna repair, and the four-state run has not been made on the ECO's
+netlist.

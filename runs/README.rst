@@ -305,10 +305,10 @@ eco-p6k        655cc08  kit-update ECO on the final database of final-p6, router
                         capped at ten rounds, antenna repair left out: 357
                         barred cells replaced, 1,165 hold buffers, 540 cells
                         resized, 2.526% of the instances changed; 0 barred left
-eco-signoff6   655cc08  make eco-signoff on its final database (derived kit):      route-pass4
-                        setup -2.416 ns at ss, hold met at every corner; router
-                        971, DRC 676, LVS 7 shorts; gatesim, size and equiv
-                        run again once the synthesized netlist was copied in
+eco-signoff6   517241c  make eco-signoff on its final database (derived kit):      route-pass4
+                        SIGNOFF OPEN, 23 checks passed; setup -2.416 ns at ss,
+                        hold met at every corner; router 971, DRC 676, LVS 7
+                        shorts (a first run lacked the synthesized netlist)
 eco-project6   655cc08  make eco-checks: barred cells, frozen macros and scan      route-pass4
                         order, hold buffers (1.52%) and idle power (0.115)
                         PASS; tree (6.445 ns, 2.480 ns) and SRAM pins (0.773 ns)

@@ -101,3 +101,20 @@ passed in about 41 minutes::
     === scan: PASS in 8 s
     === early: PASS in 117 s
     7 passed, 0 failed
+
+Run ``ci-a594dda`` on commit a594dda in a fresh clone with an empty build
+folder, an empty ``HOME`` and ``CI_CORES=4``, beside the kit-update ECO at
+8 threads, passed in 10 minutes, with the bench, coverage and mutants run
+beside the flow steps::
+
+    === cases: PASS in 4 s
+    === lint: PASS in 1 s
+    === fourstate: PASS in 3 s
+    === flow: PASS in 554 s
+    === scan: PASS in 3 s
+    === early: PASS in 38 s
+    === function: PASS in 0 s
+    7 passed, 0 failed
+
+The function step ran beside the flow (its mutants took 343 s) and its
+verdict was read after it, hence the 0 s.

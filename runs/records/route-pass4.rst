@@ -291,7 +291,7 @@ tt setup / hold  +3.382 / -1.006 ns      +2.131 / +0.035 ns
 ff setup / hold  +4.141 / -0.610 ns      +4.133 / +0.022 ns
 ================ ======================= =======================
 
-``make eco-final``, ``make eco-signoff`` (run eco-signoff6) and ``make
+``make eco-final``, ``make eco-signoff`` and ``make
 eco-checks`` (run eco-project6) followed. The sign-off meets hold at every
 corner in both modes and setup at tt and ff; setup at ss misses by
 2.416 ns, and the routing, DRC, LVS, antenna, electrical and clock misses
@@ -299,7 +299,9 @@ of the base remain, with slightly fewer router violations and more slew
 misses. The first sign-off run could not find the synthesized netlist in
 the ECO's results folder, so gate simulation, the size check and the
 equivalence of the ECO netlist with the synthesized one failed to run;
-eco-final now copies it in, and the three passed on the same database.
+eco-final now copies it in, and a second full run on the same database
+(run eco-signoff6, 17 minutes at ``-j 8``) ended SIGNOFF OPEN with 23
+checks passed, every miss on its pending row.
 No barred instance is left (own check), macro placement and scan order are
 the base's (own check), the outline, pins and pin order are unchanged
 ([frozen]), and 2,073 of the base's 82,057 instances (2.526%) were added or

@@ -29,8 +29,10 @@ at ss to -1.335 ns. The routed-database repair diverged the route on this
 layout and was not used. The sign-off verdict is SIGNOFF OPEN (not signed
 off), and each miss stands in `signoff/pending` and at the end of this page.
 Idle power, the hold-buffer share, scan, equivalence and the function checks
-pass on the routed database. The kit-update ECO ran on this base database;
-its figures are in the table below.
+pass on the routed database. The kit-update ECO ran on this base database
+and meets hold at every corner on the derived kit, with no barred cell
+left and 2.526% of the instances changed; its sign-off is SIGNOFF OPEN
+(not signed off) for the same classes of misses.
 
 **RTL freeze:** commit 4d0947e, with the outline of section 10.1 of the
 specification: a core of 2,230.08 x 1,672.80 um in a die of 2,250.32 x
@@ -53,9 +55,10 @@ final stage and GDS; then `make signoff-checks CORES=6` at commit a594dda
 cap, so `make signoff` from a clean checkout runs a longer route than the
 one reported, and it has not been run end to end. The ECO column is the
 kit-update ECO on that base database (run eco-p6k: `make eco-flow
-ECO_THREADS=8 ECO_ROUTE_ROUNDS=10 ECO_REPAIR_ANTENNAS=0`, then `make
-eco-final`, `make eco-signoff` and `make eco-checks`) at commit 655cc08,
-against the derived kit. Timing is from extracted parasitics with 5%
+ECO_THREADS=8 ECO_ROUTE_ROUNDS=10 ECO_REPAIR_ANTENNAS=0`, `make
+eco-final` and `make eco-checks` at commit 655cc08, then `make
+eco-signoff` at 517241c, SIGNOFF OPEN with 23 checks passed), against the
+derived kit. Timing is from extracted parasitics with 5%
 derates. Figures that involve the SRAM macros rest on their typical-only
 views, so they are estimates, and SRAM pin timing is extrapolated past the
 views' 40 ps range.
