@@ -301,6 +301,8 @@ tree-p6        85c8da4  4_cts of cts-p6: insertion 4.003 ns (FAIL), skew 0.575 n
                         (PASS), as tree-p5
 ci-a594dda     a594dda  CI from an empty build folder, CI_CORES=4, beside the      ci-clean-checkout
                         kit-update ECO: 7 passed, 0 failed in 10 minutes
+ci-517241c     517241c  CI from an empty build folder, CI_CORES=4, beside the      ci-clean-checkout
+                        ECO's sign-off: 7 passed, 0 failed in 10 minutes
 eco-p6k        655cc08  kit-update ECO on the final database of final-p6, router   route-pass4
                         capped at ten rounds, antenna repair left out: 357
                         barred cells replaced, 1,165 hold buffers, 540 cells

@@ -129,7 +129,8 @@ minutes with `CORES=14` in run signoff-pass1).
 
 For the kit update: `make kit-update` (the derived kit in build/kit-update,
 with its own check), `make eco-flow` (barred cells replaced, timing repaired
-and the touched nets routed again on the base database), `make
+and the touched nets routed again on the base database; `ECO_REPAIR_ANTENNAS=0`
+leaves its antenna repair out, `ECO_ROUTE_ROUNDS` caps its router), `make
 eco-check-banned`, `make eco-check-frozen` (macro placement and each scan
 flop's predecessor against the base), `make eco-changes`, `make eco-checks`
 (the project's scripts on the final ECO database), `make eco-final` (fill and GDS of the
