@@ -68,7 +68,7 @@ views' 40 ps range.
 | Throughput | 2 tones per cycle | 2.000 tones per cycle | not measured on the ECO netlist; its gate simulation passes the 12 runs with the bench's checks | signoff-pass4 |
 | Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots (50 at 12, run bench-n12) | as for throughput | signoff-pass4 |
 | Core clock, ss 1.60 V 100 C | 13.333 ns | setup -2.024 ns on 102 of 17,145 endpoints, TNS -52.3 ns (miss); tt +3.450 ns, ff +4.192 ns | setup -2.416 ns on 89 endpoints, TNS -66.7 ns (miss); tt +2.142 ns, ff +4.115 ns | signoff-pass4, eco-signoff6   |
-| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss -1.335 ns (184 endpoints), tt -0.881 ns (253), ff -0.541 ns (235) (miss); hold buffers 0.54% of cell area (357 cells) | met at ss, tt and ff in both modes; hold buffers 1.52% of cell area (1,522 cells: 1,165 clkbuf_2 and 357 dlymetal6s6s_1) | signoff-pass4, project-p6, eco-signoff6, eco-project6   |
+| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss -1.335 ns (184 endpoints), tt -0.881 ns (253), ff -0.541 ns (235) (miss); hold buffers 0.54% of cell area (357 cells) | met at ss (+0.128 ns), tt (+0.026 ns) and ff (+0.014 ns) in both modes; hold buffers 1.52% of cell area (1,522 cells: 1,165 clkbuf_2 and 357 dlymetal6s6s_1) | signoff-pass4, project-p6, eco-signoff6, eco-project6   |
 | Shift mode, 40 ns | met | setup +15.059 ns at ss, +16.784 ns at tt, +17.525 ns at ff; hold as in func (miss) | setup +13.711 ns at ss, +16.675 ns at tt, +17.449 ns at ff; hold met | signoff-pass4, eco-signoff6   |
 | AHB clock | 20 ns, asynchronous | crossings PASS; port skew 0.025 ns at ss | crossings PASS | signoff-pass4, eco-signoff6   |
 | Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 2.253 ns, insertion 6.026 ns on the final database (misses); 0.575 and 4.003 ns after the tree step | skew 2.480 ns, insertion 6.445 ns (misses) | project-p6, tree-p6, eco-project6   |
