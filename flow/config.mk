@@ -141,6 +141,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The detailed router runs to its own end. The first pass stopped it after
 # three rounds on a global route that overflowed by 45,296, with 237,001
 # violations left (record signoff-pass1).
+# Clock nets are routed first, alone, and the other nets around them
+# (flow/global_route.tcl): at global-route parasitics the tree's insertion
+# fell from 5.985 to 4.752 ns, its skew from 2.177 to 1.006 ns and setup at
+# ss from -2.233 to -1.205 ns, for 3,559 of overflow against 2,775 (runs
+# grt-p7 and grt-cf, record route-pass5).
+export FLUTING_CLOCK_FIRST   = 1
 export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 
