@@ -95,6 +95,18 @@ cts-rB         (h)      groute  6      58,639  530,245   -3.949  -45.549    -0.7
 drt-p6         85c8da4  route   6      58,639  530,245                                         1,214   route-pass4
 final-p6       85c8da4  final   6      58,639  530,245   -1.591  -24.41     -0.937             1,214   route-pass4
 signoff-pass4  85c8da4  final   6      58,639  530,245   -2.024  -52.31     -1.335             1,217   route-pass4
+cts-p7         057ab33  cts     6      58,639  530,245   +0.048  0.00       +0.099                     route-pass5
+grt-p7         057ab33  groute  6      58,639  530,245   -2.233  -55.079    -0.843   2,775             route-pass5
+drt-p7         057ab33  route   6      58,639  530,245                                         1,131   route-pass5
+final-p7       057ab33  final   6      58,639  530,245   -1.569  -24.19     -0.921             1,131   route-pass5
+signoff-p7     057ab33  final   6      58,639  530,245   -2.005  -51.54     -1.315             1,142   route-pass5
+grt-cf         (i)      groute  6      58,639  530,245   -1.205  -39.167    -0.089   3,559             route-pass5
+grt-cf2        0004ee0  groute  6      58,639  530,245   -1.205  -39.167    -0.089   3,559             route-pass5
+cts-rBcf       (i)      groute  6      58,639  530,245   -2.424  -41.200    -0.038   3,455             route-pass5
+cts-p8         0004ee0  cts     6      58,639  530,245   +0.048  0.00       +0.099                     route-pass5
+grt-p8         0004ee0  groute  6      58,639  530,245   -1.205  -39.167    -0.089   3,559             route-pass5
+drt-p8         0004ee0  route   6      58,639  530,245                                         1,406   route-pass5
+final-p8       0004ee0  final   6      58,639  530,245   -0.915  -11.37     -0.035             1,406   route-pass5
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -177,6 +189,20 @@ the command line without antenna repair, final-p6 the flow's final report
 on it (setup at ss, worst hold at ss) at 4 threads, and signoff-pass4 the
 sign-off's extracted timing and router check on that final database, run
 at commit a594dda.
+
+(i) Trials of the fifth pass at 4 threads on copies of the flow, on the
+tree database of cts-p7. grt-cf ran the flow's global route with the
+clock nets routed first by a hook of its own, which commit 0004ee0 put
+into flow/global_route.tcl; grt-cf2 is the committed form on the same
+database and gives the same figures. cts-rBcf ran the tree step on the
+placed database of the pass with the root gates at x = 1125, y = 560 um (a
+copy of flow/clock_tree.tcl with the root point given), then the global
+route of 0004ee0. The passes' own runs are steps of ``make signoff`` from
+clean checkouts: cts-p7 to signoff-p7 at 057ab33 with ``CORES=8``, cts-p8
+to the sign-off of the fifth pass at 0004ee0 with ``CORES=6``, each with
+the router capped at ten rounds and no antenna repair after it on the
+command line. Hold in the rows of the final stage is the flow's worst at
+ss; in the rows of global routing, the worst at any corner.
 
 The function runs are these.
 
