@@ -103,6 +103,7 @@ signoff-p7     057ab33  final   6      58,639  530,245   -2.005  -51.54     -1.3
 grt-cf         (i)      groute  6      58,639  530,245   -1.205  -39.167    -0.089   3,559             route-pass5
 grt-cf2        0004ee0  groute  6      58,639  530,245   -1.205  -39.167    -0.089   3,559             route-pass5
 cts-rBcf       (i)      groute  6      58,639  530,245   -2.424  -41.200    -0.038   3,455             route-pass5
+grt-cfL        (i)      groute  6      58,639  530,245   -2.446  -57.539    -0.091   3,166             route-pass5
 cts-p8         0004ee0  cts     6      58,639  530,245   +0.048  0.00       +0.099                     route-pass5
 grt-p8         0004ee0  groute  6      58,639  530,245   -1.205  -39.167    -0.089   3,559             route-pass5
 drt-p8         0004ee0  route   6      58,639  530,245                                         1,406   route-pass5
@@ -197,7 +198,9 @@ into flow/global_route.tcl; grt-cf2 is the committed form on the same
 database and gives the same figures. cts-rBcf ran the tree step on the
 placed database of the pass with the root gates at x = 1125, y = 560 um (a
 copy of flow/clock_tree.tcl with the root point given), then the global
-route of 0004ee0. The passes' own runs are steps of ``make signoff`` from
+route of 0004ee0. grt-cfL routed first only the clock nets that span over
+150 um (402 nets with the ports' nets), and the 820 shorter ones, leaves
+and balance buffers, with the signal nets. The passes' own runs are steps of ``make signoff`` from
 clean checkouts: cts-p7 to signoff-p7 at 057ab33 with ``CORES=8``, cts-p8
 to the sign-off of the fifth pass at 0004ee0 with ``CORES=6``, each with
 the router capped at ten rounds and no antenna repair after it on the

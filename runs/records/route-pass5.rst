@@ -55,6 +55,9 @@ grt-cf    clock nets first                   3,559     2,048        -1.205     -
 cts-rBcf  clock nets first, root gates       3,455     1,885        -2.424     -41.20     -0.038    4.573       0.872
           below the basis (x = 1125,
           y = 560 um)
+grt-cfL   clock nets over 150 um first,      3,166     1,618        -2.446     -57.54     -0.091    4.722       1.025
+          the 820 shorter ones with the
+          signal nets
 ========= ================================== ========= ============ ========== ========== ========= =========== ==========
 
 Overflow over macros is that of the report's tiles of no capacity, as in
@@ -71,9 +74,93 @@ of no capacity and 276 over the basis alone, and 175 in the upper sub-band above
 the signal nets that met them go over the basis. Moving the root gates
 below the basis took 104 of that back and 0.13 ns more skew off, but lost
 1.2 ns of setup on the longer trunk, as cts-rB did; it was not taken.
+Routing the short clock nets (leaves and balance buffers) with the signal
+nets (grt-cfL) took 393 of the overflow back and kept the tree's figures,
+but setup at ss fell to -2.446 ns (TNS -57.5 ns; its paths were not read
+out); it was not taken either, and was run after the pass's build had
+started.
 Commit 0004ee0 sets ``FLUTING_CLOCK_FIRST = 1``.
 
-Release build of the fifth pass
-===============================
+Detailed route
+==============
 
-(figures follow)
+``make signoff CORES=6`` from a clean checkout of 0004ee0 ran the pass,
+with the cap of the fourth pass on the command line
+(``DETAILED_ROUTE_END_ITERATION=9 SKIP_ANTENNA_REPAIR_POST_DRT=1
+ECO_ROUTE_ROUNDS=10 ECO_REPAIR_ANTENNAS=0``): synthesis to the tree gave
+cts-p7's figures (cts-p8), the global route those of grt-cf (grt-p8), and
+the detailed route (drt-p8, 6 threads, 53 minutes) these counts, beside
+those of the release build of the fourth pass's flow (drt-p7, 8 threads):
+
+====== =========== ===========
+Round  drt-p8      drt-p7
+====== =========== ===========
+0      50,056      48,178
+1      25,099      24,295
+2      23,325      23,827
+3      7,740       7,320
+4      3,053       2,798
+5      2,153       2,028
+6      1,760       1,651
+7      1,615       1,394
+8      1,494       1,186
+9      1,406       1,131
+====== =========== ===========
+
+The route falls more slowly at the end than the fourth pass's, on 784
+more overflow, and leaves 24% more violations. With 1,406 markers the
+repair on the routed database (``make flow-eco``) was skipped, as on the
+fourth pass. The flow's final report (final-p8) gives setup at ss of
+-0.915 ns (TNS -11.37 ns) against -1.569 ns on drt-p7's database
+(final-p7), and hold of -0.035 ns at ss and -0.273 ns at ff against
+-0.921 and -0.783 ns.
+
+Sign-off of the fifth pass
+==========================
+
+``make signoff-checks`` inside that build (signoff-p8 for ``signoff run``,
+project-p8 for the project's scripts), and ``signoff run`` again at commit
+1c0cf34 on the same database once the pending row of the port-register
+skew, which now passes, was removed (signoff-p8b). The release build of
+the fourth pass's flow (signoff-p7 at 057ab33) gave the fourth pass's
+figures within a few per cent and is listed for comparison.
+
+================================ ======================= =======================
+Figure                           signoff-p7              signoff-p8
+================================ ======================= =======================
+Global-route overflow            2,775                   3,559
+Router rounds (cap)              10                      10
+Router check, rule violations    1,142                   1,423
+Router check, shorts             79                      86
+DRC markers                      873                     1,091
+LVS shorts                       10                      13
+LVS contacts at macro edges      4,263                   3,983
+Antenna nets                     881                     864
+Setup WNS at ss (func)           -2.005 ns (102 ep.)     -1.492 ns (79 ep.)
+Setup TNS at ss                  -51.5 ns                -32.6 ns
+Setup WNS at tt / ff             +3.451 / +4.194 ns      +3.441 / +4.199 ns
+Hold WNS at ss / tt / ff         -1.315 / -0.871 /       -0.198 / -0.213 /
+                                 -0.534 ns               -0.147 ns
+Hold endpoints missed ss/tt/ff   177 / 253 / 233         3 / 13 / 12
+Slew misses at ss / tt / ff      1,859 / 356 / 140       1,951 / 314 / 139
+Tree insertion / skew, final     6.017 / 2.240 ns        5.251 / 1.405 ns
+Port-register skew at ss / tt    1.193 / 0.641 ns        0.392 / 0.226 ns
+Clock pins over 150 ps at tt     22 (529.7 ps)           13 (357.0 ps)
+SRAM input slew, worst           0.533 ns                0.502 ns (112 over)
+Idle against full-load power     0.116                   0.107
+Hold-buffer share                0.54%                   0.54%
+IR drop, worst rail              0.031%                  0.031%
+Power on the workload at tt      78.94 mW                78.54 mW
+================================ ======================= =======================
+
+Routing the clock nets first met the port-register skew at every corner
+(0.392 ns at ss against 0.5) and cut the setup miss at ss by a quarter,
+the hold misses from 177 to 3 endpoints at ss, the tree's insertion by
+0.77 ns and its skew by 0.84 ns, the clock-slew misses from 22 pins to
+13. The routing classes got worse by about a quarter (router check 1,423
+against 1,142, DRC 1,091 against 873), from the overflow that the clock
+routes push over the basis; the LVS contacts at macro edges fell by 7%.
+The tree still misses both limits: the latest sink is again a basis
+port-1 read register, and insertion rises from 4.003 ns after the tree
+step to 5.251 ns on the routed database; the insertion limit is missed by
+design after the tree step too (design review row T1).

@@ -10,29 +10,28 @@ is one flat sky130hd block with nine SRAM macros, clocked at 75 MHz, with a
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of the fourth sign-off pass (run signoff-pass4): six
-512x32 buffer banks along the long edges, the tone map, the basis table and
-the erasure map in a row 55 um below the middle of the central band, and the
-standard cells in the two sub-bands and the gaps beside the basis. The wires
-over bank b1 and the basis are the nets that the global route could not fit
-into the upper sub-band and sent over the macros.
+The routed layout of the fifth sign-off pass (run signoff-p8): six 512x32
+buffer banks along the long edges, the tone map, the basis table and the
+erasure map in a row 55 um below the middle of the central band, and the
+standard cells in the two sub-bands and the gaps beside the basis. The
+wires over bank b1 and the basis are the nets that the global route could
+not fit into the upper sub-band and sent over the macros.
 
-The design is **not signed off**, and release 1.0 has not been made. The
-fourth pass kept the netlist, placement and tree of the third and gave the
-global route fifteen rounds against overflow: the overflow at the realistic
-adjustments fell from 7,095 to 2,775, and the detailed route, capped at ten
-rounds on the command line, left 1,214 violations against 4,350. Router
-check, DRC and LVS fell to a fifth or a quarter. Timing got worse: the
-global route sent the clock trunk and a head of the ungated branch over
-the macros, so insertion rose to 6.026 ns, setup at ss to -2.024 ns and hold
-at ss to -1.335 ns. The routed-database repair diverged the route on this
-layout and was not used. The sign-off verdict is SIGNOFF OPEN (not signed
-off), and each miss stands in `signoff/pending` and at the end of this page.
-Idle power, the hold-buffer share, scan, equivalence and the function checks
-pass on the routed database. The kit-update ECO ran on this base database
-and meets hold at every corner on the derived kit, with no barred cell
-left and 2.526% of the instances changed; its sign-off is SIGNOFF OPEN
-(not signed off) for the same classes of misses.
+The design is **not signed off**, and release 1.0 is not made: the
+sign-off's release bars allow nothing open. What stands is the build of
+commit 0004ee0 from a clean checkout by `make signoff` (below), which built
+the base and the kit-update ECO, ran the sign-off and the project's
+scripts on both and wrote the hand-off views of both. The fifth pass routes
+the clock nets first, alone, and the other nets around them: the
+port-register skew is now met at every corner, setup at ss misses by
+1.492 ns against 2.005 ns, hold at ss by 0.198 ns on 3 endpoints against
+1.315 ns on 177, and the tree's insertion and skew fell by 0.8 ns each,
+for a quarter more routing faults (router check 1,423, DRC 1,091) on a
+global route that overflows by 3,559. The sign-off verdict of the base is
+SIGNOFF OPEN (not signed off), each miss on its row in `signoff/pending`
+and at the end of this page. Idle power, the hold-buffer share, scan,
+equivalence and the function checks pass on the routed database.
+ECO_SUMMARY
 
 **RTL freeze:** commit 4d0947e, with the outline of section 10.1 of the
 specification: a core of 2,230.08 x 1,672.80 um in a die of 2,250.32 x
@@ -45,53 +44,51 @@ simulation, coverage, mutants and the four-state run passing on it.
 ## Targets and results
 
 Each measured figure names its run; the runs and their commits are in
-[runs/](runs/README.rst). The base column is the fourth pass (record
-route-pass4), built from an empty build folder at commit 85c8da4: synthesis
-to the tree at 8 threads, then the route at 10 threads with the detailed
-route capped at ten rounds and without antenna repair on the command line
-(`DETAILED_ROUTE_END_ITERATION=9 SKIP_ANTENNA_REPAIR_POST_DRT=1`), the
-final stage and GDS; then `make signoff-checks CORES=6` at commit a594dda
-(runs signoff-pass4 and project-p6). The committed settings have neither
-cap, so `make signoff` from a clean checkout runs a longer route than the
-one reported, and it has not been run end to end. The ECO column is the
-kit-update ECO on that base database (run eco-p6k: `make eco-flow
-ECO_THREADS=8 ECO_ROUTE_ROUNDS=10 ECO_REPAIR_ANTENNAS=0`, `make
-eco-final` and `make eco-checks` at commit 655cc08, then `make
-eco-signoff` at 517241c, SIGNOFF OPEN with 23 checks passed), against the
-derived kit. Timing is from extracted parasitics with 5%
-derates. Figures that involve the SRAM macros rest on their typical-only
-views, so they are estimates, and SRAM pin timing is extrapolated past the
-views' 40 ps range.
+[runs/](runs/README.rst). Both columns come from one build: a clean
+checkout of commit 0004ee0 and
 
-| Target | Specification | Base, fourth pass | Kit-update ECO | Runs |
-|--------|---------------|-------------------|----------------|------|
-| Throughput | 2 tones per cycle | 2.000 tones per cycle | not measured on the ECO netlist; its gate simulation passes the 12 runs with the bench's checks | signoff-pass4 |
-| Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots (50 at 12, run bench-n12) | as for throughput | signoff-pass4 |
-| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -2.024 ns on 102 of 17,145 endpoints, TNS -52.3 ns (miss); tt +3.450 ns, ff +4.192 ns | setup -2.416 ns on 89 endpoints, TNS -66.7 ns (miss); tt +2.142 ns, ff +4.115 ns | signoff-pass4, eco-signoff6   |
-| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss -1.335 ns (184 endpoints), tt -0.881 ns (253), ff -0.541 ns (235) (miss); hold buffers 0.54% of cell area (357 cells) | met at ss (+0.128 ns), tt (+0.026 ns) and ff (+0.014 ns) in both modes; hold buffers 1.52% of cell area (1,522 cells: 1,165 clkbuf_2 and 357 dlymetal6s6s_1) | signoff-pass4, project-p6, eco-signoff6, eco-project6   |
-| Shift mode, 40 ns | met | setup +15.059 ns at ss, +16.784 ns at tt, +17.525 ns at ff; hold as in func (miss) | setup +13.711 ns at ss, +16.675 ns at tt, +17.449 ns at ff; hold met | signoff-pass4, eco-signoff6   |
-| AHB clock | 20 ns, asynchronous | crossings PASS; port skew 0.025 ns at ss | crossings PASS | signoff-pass4, eco-signoff6   |
-| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 2.253 ns, insertion 6.026 ns on the final database (misses); 0.575 and 4.003 ns after the tree step | skew 2.480 ns, insertion 6.445 ns (misses) | project-p6, tree-p6, eco-project6   |
-| Port-register skew, core clock | 0.5 ns | 1.189 ns at ss (miss), 0.639 ns at tt (miss), 0.376 ns at ff | 1.404 ns at ss (miss, and over 1.2 ns in shift), 0.755 ns at tt (miss) | signoff-pass4, eco-signoff6   |
-| Clock-pin slew, typical corner | at most 150 ps | 22 of 7,267 clock pins over, up to 530.5 ps (miss) | 22 pins over, up to 596.0 ps (miss) | signoff-pass4, eco-signoff6   |
-| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global-route overflow 2,775 with the tree; router check 1,217 rule violations and 85 shorts after a route capped at ten rounds (miss) | router check 971 rule violations and 68 shorts after an ECO route capped at ten rounds (miss) | grt-p6, signoff-pass4, eco-signoff6   |
-| Antennas | none | 872 nets over the ratio (miss; repair skipped with the cap) | 892 nets (miss; repair left out) | signoff-pass4, eco-signoff6   |
-| DRC | clean | 829 KLayout markers, 454 of them m1.2 and 261 m2.2 spacing (miss) | 676 KLayout markers (miss) | signoff-pass4, eco-signoff6   |
-| LVS | clean | 13 shorts, and 4,196 wire contacts at macro edges (miss) | 7 shorts, 4,143 wire contacts at macro edges (miss) | signoff-pass4, eco-signoff6   |
-| Static IR drop | within 3% per rail | worst rail 0.031% (0.552 mV), PASS, estimate | 0.031% (0.552 mV), PASS, estimate | signoff-pass4, eco-signoff6   |
-| Power | - | 78.93 mW on the workload at tt, the macros' locked figures included (estimate) | 80.43 mW at tt (estimate) | signoff-pass4, eco-signoff6   |
-| Idle power | within 15% of full load | 0.116 of full load: 3.272 mW idle against 28.262 mW, standard cells at tt with the macros left out, PASS | 0.115 (3.420 against 29.726 mW), PASS | project-p6, eco-project6   |
-| SRAM input slew | 0.15 ns at ss, held by the flow | 0.533 ns on the final database, 118 of 463 pins over (miss) | 0.773 ns, 163 of 463 pins over (miss) | project-p6, eco-project6   |
-| Scan shift | 40 ns, eight chains | 7 core chains of 1,021 or 1,022 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | scan order held: 7,267 scan flops, each with its base predecessor (own check FROZEN PASS) | project-p6, eco-project6   |
-| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | sdc and constrained PASS | signoff-pass4, eco-signoff6   |
-| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | ports, pins, pin order and outline unchanged ([frozen] PASS); macros unchanged (own check) | project-p6, eco-signoff6   |
-| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um; 44.0% with the freeze netlist, 39.8% with the Booth netlist, 49.9% placed | unchanged | project-p6, eco-signoff6   |
-| Cells | about 37,000, `NOTCHES` 6 to 12 | 58,639 synthesized at `NOTCHES` = 6; sign-off size check PASS | 83,590 placed instances against 82,057: 1,533 added, 0 removed, 540 resized, 0 moved, 2.526% of the base's instances changed | signoff-pass4, eco-p6k |
-| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL and on the final netlist; coverage 97.49% lines, 97.20% branches; mutants 28 of 30 and 16 of 20 | gate simulation of the final ECO netlist 24 of 24 PASS; bench, coverage and mutants run on the RTL, which the ECO does not change | signoff-pass4, eco-signoff6   |
-| Equivalence, RTL match, structure | pass | PASS; the RTL match proves 6,878 of 7,318 register next states (Booth multipliers) and the outputs, and 64 random runs of 20,000 cycles show no difference | the ECO's final netlist proved equal to the base's synthesized netlist, PASS | signoff-pass4, eco-signoff6   |
-| Four-state reset | no unknown control output | PASS, 98,596 edges | not run on the ECO netlist | project-p6 |
-| Kit update | no barred cell; share of instances changed reported | 357 barred cells (dlygate4sd3_1) in the base | 0 barred instances of 182,468 (own check BARRED CELLS PASS): 357 dlygate4sd3_1 replaced by dlymetal6s6s_1 | eco-p6k |
+    make signoff CORES=6 DETAILED_ROUTE_END_ITERATION=9 SKIP_ANTENNA_REPAIR_POST_DRT=1 ECO_ROUTE_ROUNDS=10 ECO_REPAIR_ANTENNAS=0
 
+which caps the base's detailed route and the ECO's at ten rounds and
+leaves the antenna repairs out (record route-pass5). Without that command
+line the detailed route runs up to the router's own 64 rounds, which has
+not been run on this layout. The base column is the fifth pass (runs
+cts-p8 to signoff-p8 and project-p8; the sign-off run was repeated at
+commit 1c0cf34 on the same database, run signoff-p8b, once the pending row
+of the port-register skew, which now passes, was removed). The ECO column
+is the kit-update ECO on that base database (runs ECO_RUNS), against the
+derived kit. Timing is from extracted parasitics with 5% derates. Figures
+that involve the SRAM macros rest on their typical-only views, so they are
+estimates, and SRAM pin timing is extrapolated past the views' 40 ps range.
+
+| Target | Specification | Base, fifth pass | Kit-update ECO | Runs |
+|--------|---------------|------------------|----------------|------|
+| Throughput | 2 tones per cycle | 2.000 tones per cycle | not measured on the ECO netlist; its gate simulation passes the 12 runs with the bench's checks | signoff-p8b, ECO_SIGNOFF |
+| Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots (50 at 12, run bench-n12) | as for throughput | signoff-p8b |
+| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -1.492 ns on 79 of 17,145 endpoints, TNS -32.6 ns (miss); tt +3.441 ns, ff +4.199 ns | ECO_SETUP | signoff-p8b, ECO_SIGNOFF |
+| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss -0.198 ns (3 endpoints), tt -0.213 ns (13), ff -0.147 ns (12) (miss); hold buffers 0.54% of cell area (357 cells) | ECO_HOLD | signoff-p8b, project-p8, ECO_SIGNOFF, ECO_PROJECT |
+| Shift mode, 40 ns | met | setup +14.940 ns at ss, +16.774 ns at tt, +17.533 ns at ff; hold as in func (miss) | ECO_SHIFT | signoff-p8b, ECO_SIGNOFF |
+| AHB clock | 20 ns, asynchronous | crossings PASS; port skew 0.036 ns at ss | ECO_AHB | signoff-p8b, ECO_SIGNOFF |
+| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 1.405 ns, insertion 5.251 ns on the final database (misses); 0.575 and 4.003 ns after the tree step | ECO_TREE | project-p8, tree-p8, ECO_PROJECT |
+| Port-register skew, core clock | 0.5 ns | 0.392 ns at ss, 0.226 ns at tt, 0.137 ns at ff, PASS | ECO_PORTSKEW | signoff-p8b, ECO_SIGNOFF |
+| Clock-pin slew, typical corner | at most 150 ps | 13 of 7,267 clock pins over, up to 357.0 ps (miss) | ECO_CLKSLEW | signoff-p8b, ECO_SIGNOFF |
+| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global-route overflow 3,559; router check 1,423 rule violations and 86 shorts after a route capped at ten rounds (miss) | ECO_ROUTING | grt-p8, signoff-p8b, ECO_SIGNOFF |
+| Antennas | none | 864 nets over the ratio (miss; repair skipped with the cap) | ECO_ANTENNA | signoff-p8b, ECO_SIGNOFF |
+| DRC | clean | 1,091 KLayout markers, 559 of them m1.2 and 414 m2.2 spacing (miss) | ECO_DRC | signoff-p8b, ECO_SIGNOFF |
+| LVS | clean | 13 shorts, and 3,983 wire contacts at macro edges (miss) | ECO_LVS | signoff-p8b, ECO_SIGNOFF |
+| Static IR drop | within 3% per rail | worst rail 0.031% (0.552 mV), PASS, estimate | ECO_IR | signoff-p8b, ECO_SIGNOFF |
+| Power | - | 78.54 mW on the workload at tt, the macros' locked figures included (estimate) | ECO_POWER | signoff-p8b, ECO_SIGNOFF |
+| Idle power | within 15% of full load | 0.107 of full load: 2.985 mW idle against 27.834 mW, standard cells at tt with the macros left out, PASS | ECO_IDLE | project-p8, ECO_PROJECT |
+| SRAM input slew | 0.15 ns at ss, held by the flow | 0.502 ns on the final database, 112 of 463 pins over (miss) | ECO_SRAM | project-p8, ECO_PROJECT |
+| Scan shift | 40 ns, eight chains | 7 core chains of 1,021 or 1,022 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | ECO_SCAN | project-p8, ECO_PROJECT |
+| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | ECO_BUDGETS | signoff-p8b, ECO_SIGNOFF |
+| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | ports, pins, pin order and outline unchanged ([frozen] ECO_FROZEN); macros unchanged (own check) | project-p8, ECO_SIGNOFF |
+| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um; 44.0% with the freeze netlist, 39.8% with the Booth netlist, 49.9% placed | unchanged | project-p8, ECO_SIGNOFF |
+| Cells | about 37,000, `NOTCHES` 6 to 12 | 58,639 synthesized at `NOTCHES` = 6; sign-off size check PASS | ECO_CELLS | signoff-p8b, ECO_FLOW |
+| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL and on the final netlist; coverage 97.49% lines, 97.20% branches; mutants 28 of 30 and 16 of 20 | ECO_FUNCTION | signoff-p8b, ECO_SIGNOFF |
+| Equivalence, RTL match, structure | pass | PASS; the RTL match proves 6,878 of 7,318 register next states (Booth multipliers) and the outputs, and 64 random runs of 20,000 cycles show no difference | ECO_EQUIV | signoff-p8b, ECO_SIGNOFF |
+| Four-state reset | no unknown control output | PASS, 98,596 edges | not run on the ECO netlist | project-p8 |
+| Kit update | no barred cell; share of instances changed reported | 357 barred cells (dlygate4sd3_1) in the base | ECO_KIT | ECO_FLOW |
 
 ## Using the repository
 
