@@ -79,21 +79,23 @@ Clock        Edge  Period func  Period shift  Tree
 
 The project's clock-tree report gives the figures below for ``core_clk`` at
 ss with 5% derates and a clkbuf_8 driving the port, on the final databases
-of the fourth pass and of its kit-update ECO (runs project-p6 and
-eco-project6, extracted parasitics) and after the tree step of the pass
-(run tree-p6, placement parasitics).
+of the fifth pass and of its kit-update ECO (runs project-p8 and
+ECO_PROJECT, extracted parasitics) and after the tree step of the pass
+(run tree-p8, placement parasitics).
 
 ========================================== ============= =============== ========== ==========
-Quantity                                   project-p6    eco-project6    tree-p6    Limit
+Quantity                                   project-p8    ECO_PROJECT_PAD tree-p8    Limit
 ========================================== ============= =============== ========== ==========
 Sinks                                      7,160         7,160           7,160
-Latest arrival, insertion delay            6.026 ns      6.445 ns        4.003 ns   3.5 ns
-Skew                                       2.253 ns      2.480 ns        0.575 ns   0.6 ns
+Latest arrival, insertion delay            5.251 ns      ECO_INS         4.003 ns   3.5 ns
+Skew                                       1.405 ns      ECO_SKEW        0.575 ns   0.6 ns
 ========================================== ============= =============== ========== ==========
 
-On the routed database the global route sent the clock trunk and a head of
-the ungated branch over the basis and bank b1, and those detours set both
-figures; the latest sink is a basis port-1 read register.
+The clock nets are routed before the other nets, so the trunk and heads
+keep off the macros; the route still adds 1.25 ns to the latest arrival,
+a basis port-1 read register. The sign-off run measures the port-register
+skew at 0.392 ns at ss, 0.226 ns at tt and 0.137 ns at ff on the base (run
+signoff-p8b), within the 0.5 ns limit.
 
 The timing models of a database carry the latency that the top sees at each
 clock port, without a driving cell. The clock-tree arcs of the models of run

@@ -16,8 +16,12 @@
 # stops the ECO.
 #
 # On the fourth pass neither the routed-database repair (run eco-p6) nor the
-# kit-update ECO (run eco-p6k) stopped with DRT-1231, so the retry has not
-# yet run on a real stop; the routes went through the first branch only.
+# kit-update ECO (run eco-p6k) stopped with DRT-1231. On the fifth pass the
+# kit-update ECO stopped with it on _103597_/B at a fifth of its first
+# round; the retry routed the 37 nets within 3 um again, and the router's
+# second start counted 51,620 violations in its first round, as many as the
+# base's own first route, and ended at 1,245 after eleven rounds (run
+# eco-p8).
 
 proc fluting_eco_find_inst {block name} {
     foreach candidate [list $name [string map {"\\" ""} $name]] {

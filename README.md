@@ -121,8 +121,9 @@ pins at ss, against the 0.15 ns that the flow holds them to),
 `make power-idle` (idle against full-load power of a stage) and
 `make signoff` (the level to GDS, the full sign-off run and the project's
 own scripts, then the derived kit, the ECO with its sign-off run and own
-checks, and the hand-off views of both databases; the base part took 231
-minutes with `CORES=14` in run signoff-pass1).
+checks, and the hand-off views of both databases; with the router caps of
+the reported build it took RELEASE_TIME minutes with `CORES=6`, record
+route-pass5).
 
 For the kit update: `make kit-update` (the derived kit in build/kit-update,
 with its own check), `make eco-flow` (barred cells replaced, timing repaired
@@ -160,44 +161,49 @@ Each miss of the sign-off run stands in `signoff/pending` with its figure;
 the project's own scripts' misses stand there under `project:` keys.
 
 * Routing does not close. The global route at the realistic adjustments
-  overflows by 2,775 with the tree (1,151 without it) after fifteen rounds
-  against overflow, so the acceptance for a detailed route is not met, and
-  the pass's detailed route was capped at ten rounds (1,214 violations).
-  1,050 of the 1,448 overflow in tiles with capacity lie in the upper
-  sub-band at x = 900 to 1100 um, where the 72 port-0 pins of the basis and
-  of bank b1 face each other, and 1,327 in tiles over the macros, from 107
-  nets sent over them (record route-pass4). Pin-edge halos and two other
-  places for the root gates did not help (runs fpH, cts-rA, cts-rB), nor did
-  the earlier placement and orientation trials (fp0 to fpK). The next step
-  lies in the data flow of that sub-band, not in settings.
-* The clock nets are among those sent over the macros: the trunk and a head
-  of the ungated branch short against the basis at its top edge, and their
-  detours take insertion from 4.003 ns after the tree step to 6.026 ns and
-  skew from 0.575 to 2.253 ns. Setup (-2.024 ns), hold (-1.335 ns at ss),
-  port-register skew (1.189 ns) and clock slew (530.5 ps) follow from them.
-  Routing the clock nets first, with their guides kept out of the macros,
-  is the next step. A register behind a lower gate passes seven cells
-  against five on a gated branch, so the insertion limit is missed by design
-  even after the tree step (design review row T1).
-* The repair on the routed database (`make flow-eco`) skips a layout whose
-  router report lists over 1,000 markers, as the pass's did (1,214). Run with
-  the limit raised (run eco-p6), it put in 142 slew and 386 hold buffers, and
-  its route diverged (4,139 violations after ten rounds); it was not used.
-  The kit-update ECO's repair, without slew buffering, routed to 971 and met
-  hold at every corner on the derived kit.
+  overflows by 3,559 with the clock nets routed first (2,775 with them
+  routed with the rest, 1,151 without a tree) after fifteen rounds against
+  overflow, so the acceptance for a detailed route is not met, and the
+  detailed route was capped at ten rounds (1,406 violations). Most of the
+  overflow lies in the upper sub-band at x = 750 to 1250 um, where the 72
+  port-0 pins of the basis and of bank b1 face each other, and over the
+  basis and bank b1 (records route-pass4 and route-pass5). Pin-edge halos,
+  two other places for the root gates (one of them again with the clock
+  nets first) and routing the short clock nets with the signals did not
+  help (runs fpH, cts-rA, cts-rB, cts-rBcf, grt-cfL), nor did the earlier placement and orientation trials (fp0 to
+  fpK). The next step lies in the data flow of that sub-band, not in
+  settings.
+* The clock tree misses both of its limits on the routed database
+  (insertion 5.251 ns, skew 1.405 ns) and 13 clock pins miss the slew limit
+  (357.0 ps). Routing the clock nets first kept the trunk and heads off the
+  macros and met the port-register skew (0.392 ns at ss), but the tree
+  still loses 1.25 ns of insertion to the route against the tree step
+  (4.003 ns), with a basis port-1 read register latest. A register behind a
+  lower gate passes seven cells against five on a gated branch, so the
+  insertion limit is missed by design even after the tree step (design
+  review row T1).
+* Setup at ss misses by 1.492 ns (79 endpoints, in the fit engine's solve
+  multipliers) and hold by 0.198, 0.213 and 0.147 ns at ss, tt and ff (3,
+  13 and 12 endpoints). The repair on the routed database (`make flow-eco`)
+  skips a layout whose router report lists over 1,000 markers, as this one
+  does (1,406); run with the limit raised on the fourth pass (run eco-p6),
+  its slew buffers diverged the route, and it was not used.
 * Antenna repair was skipped on the base's route (command line) and left
   out of the ECO (`ECO_REPAIR_ANTENNAS=0`), whose diodes stopped
-  legalization with DPL-0036: 872 and 892 nets break a rule.
-* The DRT-1231 stop of the third pass's ECO routes did not recur on the
-  fourth pass; flow/eco_route.tcl handles it by routing the named cell's
-  neighbours again, but that branch has not run on a real stop.
-* The SRAM inputs reach 0.533 ns of slew on the routed database (0.773 ns on
-  the ECO's) against the 0.15 ns that the flow holds them to.
+  legalization with DPL-0036 on the fourth pass: 864 nets break a rule on
+  the base.
+ECO_OPEN
+* The SRAM inputs reach 0.502 ns of slew on the routed database (ECO_SRAM_SHORT
+  on the ECO's) against the 0.15 ns that the flow holds them to.
 * `runs/signoff.csv` is not written yet, so the sign-off's record check is
   open; it is written once a pass routes clean.
-* Release 1.0 is not made: the base is not signed off, and `make signoff`
-  has not been run end to end from a clean checkout (the reported runs are
-  its stages run one by one, with the caps above on the command line).
+* Release 1.0 is not made: the base is not signed off, and the sign-off's
+  release bars allow nothing open. `make signoff` has now run end to end
+  from clean checkouts, with the caps above on the command line: at
+  commit 0004ee0 with `CORES=6` in RELEASE_TIME minutes (the build reported
+  here), and at 057ab33, the fourth pass's flow, with `CORES=8` in 155
+  minutes (runs cts-p7 to signoff-p7). Both ended with exit status 1, as
+  the target does while a check misses.
 * The cell count, 58,639 at 6 slots, is 1.6 times the 37,000 estimate. The
   specification's section 12.2 compares each unit with its estimate and
   gives the causes.
@@ -210,5 +216,6 @@ the project's own scripts' misses stand there under `project:` keys.
 * The runs from synth-bfa to drt-p3 used an outline that the flow computed
   from the new netlist's smaller area, 2.5% under the frozen one; the flow
   settings and the floorplan check now hold the frozen outline.
-* The hand-off views of both databases were built (runs handoff-p6 and
-  eco-handoff6), on databases that are not signed off.
+* The hand-off views of both databases were built inside the reported
+  build (runs handoff-p8 and eco-handoff8), on databases that are not
+  signed off.
