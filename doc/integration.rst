@@ -80,15 +80,15 @@ Clock        Edge  Period func  Period shift  Tree
 The project's clock-tree report gives the figures below for ``core_clk`` at
 ss with 5% derates and a clkbuf_8 driving the port, on the final databases
 of the fifth pass and of its kit-update ECO (runs project-p8 and
-ECO_PROJECT, extracted parasitics) and after the tree step of the pass
+eco-project8, extracted parasitics) and after the tree step of the pass
 (run tree-p8, placement parasitics).
 
 ========================================== ============= =============== ========== ==========
-Quantity                                   project-p8    ECO_PROJECT_PAD tree-p8    Limit
+Quantity                                   project-p8    eco-project8    tree-p8    Limit
 ========================================== ============= =============== ========== ==========
 Sinks                                      7,160         7,160           7,160
-Latest arrival, insertion delay            5.251 ns      ECO_INS         4.003 ns   3.5 ns
-Skew                                       1.405 ns      ECO_SKEW        0.575 ns   0.6 ns
+Latest arrival, insertion delay            5.251 ns      5.508 ns        4.003 ns   3.5 ns
+Skew                                       1.405 ns      1.598 ns        0.575 ns   0.6 ns
 ========================================== ============= =============== ========== ==========
 
 The clock nets are routed before the other nets, so the trunk and heads
@@ -229,12 +229,13 @@ The views have these limits:
 9 Verification of the views
 ---------------------------
 
-The hand-off has run on the final databases of the fourth pass and of its
-kit-update ECO (runs handoff-p6 and eco-handoff6, neither signed off):
-``make handoff`` and ``make handoff-eco`` wrote all 14 views of each, every
-timing model in a session of its own for its corner, and the hand-off check
-passed on both; the base took 4 minutes at 1 thread. Their clock arcs were
-written but not read out. Earlier it ran on the final database of run
+The hand-off has run on the final databases of the fifth pass and of its
+kit-update ECO inside the build that the README reports (runs handoff-p8
+and eco-handoff8, neither signed off): ``make handoff`` and ``make
+handoff-eco`` wrote all 14 views of each, every timing model in a session
+of its own for its corner, and the hand-off check passed on both. Their
+clock arcs were written but not read out. The same ran on the fourth pass
+(runs handoff-p6 and eco-handoff6). Earlier it ran on the final database of run
 signoff-pass2 (routed,
 with the detailed route capped at five rounds, so its views carry that
 layout's timing misses): ``make handoff`` wrote all 14 views in 6 minutes

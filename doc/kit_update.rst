@@ -407,7 +407,34 @@ SRAM pins fail as on the base, run eco-project6) followed, and ``make
 handoff-eco`` wrote its 14 views. The routing, DRC, LVS, antenna, setup and
 clock misses are the base's, as the pending list gives them.
 
-6.8 Not run
+6.8 On the routed base of the fifth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the build of commit 0004ee0 by ``make signoff`` (record
+route-pass5), with the same command-line settings as in 6.7, the ECO ran on
+the final database of the fifth pass, whose clock nets were routed first
+and whose hold misses are far smaller (run eco-p8). It replaced the 357
+``dlygate4sd3_1`` by ``dlymetal6s6s_1``, inserted 97 hold buffers and 5
+buffers to split loads, upsized 144 cells, and routed the touched nets
+again. Its router stopped with DRT-1231 on ``_103597_/B`` a fifth of the
+way through its first round; flow/eco_route.tcl routed the 37 nets within
+3 um of that cell again and started the router again, which counted
+51,620 violations in its first round, as many as the base's own first
+route, and ended at 1,245 after eleven rounds; the route took 61 minutes
+at 6 threads, the stopped start included.
+Its own timing on the derived views went from -1.899 ns of setup and
+-0.315, -0.285 and -0.190 ns of hold at ss, tt and ff before the ECO to
+-0.762 ns and +0.196, +0.051 and +0.038 ns after it. 926 of the base's
+82,057 instances (1.128%) were added or resized, none removed or moved.
+The sign-off (run eco-signoff8b, SIGNOFF OPEN, 22 checks passed) gives
+setup at ss of -0.767 ns, hold met at ss and missed by 22 and 11 ps at tt
+and ff on one scan input, and port-register skew of 0.521 ns at ss; the
+project's scripts (run eco-project8) find no barred cell, the macros and
+scan order held, hold buffers at 0.74% of cell area and idle power at
+0.107 of full load, and ``make handoff-eco`` wrote its 14 views (run
+eco-handoff8).
+
+6.9 Not run
 ~~~~~~~~~~~
 
 The ECO has not run on a base whose detailed route ran to its end, nor with

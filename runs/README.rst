@@ -346,6 +346,49 @@ eco-project6   655cc08  make eco-checks: barred cells, frozen macros and scan   
                         FAIL
 eco-handoff6   655cc08  make handoff-eco on the same database: 14 views, check     route-pass4
                         PASS
+release-p7     057ab33  make signoff CORES=8 from a clean checkout with the        route-pass5
+                        router caps and no antenna repair on the command line:
+                        cts-p7 to signoff-p7, the ECO, its checks and both
+                        hand-offs in 155 minutes; exit status 1 (checks miss)
+signoff-p7     057ab33  its signoff run: SIGNOFF OPEN, 21 checks passed; setup     route-pass5
+                        -2.005 ns and hold -1.315 ns at ss; router 1,142, DRC
+                        873; tree 6.017 / 2.240 ns (project scripts)
+eco-p7         057ab33  its kit-update ECO and sign-off: SIGNOFF FAIL on setup at  route-pass5
+                        tt (-0.443 ns, no pending row); setup at ss -7.468 ns
+                        on an input port behind a chain of hold buffers, one
+                        clkbuf_2 driving 765 fF; not used
+release-p8     0004ee0  make signoff CORES=6 from a clean checkout with the same   route-pass5
+                        command line: cts-p8 to signoff-p8, the ECO, its checks
+                        and both hand-offs in 204 minutes; exit status 1
+                        (checks miss); the build that the README reports
+tree-p8        0004ee0  4_cts of cts-p8: insertion 4.003 ns (FAIL), skew 0.575 ns  route-pass5
+                        (PASS), as tree-p6
+signoff-p8     0004ee0  its signoff run: SIGNOFF FAIL only on the pending row of   route-pass5
+                        the port-register skew, which now passes
+signoff-p8b    1c0cf34  signoff run again on the same database with that row       route-pass5
+                        removed: SIGNOFF OPEN, 21 checks passed; setup -1.492 ns
+                        and hold -0.198 ns at ss; router 1,423, DRC 1,091
+project-p8     0004ee0  project scripts in the build: floorplan, scan shift,       route-pass5
+                        four-state, hold buffers (0.54%) and idle power (0.107)
+                        PASS; tree (5.251 ns, 1.405 ns) and SRAM pins
+                        (0.502 ns) FAIL
+eco-p8         0004ee0  kit-update ECO in the build: 357 barred cells replaced,    route-pass5
+                        97 hold buffers, 144 cells upsized, router stopped once
+                        with DRT-1231 and ended at 1,245 after the retry;
+                        1.128% of the instances changed; 0 barred left
+eco-signoff8   0004ee0  its signoff run: SIGNOFF FAIL on hold at tt and ff         route-pass5
+                        (-0.022 and -0.011 ns), which had no pending row
+eco-signoff8b  2d31ff6  signoff run again with a row for that miss: SIGNOFF        route-pass5
+                        OPEN, 22 checks passed; setup -0.767 ns at ss; router
+                        1,264, DRC 908, LVS 2 shorts
+eco-project8   0004ee0  make eco-checks in the build: barred cells, frozen         route-pass5
+                        macros and scan order, hold buffers (0.74%) and idle
+                        power (0.107) PASS; tree (5.508 ns, 1.598 ns) and SRAM
+                        pins (0.575 ns) FAIL
+handoff-p8     0004ee0  make handoff in the build: 14 views, check PASS            route-pass5
+eco-handoff8   0004ee0  make handoff-eco in the build: 14 views, check PASS        route-pass5
+ci-5579bf6     5579bf6  CI from an empty build folder, CI_CORES=4, beside the      ci-clean-checkout
+                        fifth pass's build: 7 passed, 0 failed in 13 minutes
 ============== ======== ========================================================== =====================
 
 (g) The tree script of b104128 before commit, sourced on the placed

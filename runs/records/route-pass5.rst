@@ -164,3 +164,76 @@ The tree still misses both limits: the latest sink is again a basis
 port-1 read register, and insertion rises from 4.003 ns after the tree
 step to 5.251 ns on the routed database; the insertion limit is missed by
 design after the tree step too (design review row T1).
+
+Kit-update ECO of the pass
+==========================
+
+``make eco-flow`` inside the same build (run eco-p8, 6 threads, router
+capped at eleven rounds and antenna repair left out on the command line)
+replaced the 357 dlygate4sd3_1 by dlymetal6s6s_1, inserted 97 hold buffers
+and 5 buffers to split loads and upsized 144 cells, where the fourth pass's
+ECO had needed 1,165 hold buffers. Its router stopped with DRT-1231 on
+_103597_/B a fifth of the way through its first round, the first real stop
+of that kind since flow/eco_route.tcl learned to retry: the script routed
+the 37 nets within 3 um of that cell again and started the router again.
+The second start counted these violations, its first round as many as the
+base's own first route:
+
+====== =========== ======================================================
+Round  Violations
+====== =========== ======================================================
+0      51,620
+1      25,402
+2      23,866
+3      7,185
+4      3,035
+5      2,196
+6      1,640
+7      1,436
+8      1,343
+9      1,313
+10     1,245       the route took 61 minutes, the stopped start included
+====== =========== ======================================================
+
+Timing from the ECO's own extraction on the derived views:
+
+================ ======================= =======================
+Corner           Before the ECO          After the ECO
+================ ======================= =======================
+ss setup / hold  -1.899 / -0.315 ns      -0.762 / +0.196 ns
+tt setup / hold  +3.258 / -0.285 ns      +3.263 / +0.051 ns
+ff setup / hold  +4.087 / -0.190 ns      +4.086 / +0.038 ns
+================ ======================= =======================
+
+The sign-off of the ECO (eco-signoff8 in the build; eco-signoff8b at
+commit 2d31ff6 with a pending row for its hold miss) gives setup at ss of
+-0.767 ns (21 endpoints, TNS -6.2 ns), tt +3.261 ns and ff +4.082 ns; hold
++0.082 ns at ss and -0.022 and -0.011 ns at tt and ff on one path, from
+scan_in[5] to the scan input of u_ingress.in_dtu_reg[5], in both modes,
+where the ECO's own timing saw +0.051 and +0.038 ns (the difference was
+not traced); port-register skew 0.521 ns at ss (10 of 121 over), 0.299 ns
+at tt; router check 1,264 and 58 shorts, DRC 908, LVS 2 shorts and 3,424
+contacts at macro edges, 887 antenna nets, clock slew up to 394.1 ps.
+The project's checks (eco-project8) find no barred cell of 181,986
+instances, the macros and the scan order of 7,267 flops held, hold
+buffers at 0.74% of cell area, idle power at 0.107 of full load, and the
+tree at 5.508 ns of insertion and 1.598 ns of skew. 926 of the base's
+82,057 instances changed (1.128%: 460 added, 466 resized, none removed or
+moved). ``make handoff-eco`` wrote the 14 views and the hand-off check
+passed (eco-handoff8).
+
+The same ECO in the release build of the fourth pass's flow (eco-p7, at
+057ab33) ended with setup at ss of -7.468 ns on an input port: its repair
+had strung hold buffers on in_tone0_q[6], one clkbuf_2 of them driving
+765 fF with a 6.1 ns slew. The port-register skew of that base (1.193 ns at
+ss) is the likely reason for that much hold delay at the ports; on the
+fifth pass's base it is 0.392 ns, and the ECO put in 97 hold buffers.
+
+Build
+=====
+
+``make signoff`` ran from the clean checkout of 0004ee0 to its end, in
+204 minutes at ``CORES=6``, and exited with status 1, as it does
+while a check misses; the release build of 057ab33 took 155 minutes at
+``CORES=8``. The CI run at 5579bf6 (7 passed, 0 failed, 13 minutes) ran
+beside it.
