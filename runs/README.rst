@@ -389,6 +389,9 @@ handoff-p8     0004ee0  make handoff in the build: 14 views, check PASS         
 eco-handoff8   0004ee0  make handoff-eco in the build: 14 views, check PASS        route-pass5
 ci-5579bf6     5579bf6  CI from an empty build folder, CI_CORES=4, beside the      ci-clean-checkout
                         fifth pass's build: 7 passed, 0 failed in 13 minutes
+lock-3119f57   3119f57  signoff run --only lock in the working tree: PASS          route-pass5
+ci-3119f57     3119f57  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
+                        failed in 12 minutes
 ============== ======== ========================================================== =====================
 
 (g) The tree script of b104128 before commit, sourced on the placed

@@ -123,7 +123,10 @@ project-p8 for the project's scripts), and ``signoff run`` again at commit
 1c0cf34 on the same database once the pending row of the port-register
 skew, which now passes, was removed (signoff-p8b). The release build of
 the fourth pass's flow (signoff-p7 at 057ab33) gave the fourth pass's
-figures within a few per cent and is listed for comparison.
+figures within a few per cent and is listed for comparison. Both count 21
+checks passed where the fourth pass counted 22: the lock check found
+nothing to compare in the builds' checkouts and was not applicable there;
+run in the project's working tree at 3119f57 it passes (run lock-3119f57).
 
 ================================ ======================= =======================
 Figure                           signoff-p7              signoff-p8
@@ -236,4 +239,5 @@ Build
 204 minutes at ``CORES=6``, and exited with status 1, as it does
 while a check misses; the release build of 057ab33 took 155 minutes at
 ``CORES=8``. The CI run at 5579bf6 (7 passed, 0 failed, 13 minutes) ran
-beside it.
+beside it, and CI at 3119f57, with this pass's documents, gave 7 passed,
+0 failed in 12 minutes.
