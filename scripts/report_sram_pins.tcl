@@ -3,7 +3,9 @@
 # ==============================================================================
 
 # Usage: FLUTING_ODB=... [FLUTING_SPEF=...] openroad -exit -no_init scripts/report_sram_pins.tcl
-# Without a SPEF the parasitics are placement estimates.
+# Without a SPEF the parasitics are placement estimates, or with
+# FLUTING_PARASITICS=global_routing those of the global route that the
+# database holds (a 5_1_grt.odb).
 
 # The SRAM views are characterized up to 40 ps of input slew. Sign-off holds
 # these pins to the SDC's 0.75 ns only, so every SRAM setup and hold figure
@@ -23,6 +25,9 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if {[info exists ::env(FLUTING_SPEF)] && $::env(FLUTING_SPEF) ne ""} {
     read_spef $::env(FLUTING_SPEF)
     set parasitics "extracted, $::env(FLUTING_SPEF)"
+} elseif {[info exists ::env(FLUTING_PARASITICS)] && $::env(FLUTING_PARASITICS) eq "global_routing"} {
+    estimate_parasitics -global_routing
+    set parasitics "global-route estimates"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimates"
