@@ -155,10 +155,15 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 # found 1,838 violations on the estimated routes and put in 489 jumpers and
 # 6,151 diodes, and its incremental route had not ended after 60 minutes
 # (run route-fb). After global routing the violations are only reported.
+# The repair after the detailed route is flow/route_antennas_drt.tcl in
+# place of the flow's own, which lost a full route to a diode that cannot
+# be legalized (runs drt-full and ant-p8); SKIP_ANTENNA_REPAIR_POST_DRT
+# still turns it off.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_antennas.tcl
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_antennas_drt.tcl
 
 # Hold margin of the repair on the routed database (flow/eco_timing.tcl),
 # over the sign-off's 0.05 ns hold uncertainty
