@@ -434,8 +434,23 @@ scan order held, hold buffers at 0.74% of cell area and idle power at
 0.107 of full load, and ``make handoff-eco`` wrote its 14 views (run
 eco-handoff8).
 
-6.9 Not run
-~~~~~~~~~~~
+6.9 Hold at the input ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the register nearest the mean clock arrival.
+The SDC that the flow writes, which the ECO reads, keeps the register that
+the base's final session chose with the slow and fast corners loaded. On
+the ECO database that register arrives 0.191, 0.106 and 0.068 ns after the
+mean at ss, tt and ff (run eco-margin8), while sign-off, one corner at a
+time, takes the register nearest each corner's own mean. Sign-off therefore
+launches the input ports earlier than the ECO's repair sees, which is the
+22 ps hold miss at tt from scan_in[5]. Lowering the ports' minimum input
+delay by the largest lead for the repair (run eco-m8) put hold buffers on
+the tone inputs, one of which drove 838 fF after the ECO's route, and setup
+at ss fell to -7.038 ns; that margin was not kept.
+
+6.10 Not run
+~~~~~~~~~~~~
 
 The ECO has not run on a base whose detailed route ran to its end, nor with
 its antenna repair, and the four-state run has not been made on the ECO's

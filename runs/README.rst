@@ -392,6 +392,29 @@ ci-5579bf6     5579bf6  CI from an empty build folder, CI_CORES=4, beside the   
 lock-3119f57   3119f57  signoff run --only lock in the working tree: PASS          route-pass5
 ci-3119f57     3119f57  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
                         failed in 12 minutes
+drt-full       304d44f  detailed route of grt-p8 to the router's own end, 8        route-uncapped
+                        threads: 267 violations, all met1 and met2 shorts,
+                        after 65 rounds in 2 h 36 min; the flow's antenna
+                        repair then stopped with DPL-0036 and the route was
+                        lost
+ant-p8         304d44f  the flow's antenna repair on drt-p8's route, in a          route-uncapped
+                        session of its own: 864 violations, 2,135 diodes, 11
+                        of them on bank b0's read-port clock above the die,
+                        DPL-0036
+ant-p8f        (j)      flow/route_antennas_drt.tcl on drt-p8's route: 2,124       route-uncapped
+                        diodes, 11 left out, DRT-1231 retried; 229 antenna
+                        nets after four router rounds (9,070 violations)
+sd1 to sd4     (j)      a driver beside each SRAM input, tree step and global      route-uncapped
+                        route on release-p8's placement: SRAM slew at global
+                        route 0.332 to 1.486 ns against 1.140, overflow
+                        3,513 to 4,160 against 3,559; not taken
+eco-margin8    304d44f  reference pin of the port budgets on eco-p8's              route-uncapped
+                        database: 0.191, 0.106 and 0.068 ns after the mean at
+                        ss, tt and ff
+eco-m8         (j)      kit-update ECO on release-p8 with the input ports'         route-uncapped
+                        minimum delay lowered by 0.212 ns: setup at ss
+                        -7.038 ns behind a hold buffer driving 838 fF,
+                        1.345% changed; not taken
 ============== ======== ========================================================== =====================
 
 (g) The tree script of b104128 before commit, sourced on the placed
@@ -403,3 +426,10 @@ span over 400 um. cts-q4, q5 and q7 spread the heads half or all
 the way out to their loads (4.383 to 4.858 ns), and cts-q8 to q11 tried two
 to five gates a repeater and three to six loads a head (4.107 to 4.323 ns).
 
+(j) Trials on copies of the flow at 304d44f with a script that was not
+committed in that form, at 4 threads (sd1 to sd4; eco-m8 at 6, ant-p8f at
+8): sd1 to sd4 source a driver script after the tree's balance, eco-m8
+lowers the minimum input delay of the core-clock inputs before the ECO's
+repair, and ant-p8f is flow/route_antennas_drt.tcl of 6880f56, with its
+on-off switch under another name, run in a session of its own on the
+routed database of drt-p8 with the router capped at four rounds.

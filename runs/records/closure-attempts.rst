@@ -1,0 +1,148 @@
+=================================
+Open misses and the attempts made
+=================================
+
+The fifth pass (release build release-p8 at 0004ee0, sign-off signoff-p8b
+and project-p8) leaves the misses of ``signoff/pending`` open, and the
+kit-update ECO on its database (eco-p8, eco-signoff8b, eco-project8) the
+same classes and the port-register skew. This record lists, for each class,
+the attempts that the run records state, the best figure of record and the
+cause that the records give. Runs are named as in the run table; the
+details of each are in the record named beside it.
+
+Base
+====
+
+The table gives each class of the base with its attempts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 20 26
+
+   * - Class
+     - Attempts (record)
+     - Best figure (run)
+     - Cause as recorded
+   * - Global-route overflow and router check
+     - Islands, table row, ends (fp-islands, fp-row, fp-ends; floorplan-routability);
+       basis in MX with channel blockages (grt-mx; signoff-pass1); Booth
+       netlist (grt-bfa; synth-arith); table row 35, 55, 75 and 95 um
+       lower (grt-c30 to grt-c95; route-pass3); 15, 30 and 60 rounds
+       against overflow (grt-g15 to grt-g60), bank and basis orientations,
+       routability-driven placement, GPL_KEEP_OVERFLOW, halos (fpA to fpH),
+       root gates moved (cts-rA, cts-rB; route-pass4); clock nets first
+       (grt-cf, cts-rBcf, grt-cfL; route-pass5); detailed route without a
+       cap (drt-full; route-uncapped)
+     - Overflow 2,773 (cts-rB, not taken); router check 1,142 and 79
+       shorts (signoff-p7)
+     - Horizontal demand in the upper sub-band at x = 900 to 1100 um,
+       where port 0 of the basis and of bank b1 face each other and the
+       east-west traffic runs, and routing tiles over the macros that have
+       no capacity
+   * - Antenna nets
+     - Repair at global route (route-fb, stopped after 60 minutes);
+       the flow's repair after the detailed route, on the uncapped route
+       (drt-full) and alone (ant-p8), stopped with DPL-0036; the repair of
+       flow/route_antennas_drt.tcl with the unplaceable diodes left out
+       (ant-p8f; route-uncapped)
+     - 847 nets (signoff-pass2); 229 after the repair and four router
+       rounds (ant-p8f)
+     - The repair was skipped with the cap on every pass; the flow's own
+       repair cannot place diodes for bank b0's read-port clock, whose pin
+       lies on the core's edge
+   * - Setup at ss, func
+     - Registered factors and adders of their own (place-n6b, place-n6c);
+       rounds against overflow (i0 to i10, cugr; route-grt); repair on the
+       routed database forced past its limit (eco-p5 to eco-p5c, eco-p6);
+       root gates moved (cts-rA, cts-rB); clock nets first (grt-cf)
+     - -1.161 ns (signoff-pass3)
+     - Clock detours over the macros and nets detoured by the overflow;
+       the repair on the routed database is skipped over 1,000 router
+       markers, and forced it stopped (DRT-1010, DRT-1231) or diverged
+   * - Hold at ss, tt and ff
+     - Ungated branch rebuilt (cts-p5); repair on the routed database
+       forced (eco-p5 to eco-p6); root gates moved; clock nets first
+       (grt-cf)
+     - ss -0.198, tt -0.213, ff -0.147 ns (signoff-p8)
+     - As for setup
+   * - Clock-pin slew at tt
+     - Trunk repeaters and head moves (zA, zB, zC), leaves split over 200
+       and 300 um (zL2, zL3), middles split (zM6, zM8; route-fb); clock
+       nets first (grt-cf)
+     - 11 pins up to 216.5 ps (signoff-pass2)
+     - Clock nets that the global route sends over the macros
+   * - Slew and capacitance
+     - Ungated branch rebuilt (cts-p5); slew repair on the routed database
+       (eco-p5 to eco-p5c, eco-p6)
+     - 1,702 slew and 81 capacitance misses at ss (signoff-pass2)
+     - Wire sent over the basis; the repair on the routed database is
+       skipped over 1,000 router markers
+   * - LVS and DRC
+     - Booth netlist and new floorplan (signoff-pass2); fifteen rounds
+       against overflow (signoff-pass4); clock nets first (signoff-p8);
+       detailed route without a cap (drt-full)
+     - LVS 10 shorts (signoff-p7) and 3,983 contacts (signoff-p8); DRC
+       829 (signoff-pass4)
+     - Wires that the capped detailed route leaves over the macros
+   * - Tree insertion and skew
+     - Tool tree variants (t1 to t6), own tree (m1 to m6d; clock-tree-builder);
+       head and leaf variants (s00 to x2; tree-band-97ca208); lower-gate
+       variants (cts-t1 to cts-t3; route-pass3); repeaters and head spread
+       (cts-q0 to cts-q11, cts-p5; signoff-pass3); root moves (cts-rA,
+       cts-rB); clock nets first (grt-cf, cts-rBcf, grt-cfL)
+     - After the tree step 3.446 / 0.482 ns (tree-m6d); routed 4.839 ns
+       (project-p5) and 1.163 ns (signoff-pass1)
+     - Insertion missed by design after the tree step (design review row
+       T1); the global route sets what the tree loses after it
+   * - SRAM input slew
+     - 0.15 ns limit in the flow's run-time views (8d0ea3f; route-pass3);
+       a driver at the nearest free point outside each macro input
+       (sd1 to sd4; route-uncapped)
+     - 0.502 ns, 112 of 463 pins (project-p8)
+     - Repeaters of buf_1 up to 59 um from the pins, and no repair on the
+       routed database
+   * - Record
+     - None; runs/signoff.csv is written once a pass routes clean
+     - Not written
+     - The present layout's figures would only be replaced
+
+Kit-update ECO
+==============
+
+The ECO inherits the base's routing, antenna, DRC, LVS, tree and SRAM
+classes, since it routes only the nets that it touches. Its own attempts
+are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 20 26
+
+   * - Class
+     - Attempts (record)
+     - Best figure (run)
+     - Cause as recorded
+   * - Router check
+     - Three router rounds (eco-p4t; signoff-pass3); one round (ecoB), ten
+       rounds (eco-p6k; route-pass4); eleven rounds with the DRT-1231
+       retry (eco-p8; route-pass5)
+     - 971 (eco-signoff6), 58 shorts (eco-signoff8b)
+     - The base's own violations over the basis and bank b1
+   * - Antenna nets
+     - ECO antenna repair left in (eco-p6k, stopped with DPL-0036)
+     - 887 nets (eco-signoff8b)
+     - As in the base
+   * - Setup at ss
+     - eco-p6k, eco-p7 and eco-p8 (route-pass4, route-pass5); port hold
+       margin (eco-m8; route-uncapped)
+     - -0.767 ns (eco-signoff8b)
+     - The base's fit-engine paths; hold buffers at the input ports that
+       legalization puts far from their loads
+   * - Hold
+     - eco-p6k, eco-p8; port hold margin (eco-m8)
+     - Met at every corner (eco-signoff6); eco-signoff8b -0.022 ns at tt
+     - The written reference pin of the port budgets arrives later than
+       the mean that sign-off takes at each corner (eco-margin8)
+   * - Port-register skew
+     - Inherited from the base (cts-p5, grt-cf)
+     - 0.521 ns (eco-signoff8b)
+     - Not traced

@@ -55,8 +55,10 @@ checkout of commit 0004ee0 and
 
 which caps the base's detailed route at ten rounds and the ECO's at eleven
 (0 to 10) and leaves the antenna repairs out (record route-pass5). Without that command
-line the detailed route runs up to the router's own 64 rounds, which has
-not been run on this layout. The base column is the fifth pass (runs
+line the detailed route runs to the router's own end; on this global
+route that took 2 h 36 min at 8 threads and left 267 shorts (run
+drt-full), and the flow's antenna repair after it then lost the route, so
+the committed flow now uses its own (see the open items). The base column is the fifth pass (runs
 cts-p8 to signoff-p8 and project-p8; the sign-off run was repeated at
 commit 1c0cf34 on the same database, run signoff-p8b, once the pending row
 of the port-register skew, which now passes, was removed). The ECO column
@@ -177,8 +179,13 @@ the project's own scripts' misses stand there under `project:` keys.
   two other places for the root gates (one of them again with the clock
   nets first) and routing the short clock nets with the signals did not
   help (runs fpH, cts-rA, cts-rB, cts-rBcf, grt-cfL), nor did the earlier
-  placement and orientation trials (fp0 to fpK). The next step lies in the
-  data flow of that sub-band, not in settings.
+  placement and orientation trials (fp0 to fpK). Routed without a cap,
+  the same global route ends after 65 rounds (2 h 36 min at 8 threads) at
+  267 shorts on met1 and met2, where nets lie over the macros (run
+  drt-full, record route-uncapped), so the router alone does not close
+  it. The next step lies in the data flow of that sub-band, not in
+  settings. The attempts on each open class are listed in record
+  closure-attempts.
 * The clock tree misses both of its limits on the routed database
   (insertion 5.251 ns, skew 1.405 ns) and 13 clock pins miss the slew limit
   (357.0 ps). Routing the clock nets first kept their global routes off the
@@ -195,21 +202,34 @@ the project's own scripts' misses stand there under `project:` keys.
   does (1,406); run with the limit raised on the fourth pass (run eco-p6),
   its slew buffers diverged the route, and it was not used.
 * Antenna repair was skipped on the base's route (command line) and left
-  out of the ECO (`ECO_REPAIR_ANTENNAS=0`), whose diodes stopped
-  legalization with DPL-0036 on the fourth pass: 864 nets break a rule on
-  the base.
+  out of the ECO (`ECO_REPAIR_ANTENNAS=0`): 864 nets break a rule on the
+  base. The flow's own repair after the detailed route stops with DPL-0036
+  on 11 diodes of bank b0's read-port clock, whose pin lies on the core's
+  top edge, and so lost the uncapped route (runs drt-full and ant-p8). The
+  committed flow repairs them with flow/route_antennas_drt.tcl instead,
+  which writes the route first and leaves those diodes out (run ant-p8f);
+  it has not yet run inside a full build.
 * The kit-update ECO misses setup at ss by 0.767 ns (21 endpoints), hold at
   tt and ff by 22 and 11 ps on one scan input (scan_in[5] to
   u_ingress.in_dtu_reg[5]), on which its own timing after the repair gave
-  +0.051 and +0.038 ns (the difference was not traced), and port-register
+  +0.051 and +0.038 ns, and port-register
   skew at ss by 0.021 ns; the routing, DRC, LVS, antenna, electrical and
   clock-tree misses are the base's. Its router stopped with DRT-1231 on
   _103597_/B; flow/eco_route.tcl routed the 37 nets within 3 um of that cell
   again and started the router again, which then counted 51,620 violations
   in its first round, as many as the base's own first route, and ended at
-  1,245 after eleven rounds (run eco-p8).
+  1,245 after eleven rounds (run eco-p8). The hold difference comes from
+  the reference pin of the port budgets: the SDC that the flow writes keeps
+  one that arrives 0.106 ns after the mean at tt, while sign-off takes the
+  register nearest each corner's mean (run eco-margin8). Lowering the
+  input ports' minimum delay by that lead for the ECO's repair put a hold
+  buffer on a 838 fF route and broke setup at ss by 7 ns (run eco-m8); it
+  was not taken.
 * The SRAM inputs reach 0.502 ns of slew on the routed database (0.575 ns
-  on the ECO's) against the 0.15 ns that the flow holds them to.
+  on the ECO's) against the 0.15 ns that the flow holds them to. A driver
+  beside each input met the limit at the tree step and left 13 to 50 pins
+  over at global route, but moved the overflow by up to 601; it was not
+  taken (runs sd1 to sd4).
 * `runs/signoff.csv` is not written yet, so the sign-off's record check is
   open; it is written once a pass routes clean.
 * Release 1.0 is not made: the base is not signed off, and the sign-off's
