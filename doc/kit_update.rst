@@ -447,7 +447,11 @@ launches the input ports earlier than the ECO's repair sees, which is the
 22 ps hold miss at tt from scan_in[5]. Lowering the ports' minimum input
 delay by the largest lead for the repair (run eco-m8) put hold buffers on
 the tone inputs, one of which drove 838 fF after the ECO's route, and setup
-at ss fell to -7.038 ns; that margin was not kept.
+at ss fell to -7.038 ns; that margin was not kept. Chosen again on the ECO
+database, with its extraction and the three corners loaded, the reference
+lies within 2 ps of the mean at every corner (run eco-ref8), so reading the
+project's SDC after the extraction would let the repair see the ports as
+sign-off does; the ECO does not do that yet.
 
 6.10 Not run
 ~~~~~~~~~~~~

@@ -415,6 +415,9 @@ eco-m8         (j)      kit-update ECO on release-p8 with the input ports'      
                         minimum delay lowered by 0.212 ns: setup at ss
                         -7.038 ns behind a hold buffer driving 838 fF,
                         1.345% changed; not taken
+eco-ref8       63377ba  reference pin chosen again on eco-p8's database with       route-uncapped
+                        its extraction and three corners: within 2 ps of the
+                        mean at ss, tt and ff
 ci-bf5975e     bf5975e  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
                         failed in 14 minutes
 ============== ======== ========================================================== =====================

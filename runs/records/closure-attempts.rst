@@ -141,7 +141,8 @@ are these.
      - eco-p6k, eco-p8; port hold margin (eco-m8)
      - Met at every corner (eco-signoff6); eco-signoff8b -0.022 ns at tt
      - The written reference pin of the port budgets arrives later than
-       the mean that sign-off takes at each corner (eco-margin8)
+       the mean that sign-off takes at each corner (eco-margin8); chosen
+       again on the ECO database it lies within 2 ps (eco-ref8)
    * - Port-register skew
      - Inherited from the base (cts-p5, grt-cf)
      - 0.521 ns (eco-signoff8b)

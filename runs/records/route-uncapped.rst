@@ -158,4 +158,10 @@ u_ingress.in_tones_reg[19]); 1.345% of the instances changed. This is the
 failure of eco-p7. The margin was taken back. A margin per corner is
 not possible in one SDC; the next step is to choose the reference again
 on the ECO's own database at each corner, or to hold the ECO's input-port
-hold buffers to short nets.
+hold buffers to short nets. The first is the cause's own fix: with the
+ECO's extracted parasitics and all three corners loaded, the register
+that at_mean_arrival picks on the ECO database
+(u_reconstruction.g_part[3].leak[5]) lies within 2 ps of the mean at
+every corner (run eco-ref8), so an ECO session that reads the project's
+SDC after its extraction, in place of the base's written SDC, would see
+the input ports as sign-off does. That change has not been made.
