@@ -420,6 +420,8 @@ eco-ref8       63377ba  reference pin chosen again on eco-p8's database with    
                         mean at ss, tt and ff
 ci-bf5975e     bf5975e  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
                         failed in 14 minutes
+ci-64ba9c0     64ba9c0  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
+                        failed in 17 minutes
 ============== ======== ========================================================== =====================
 
 (g) The tree script of b104128 before commit, sourced on the placed
