@@ -148,6 +148,17 @@ puts "Barred instances before the ECO: [count_barred $block]"
 
 if {$routed} {
     eco_parasitics
+
+    # The written SDC keeps the reference register that the base's tree step
+    # chose for the port budgets, which arrives up to 0.19 ns after this
+    # database's mean. The project's SDC is read again on the extracted
+    # routes, so that the budgets count from the mean at every corner.
+    set ::clock_tree_built 1
+    set ::env(FLUTING_TEST_FREE) 1
+    set ::env(FLUTING_CONSTRAINTS) [file normalize [file join [file dirname [info script]] .. constraints]]
+    source $::env(FLUTING_CONSTRAINTS)/fluting_func.sdc
+    puts "Port budgets from [get_full_name [lindex $core_reference 3]] and [get_full_name [lindex $ahb_reference 3]]"
+
     puts "Base database, derived views, before the replacement:"
     source $::env(FLUTING_FLOW)/corner_slack.tcl
     global_route -start_incremental
