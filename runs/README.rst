@@ -108,6 +108,18 @@ cts-p8         0004ee0  cts     6      58,639  530,245   +0.048  0.00       +0.0
 grt-p8         0004ee0  groute  6      58,639  530,245   -1.205  -39.167    -0.089   3,559             route-pass5
 drt-p8         0004ee0  route   6      58,639  530,245                                         1,406   route-pass5
 final-p8       0004ee0  final   6      58,639  530,245   -0.915  -11.37     -0.035             1,406   route-pass5
+grt-xm         (k)      groute  6      58,639  530,245   -2.631  -50.26     -0.118   4,362             route-cut
+synth-bk       (k)      groute  6      47,734  496,572   -2.250  -149.33    -0.130   3,900             route-cut
+synth-sk       (k)      groute  6      52,459  504,192   -1.911  -53.94     -0.045   3,105             route-cut
+place-td0      (k)      groute  6      58,639  530,245   -2.403  -260.70    -0.128   31,825            route-cut
+sram-sz        (k)      groute  6      58,639  530,245   -2.860  -64.93     -0.102   3,919             route-cut
+place-kb       (k)      groute  6      58,639  530,245   -1.429  -51.34     -0.031   3,794             route-cut
+fp-r180e       (k)      groute  6      58,639  530,245   -2.063  -73.77     -0.104   11,305            route-cut
+fp-west        (k)      groute  6      58,639  530,245   -8.455  -65.39     -0.069   11,401            route-cut
+cts-p9         b55eac8  cts     6      58,639  530,245   +0.048  0.00       +0.099                     route-cut
+grt-p9         b55eac8  groute  6      58,639  530,245   -1.205  -39.167    -0.089   3,559             route-cut
+drt-p9         b55eac8  route   6      58,639  530,245                                         1,379   route-cut
+final-p9       b55eac8  final   6      58,639  530,245   -0.924  -11.20     -0.039             1,379   route-cut
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -206,6 +218,17 @@ to the sign-off of the fifth pass at 0004ee0 with ``CORES=6``, each with
 the router capped at ten rounds and no antenna repair after it on the
 command line. Hold in the rows of the final stage is the flow's worst at
 ss; in the rows of global routing, the worst at any corner.
+
+(k) Trials of the sixth pass at 4 threads on copies of the flow at
+b55eac8, each with one change that was not committed: grt-xm and sram-sz
+ran the global route (sram-sz after a resizing session) on the tree
+database of release-p8; synth-bk, synth-sk, place-td0, place-kb, fp-r180e and fp-west ran
+from synthesis or floorplan to the global route. cts-p9 to final-p9 are
+steps of ``make signoff`` from a clean checkout of b55eac8 with
+``CORES=6`` and the command line of release-p8; its tree step and global
+route repeat cts-p8 and grt-p8 to the last digit, and its detailed route
+differs from drt-p8 from the first round on (50,068 against 50,056
+violations).
 
 The function runs are these.
 
@@ -422,6 +445,40 @@ ci-bf5975e     bf5975e  CI from an empty build folder, CI_CORES=4: 7 passed, 0  
                         failed in 14 minutes
 ci-64ba9c0     64ba9c0  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
                         failed in 17 minutes
+ci-b55eac8     b55eac8  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
+                        failed in 12 minutes
+eco-sdc8       b55eac8  kit-update ECO of b55eac8 on release-p8's database, 4      route-cut
+                        threads, with its sign-off and checks: hold +0.196, +0.063
+                        and +0.040 ns at ss, tt and ff, port-register skew 0.4997
+                        ns at ss; SIGNOFF FAIL only on the two pending rows that
+                        now match nothing
+release-p9     b55eac8  make signoff CORES=6 from a clean checkout with the        route-cut
+                        command line of release-p8: cts-p9 to signoff-p9, the ECO,
+                        its checks and both hand-offs in 219 minutes; exit status
+                        1 (checks miss); the build that the README reports
+signoff-p9     b55eac8  its signoff run: SIGNOFF OPEN, 21 checks passed; setup     route-cut
+                        -1.479 ns and hold -0.193 ns at ss; router 1,393, DRC 874,
+                        LVS 20 shorts
+project-p9     b55eac8  project scripts in the build: floorplan, scan shift, four- route-cut
+                        state, hold buffers (0.54%) and idle power (0.107) PASS;
+                        tree (5.254 ns, 1.412 ns) and SRAM pins (0.500 ns) FAIL
+eco-p9         b55eac8  kit-update ECO in the build: port budgets from             route-cut
+                        u_reconstruction.g_part[2].leak[14], 357 barred cells
+                        replaced, 104 hold buffers, 469 cells resized, router
+                        stopped once with DRT-1231 and ended at 1,237 after the
+                        retry; 1.139% of the instances changed; 0 barred left
+eco-signoff9   b55eac8  its signoff run: SIGNOFF FAIL only on the pending row of   route-cut
+                        the ECO's hold, which now passes at every corner
+eco-signoff9b  eddaac4  signoff run again on the same database with that row       route-cut
+                        removed: SIGNOFF OPEN, 22 checks passed; setup -1.042 ns
+                        at ss, hold met, port-register skew 0.528 ns at ss; router
+                        1,243, DRC 700, LVS 10 shorts
+eco-project9   b55eac8  make eco-checks in the build: barred cells, frozen macros  route-cut
+                        and scan order, hold buffers (0.74%) and idle power
+                        (0.107) PASS; tree (5.519 ns, 1.590 ns) and SRAM pins
+                        (0.584 ns) FAIL
+handoff-p9     b55eac8  make handoff in the build: 14 views, check PASS            route-cut
+eco-handoff9   b55eac8  make handoff-eco in the build: 14 views, check PASS        route-cut
 ============== ======== ========================================================== =====================
 
 (g) The tree script of b104128 before commit, sourced on the placed

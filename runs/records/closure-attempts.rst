@@ -2,9 +2,9 @@
 Open misses and the attempts made
 =================================
 
-The fifth pass (release build release-p8 at 0004ee0, sign-off signoff-p8b
-and project-p8) leaves the misses of ``signoff/pending`` open, and the
-kit-update ECO on its database (eco-p8, eco-signoff8b, eco-project8) the
+The sixth pass (release build release-p9 at b55eac8, sign-off signoff-p9
+and project-p9) leaves the misses of ``signoff/pending`` open, and the
+kit-update ECO on its database (eco-p9, eco-signoff9b, eco-project9) the
 same classes and the port-register skew. This record lists, for each class,
 the attempts that the run records state, the best figure of record and the
 cause that the records give. Runs are named as in the run table; the
@@ -32,13 +32,19 @@ The table gives each class of the base with its attempts.
        routability-driven placement, GPL_KEEP_OVERFLOW, halos (fpA to fpH),
        root gates moved (cts-rA, cts-rB; route-pass4); clock nets first
        (grt-cf, cts-rBcf, grt-cfL; route-pass5); detailed route without a
-       cap (drt-full; route-uncapped)
+       cap (drt-full; route-uncapped); macro-crossing nets routed first
+       (grt-xm), Brent-Kung and Sklansky final adders (synth-bk,
+       synth-sk), placement without timing drive (place-td0), a density
+       limit over the knot (place-kb), the basis moved 200 um east or
+       west (fp-r180e, fp-west; route-cut)
      - Overflow 2,773 (cts-rB, not taken); router check 1,142 and 79
        shorts (signoff-p7)
-     - Horizontal demand in the upper sub-band at x = 900 to 1100 um,
+     - Horizontal demand in the upper sub-band at x = 880 to 1,120 um,
        where port 0 of the basis and of bank b1 face each other and the
-       east-west traffic runs, and routing tiles over the macros that have
-       no capacity
+       placer packs the notch descriptors of reg_file, ingress and
+       reconstruction (627 nets across x = 1,000 um for about 500
+       tracks); what does not fit spills over the macros, whose tiles
+       have no capacity
    * - Antenna nets
      - Repair at global route (route-fb, stopped after 60 minutes);
        the flow's repair after the detailed route, on the uncapped route
@@ -63,7 +69,7 @@ The table gives each class of the base with its attempts.
      - Ungated branch rebuilt (cts-p5); repair on the routed database
        forced (eco-p5 to eco-p6); root gates moved; clock nets first
        (grt-cf)
-     - ss -0.198, tt -0.213, ff -0.147 ns (signoff-p8)
+     - ss -0.193, tt -0.208, ff -0.144 ns (signoff-p9)
      - As for setup
    * - Clock-pin slew at tt
      - Trunk repeaters and head moves (zA, zB, zC), leaves split over 200
@@ -81,7 +87,7 @@ The table gives each class of the base with its attempts.
      - Booth netlist and new floorplan (signoff-pass2); fifteen rounds
        against overflow (signoff-pass4); clock nets first (signoff-p8);
        detailed route without a cap (drt-full)
-     - LVS 10 shorts (signoff-p7) and 3,983 contacts (signoff-p8); DRC
+     - LVS 10 shorts (signoff-p7) and 3,759 contacts (signoff-p9); DRC
        829 (signoff-pass4)
      - Wires that the capped detailed route leaves over the macros
    * - Tree insertion and skew
@@ -97,8 +103,9 @@ The table gives each class of the base with its attempts.
    * - SRAM input slew
      - 0.15 ns limit in the flow's run-time views (8d0ea3f; route-pass3);
        a driver at the nearest free point outside each macro input
-       (sd1 to sd4; route-uncapped)
-     - 0.502 ns, 112 of 463 pins (project-p8)
+       (sd1 to sd4; route-uncapped); buf_1 and buf_2 drivers upsized
+       to buf_4 after the tree (sram-sz; route-cut)
+     - 0.500 ns, 112 of 463 pins (project-p9)
      - Repeaters of buf_1 up to 59 um from the pins, and no repair on the
        routed database
    * - Record
@@ -110,8 +117,10 @@ Kit-update ECO
 ==============
 
 The ECO inherits the base's routing, antenna, DRC, LVS, tree and SRAM
-classes, since it routes only the nets that it touches. Its own attempts
-are these.
+classes, since it routes only the nets that it touches. Its hold, missed
+at tt and ff on the fifth pass, is met at every corner since the ECO
+reads the project's SDC after its extraction (eco-sdc8, eco-signoff9b;
+record route-cut). Its own open classes and attempts are these.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +138,7 @@ are these.
      - The base's own violations over the basis and bank b1
    * - Antenna nets
      - ECO antenna repair left in (eco-p6k, stopped with DPL-0036)
-     - 887 nets (eco-signoff8b)
+     - 866 nets (eco-signoff9b)
      - As in the base
    * - Setup at ss
      - eco-p6k, eco-p7 and eco-p8 (route-pass4, route-pass5); port hold
@@ -137,13 +146,10 @@ are these.
      - -0.767 ns (eco-signoff8b)
      - The base's fit-engine paths; hold buffers at the input ports that
        legalization puts far from their loads
-   * - Hold
-     - eco-p6k, eco-p8; port hold margin (eco-m8)
-     - Met at every corner (eco-signoff6); eco-signoff8b -0.022 ns at tt
-     - The written reference pin of the port budgets arrives later than
-       the mean that sign-off takes at each corner (eco-margin8); chosen
-       again on the ECO database it lies within 2 ps (eco-ref8)
    * - Port-register skew
-     - Inherited from the base (cts-p5, grt-cf)
-     - 0.521 ns (eco-signoff8b)
-     - Not traced
+     - Inherited from the base (cts-p5, grt-cf); port budgets counted from
+       the ECO's own mean arrival (eco-sdc8, eco-p9; route-cut)
+     - 0.4997 ns, met (eco-sdc8); 0.528 ns on the sixth pass
+       (eco-signoff9b)
+     - The derived kit's wire capacitance lengthens the tree's branches
+       unevenly; the base's own skew is 0.407 ns (signoff-p9)
