@@ -79,23 +79,24 @@ Clock        Edge  Period func  Period shift  Tree
 
 The project's clock-tree report gives the figures below for ``core_clk`` at
 ss with 5% derates and a clkbuf_8 driving the port, on the final databases
-of the fifth pass and of its kit-update ECO (runs project-p8 and
-eco-project8, extracted parasitics) and after the tree step of the pass
-(run tree-p8, placement parasitics).
+of the sixth pass and of its kit-update ECO (runs project-p9 and
+eco-project9, extracted parasitics) and after the tree step, which the
+sixth pass repeats from the fifth (run tree-p8, placement parasitics).
 
 ========================================== ============= =============== ========== ==========
-Quantity                                   project-p8    eco-project8    tree-p8    Limit
+Quantity                                   project-p9    eco-project9    tree-p8    Limit
 ========================================== ============= =============== ========== ==========
 Sinks                                      7,160         7,160           7,160
-Latest arrival, insertion delay            5.251 ns      5.508 ns        4.003 ns   3.5 ns
-Skew                                       1.405 ns      1.598 ns        0.575 ns   0.6 ns
+Latest arrival, insertion delay            5.254 ns      5.519 ns        4.003 ns   3.5 ns
+Skew                                       1.412 ns      1.590 ns        0.575 ns   0.6 ns
 ========================================== ============= =============== ========== ==========
 
 The clock nets are routed before the other nets, so the trunk and heads
 keep off the macros; the route still adds 1.25 ns to the latest arrival,
 a basis port-1 read register. The sign-off run measures the port-register
-skew at 0.392 ns at ss, 0.226 ns at tt and 0.137 ns at ff on the base (run
-signoff-p8b), within the 0.5 ns limit.
+skew at 0.407 ns at ss, 0.235 ns at tt and 0.141 ns at ff on the base (run
+signoff-p9), within the 0.5 ns limit, and at 0.528 ns at ss on the ECO
+(run eco-signoff9b), over it.
 
 The timing models of a database carry the latency that the top sees at each
 clock port, without a driving cell. The clock-tree arcs of the models of run
@@ -229,13 +230,14 @@ The views have these limits:
 9 Verification of the views
 ---------------------------
 
-The hand-off has run on the final databases of the fifth pass and of its
-kit-update ECO inside the build that the README reports (runs handoff-p8
-and eco-handoff8, neither signed off): ``make handoff`` and ``make
+The hand-off has run on the final databases of the sixth pass and of its
+kit-update ECO inside the build that the README reports (runs handoff-p9
+and eco-handoff9, neither signed off): ``make handoff`` and ``make
 handoff-eco`` wrote all 14 views of each, every timing model in a session
 of its own for its corner, and the hand-off check passed on both. Their
-clock arcs were written but not read out. The same ran on the fourth pass
-(runs handoff-p6 and eco-handoff6). Earlier it ran on the final database of run
+clock arcs were written but not read out. The same ran on the fourth and
+fifth passes (runs handoff-p6, eco-handoff6, handoff-p8 and
+eco-handoff8). Earlier it ran on the final database of run
 signoff-pass2 (routed,
 with the detailed route capped at five rounds, so its views carry that
 layout's timing misses): ``make handoff`` wrote all 14 views in 6 minutes

@@ -438,22 +438,49 @@ eco-handoff8).
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the register nearest the mean clock arrival.
-The SDC that the flow writes, which the ECO reads, keeps the register that
-the base's final session chose with the slow and fast corners loaded. On
-the ECO database that register arrives 0.191, 0.106 and 0.068 ns after the
-mean at ss, tt and ff (run eco-margin8), while sign-off, one corner at a
-time, takes the register nearest each corner's own mean. Sign-off therefore
-launches the input ports earlier than the ECO's repair sees, which is the
-22 ps hold miss at tt from scan_in[5]. Lowering the ports' minimum input
-delay by the largest lead for the repair (run eco-m8) put hold buffers on
-the tone inputs, one of which drove 838 fF after the ECO's route, and setup
-at ss fell to -7.038 ns; that margin was not kept. Chosen again on the ECO
-database, with its extraction and the three corners loaded, the reference
-lies within 2 ps of the mean at every corner (run eco-ref8), so reading the
-project's SDC after the extraction would let the repair see the ports as
-sign-off does; the ECO does not do that yet.
+The SDC that the flow writes keeps the register that the base's final
+session chose with the slow and fast corners loaded. On the ECO database
+of the fifth pass that register arrived 0.191, 0.106 and 0.068 ns after
+the mean at ss, tt and ff (run eco-margin8), while sign-off, one corner at
+a time, takes the register nearest each corner's own mean. Sign-off
+therefore launched the input ports earlier than the ECO's repair saw,
+which was the 22 ps hold miss at tt from scan_in[5]. Lowering the ports'
+minimum input delay by the largest lead for the repair (run eco-m8) put
+hold buffers on the tone inputs, one of which drove 838 fF after the
+ECO's route, and setup at ss fell to -7.038 ns; that margin was not kept.
 
-6.10 Not run
+The ECO now reads the project's SDC again once its extraction is read,
+with the test controls free as in the flow, so that the budgets count
+from the mean of its own database at every corner (commit b55eac8). The
+reference is then u_reconstruction.g_part[2].leak[14] for the core clock
+and u_bus_bridge.request_wdata[1] for the AHB clock. Only the reference
+pin of each budget changes, and every port keeps its clock. On the
+database of the fifth pass (run eco-sdc8, 4 threads) sign-off then gave
+hold of +0.196, +0.063 and +0.040 ns at ss, tt and ff, and the
+port-register skew at ss fell from 0.521 to 0.4997 ns.
+
+6.10 On the routed base of the sixth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the build of commit b55eac8 by ``make signoff`` (record
+route-cut), with the command-line settings of 6.7, the ECO ran on the
+final database of the sixth pass (run eco-p9). It replaced the 357
+``dlygate4sd3_1`` by ``dlymetal6s6s_1``, inserted 104 hold buffers and 4
+buffers to split loads, resized 469 cells and routed the 1,545 touched
+nets again; the router stopped once with DRT-1231 on ``_103597_/B`` and
+ended at 1,237 violations after eleven rounds of the retry, in 73 minutes
+at 6 threads. Its own timing on the derived views went from -1.892 ns of
+setup and -0.313, -0.282 and -0.188 ns of hold at ss, tt and ff before
+the ECO to -1.035 ns and +0.167, +0.046 and +0.038 ns after it. 935 of the
+base's 82,057 instances (1.139%) were added or resized, none removed or
+moved. The sign-off (run eco-signoff9b) gives setup at ss of -1.042 ns,
+hold met at every corner (+0.174, +0.048 and +0.037 ns), and
+port-register skew of 0.528 ns at ss against 0.407 ns on the base, since
+the derived wire capacitance lengthens the tree's branches unevenly. The
+project's scripts (run eco-project9) find no barred cell, the macros and
+scan order held, and hold buffers at 0.74% of cell area.
+
+6.11 Not run
 ~~~~~~~~~~~~
 
 The ECO has not run on a base whose detailed route ran to its end, nor with
