@@ -479,6 +479,8 @@ eco-project9   b55eac8  make eco-checks in the build: barred cells, frozen macro
                         (0.584 ns) FAIL
 handoff-p9     b55eac8  make handoff in the build: 14 views, check PASS            route-cut
 eco-handoff9   b55eac8  make handoff-eco in the build: 14 views, check PASS        route-cut
+ci-c6675d8     c6675d8  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
+                        failed in 12 minutes
 ============== ======== ========================================================== =====================
 
 (g) The tree script of b104128 before commit, sourced on the placed
