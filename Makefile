@@ -69,8 +69,12 @@ scan-shift: flow-place
 # the project's own scripts on it, then does the same for the kit-update ECO
 # on the base database, and writes the hand-off views of both. The stages
 # after placement start from the previous stage's results, so a clean build
-# runs them in this order. The checks run whatever the verdicts before them,
-# and the target fails if any of them fails.
+# runs them in this order. The base's checks and hand-off views read only
+# the base's results, so they run beside the ECO, on CHECK_CORES threads,
+# with their output in build/signoff-base.log, which is printed once both
+# have ended. The checks run whatever the verdicts before them, and the
+# target fails if any of them fails.
+CHECK_CORES ?= 4
 signoff:
 	$(MAKE) --no-print-directory flow-place FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-cts FLOW_CORES=$(CORES)
@@ -79,14 +83,20 @@ signoff:
 	$(MAKE) --no-print-directory flow-final FLOW_CORES=$(CORES)
 	$(MAKE) --no-print-directory flow-gds FLOW_CORES=$(CORES)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(MAKE) --no-print-directory kit-update || exit 1; \
-	$(MAKE) --no-print-directory eco-flow ECO_THREADS=$(CORES) || exit 1; \
-	$(MAKE) --no-print-directory eco-final FLOW_CORES=$(CORES) || exit 1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_THREADS=$(CORES) || status=1; \
-	$(MAKE) --no-print-directory handoff-eco HANDOFF_THREADS=$(CORES) || status=1; \
+	( base=0; \
+	  $(MAKE) --no-print-directory signoff-checks CORES=$(CHECK_CORES) || base=1; \
+	  $(MAKE) --no-print-directory handoff HANDOFF_THREADS=$(CHECK_CORES) || base=1; \
+	  exit $$base ) > build/signoff-base.log 2>&1 & base_job=$$!; \
+	{ $(MAKE) --no-print-directory kit-update && \
+	  $(MAKE) --no-print-directory eco-flow ECO_THREADS=$(CORES) && \
+	  $(MAKE) --no-print-directory eco-final FLOW_CORES=$(CORES) && \
+	  ( eco=0; \
+	    $(MAKE) --no-print-directory eco-signoff || eco=1; \
+	    $(MAKE) --no-print-directory eco-checks || eco=1; \
+	    $(MAKE) --no-print-directory handoff-eco HANDOFF_THREADS=$(CORES) || eco=1; \
+	    exit $$eco ); } || status=1; \
+	wait $$base_job || status=1; \
+	cat build/signoff-base.log; \
 	exit $$status
 
 # The checks of the full sign-off on the results as they stand

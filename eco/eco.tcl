@@ -272,12 +272,14 @@ if {$routed} {
     eco_time "global route"
     source $::env(FLUTING_FLOW)/eco_route.tcl
     fluting_eco_route $reports/eco_drc.rpt $::env(ECO_ROUTE_ROUNDS)
-    # Antenna repair puts diodes beside the pins, and on a full layout the
-    # placer could not legalize 11 of them (DPL-0036, first try of run
-    # eco-p6k), which stops the session. ECO_REPAIR_ANTENNAS=0 leaves the
-    # repair out, as the base's route of the fourth pass did.
+    # Antenna repair as after the base's route (flow/antenna_repair.tcl),
+    # which leaves out the diodes that land outside the core: the flow's
+    # own repair could not legalize 11 of them and stopped the session
+    # (DPL-0036, first try of run eco-p6k). ECO_REPAIR_ANTENNAS=0 leaves
+    # the repair out.
     if {![info exists ::env(ECO_REPAIR_ANTENNAS)] || $::env(ECO_REPAIR_ANTENNAS)} {
-        if {[repair_antennas]} {
+        source $::env(FLUTING_FLOW)/antenna_repair.tcl
+        if {[fluting_repair_antennas]} {
             fluting_eco_route $reports/eco_drc.rpt $::env(ECO_ROUTE_ROUNDS)
         }
     } else {

@@ -130,13 +130,14 @@ export MIN_CLK_ROUTING_LAYER = met1
 # 4,249 (runs grt-p5cts, grt-g15, grt-g30 and grt-g60, record route-pass4).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -verbose -allow_congestion
 
-# Repair at this step buffered 472 long nets and put 12 of the buffers over
-# macros, where detailed placement could not legalize them (DPL-0036, run
-# route-fb). Timing is repaired after the tree, with 0.84 ns of setup slack
-# left at the slow corner, and judged again by the sign-off on the routed
-# design. The incremental routes that remain take -allow_congestion in
-# flow/global_route.tcl.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing, on global-route parasitics: slew,
+# capacitance, setup and hold are repaired before the detailed route, since
+# the repair on the routed database is skipped over 1,000 router markers.
+# Its buffers on routes over the macros or along the die's margin are moved
+# off them before each legalization (flow/off_macros.tcl); without that the
+# detailed placer stopped the step (DPL-0036, runs route-fb and grt-rep1).
+# The incremental routes take -allow_congestion in flow/global_route.tcl.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # The detailed router runs to its own end. The first pass stopped it after
 # three rounds on a global route that overflowed by 45,296, with 237,001

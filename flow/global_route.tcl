@@ -106,3 +106,6 @@ if {[info commands ::fluting_global_route] eq ""} {
         return [uplevel 1 [list ::fluting_global_route {*}$args]]
     }
 }
+
+# Repair buffers over the macros move off them before legalization
+source $::env(FLUTING_FLOW)/off_macros.tcl
