@@ -120,6 +120,14 @@ cts-p9         b55eac8  cts     6      58,639  530,245   +0.048  0.00       +0.0
 grt-p9         b55eac8  groute  6      58,639  530,245   -1.205  -39.167    -0.089   3,559             route-cut
 drt-p9         b55eac8  route   6      58,639  530,245                                         1,379   route-cut
 final-p9       b55eac8  final   6      58,639  530,245   -0.924  -11.20     -0.039             1,379   route-cut
+fp-fA          (l)      place   6      58,639  530,245                                                 route-rep
+fp-fB          (l)      place   6      58,639  530,245                                                 route-rep
+fp-fC          (l)      place   6      58,639  530,245                                                 route-rep
+place-sA       (l)      groute  6      58,639  530,245   -1.679  -51.389    +0.009   16,674            route-rep
+place-sB       (l)      groute  6      58,639  530,245   -1.440  -59.364    -0.035   15,136            route-rep
+place-sD       (l)      groute  6      58,639  530,245                               24,534            route-rep
+grt-rep1       (l)      groute  6      58,639  530,245                                                 route-rep
+grt-rep        (l)      groute  6      58,639  530,245   -0.163  -0.428     +0.033   3,674             route-rep
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -229,6 +237,13 @@ steps of ``make signoff`` from a clean checkout of b55eac8 with
 route repeat cts-p8 and grt-p8 to the last digit, and its detailed route
 differs from drt-p8 from the first round on (50,068 against 50,056
 violations).
+
+(l) Trials on copies of the flow at 2ddeb12 with scripts that were not
+committed in that form, at 4 threads, from the synthesis (fp-fA to
+place-sD) or the tree step (grt-rep1, grt-rep) of release-p9. fp-fA to
+fp-fC stopped at the start of global placement (GPL-0301), place-sD was
+stopped after its first full global route, and grt-rep1 stopped in the
+repair's legalization (DPL-0036). Hold is that of the fast corner.
 
 The function runs are these.
 

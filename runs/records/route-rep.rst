@@ -1,0 +1,149 @@
+====================================================
+Notch descriptors held apart, repair at global route
+====================================================
+
+These trials ran on copies of the flow at 2ddeb12, at 4 threads each, from
+the synthesis or the tree step of release-p9 (b55eac8). The first two
+groups ask whether the knot of notch descriptors that sets the upper
+sub-band's overflow (record route-cut) can be pulled apart by placement
+guides; the third whether the flow's repair after global routing can run
+now that its buffers are kept off the macros. Only the third was taken into
+the committed flow (d26794e).
+
+What the knot holds
+===================
+
+A count of the flip-flops of grt-p9's tree-step database by region puts
+1,838 of them in the upper sub-band between x = 784 and 1,467 um (the span
+of the basis), where cells fill 62% of the area against 58 to 59% in the
+rest of the sub-band and 49 to 53% in the lower one. The largest sets there
+are the notch fields of ``reg_file`` (``g_notch``, 162), the snapshot in
+``ingress`` (``snap_notch``, 162) and the descriptors of
+``reconstruction`` (``head_start``, ``tail_start``, ``head_base``,
+``tail_base``, ``head_span``, ``tail_span``: 312). The three form one chain,
+``g_notch`` to ``snap_notch`` to ``tail_*`` to ``head_*``, 162 bits wide at
+each step, and ``snap_notch`` also feeds the window logic of ``ingress``
+(west) and the slot enables of ``fit_engine``.
+
+Placement regions
+=================
+
+Runs fp-fA, fp-fB and fp-fC created regions at the floorplan
+(``odb::dbRegion_create``, an inclusive box and a group of the named
+flip-flops): fp-fA the flip-flops of ``reconstruction`` in the upper
+sub-band east of the basis (x = 1,467 to 2,240 um), fp-fB that and those
+of ``reg_file`` at x = 1,100 to 1,560 um, fp-fC that, ``g_notch`` at
+x = 1,250 to 1,560 um and ``snap_notch`` at x = 600 to 950 um. The global
+placer stopped all three at its start::
+
+    [INFO GPL-0014] Region name: recon.
+    [INFO GPL-0015] Region area:                194023.000 um^2
+    [INFO GPL-0017] Fixed instances area:       187757.574 um^2
+    [INFO GPL-0018] Movable instances area:      30124.799 um^2
+    [INFO GPL-0019] Utilization:                   480.810 %
+    [ERROR GPL-0301] Utilization 480.810 % exceeds 100%.
+
+The fixed area that it counts in the region stayed at 187,757.574 um2 with
+the box moved clear of the erasure map, aligned to the rows and sites, and
+with the region exclusive; the taps inside the box take 3,133 um2 and its
+rows 183,874 um2. The cause was not found, and regions were not used.
+
+Seeds through global placement
+==============================
+
+Runs place-sA, place-sB and place-sD placed the named flip-flops evenly
+over a box in name order, held them FIRM through global placement (a
+``PRE_GLOBAL_PLACE_TCL`` hook) and set them PLACED again after it, so that
+resizing, legalization and the tree step moved them as any other cell.
+Each run then went through the tree step and the flow's global route:
+
+======== =============================================== ======= ======= ========== =========== ========
+Run      Seeds                                           Tree ss Demand  Overflow   Over macros Setup ss
+======== =============================================== ======= ======= ========== =========== ========
+grt-p9   none (release-p9)                               +0.048  472,363 3,559      2,048       -1.205
+place-sA ``head_*``, ``tail_*`` of reconstruction (368)  +0.035  520,592 16,674     10,817      -1.679
+         at x = 1,480 to 1,740 um, y = 1,030 to 1,265 um
+place-sB as sA, and ``g_notch`` (162) at x = 1,250 to    +0.115  525,419 15,136                 -1.440
+         1,460 um
+place-sD as sA, and ``snap_notch`` (162) at x = 650 to   +0.082  518,920 24,534 (a)
+         900 um
+======== =============================================== ======= ======= ========== =========== ========
+
+(a) After the first full route; the run was stopped in the incremental
+routes that follow.
+
+Held apart, the register sets kept their logic spread between them: the
+routing demand rose by 10 to 11%, and the overflow by four to seven times.
+In place-sA the overflow over logic now lies round the seeds at x = 1,500
+to 1,800 um (785, 517 and 475 in the three worst 150 x 100 um bins), and
+the spill over the basis and the erasure map reached 10,817 (red in the
+picture: over two in a tile):
+
+.. image:: place-seed.png
+
+The placer's own grouping of the knot is the shorter wiring. None of the
+seeds was taken.
+
+Repair after global routing
+===========================
+
+The flow skips its repair after global routing (``SKIP_INCREMENTAL_REPAIR
+= 1``) since route-fb, where the detailed placer could not legalize 12 of
+its buffers, which it had put on routes over the macros. The repair on the
+routed database is skipped over 1,000 router markers, so that setup, hold,
+slew and capacitance went unrepaired after the tree step on every pass.
+Runs grt-rep1 and grt-rep ran the flow's global-route step on release-p9's
+tree with the repair on and a procedure that, ahead of each detailed
+placement of the step, moves each movable cell whose centre lies over a
+macro to just beyond the macro's nearest edge that lies in the core. In
+grt-rep1 it moved 53 cells, and the placer still stopped on three::
+
+    [INFO RSZ-0034] Found 603 slew violations.
+    [INFO RSZ-0036] Found 51 capacitance violations.
+    [INFO RSZ-0038] Inserted 476 buffers in 647 nets.
+    Off macros: 53 cells moved
+    [INFO DPL-0035]  wire20534
+    [INFO DPL-0035]  wire20533
+    [INFO DPL-0035]  wire20238
+    [ERROR DPL-0036] Detailed placement failed.
+
+They lay on routes along the die's margin, outside the core. grt-rep
+brought cells outside the core into it first (8 cells, 61 then moved off
+macros), and the step ran to its end:
+
+========================= ================ ================
+Figure                    grt-p9           grt-rep
+========================= ================ ================
+Setup at ss, WNS          -1.205 ns        -0.163 ns
+Setup at ss, TNS          -39.17 ns        -0.43 ns
+Hold at ss                +0.083 ns        +0.314 ns
+Hold at ff                -0.089 ns        +0.033 ns
+Overflow (over macros)    3,559 (2,048)    3,674 (2,211)
+Antenna nets at GR        944              878
+Cells                     66,363 (a)       66,824
+Step time                 6 min 48 s (b)   21 min 52 s
+========================= ================ ================
+
+(a) Before the repair, in grt-rep's log. (b) At 6 threads, against 4.
+
+The setup repair stopped at -0.250 ns on one fit-engine solve multiplier
+(RSZ-0062) and the endpoint ended at -0.163 ns after the hold repair and
+legalization; the hold repair, at the flow's 0.1 ns margin, left no
+endpoint under zero. The overflow over logic lies where it lay (311, 287
+and 235 in the three worst bins at x = 900 to 1,050 um of the upper
+sub-band, against 309, 281 and 252), and over the macros it rose by 163:
+
+.. image:: grt-rep.png
+
+SRAM input slew at global-route parasitics did not improve: 1.645 ns at
+``u_tone_map.u_macro/din0[1]``, 137 of 463 pins over 0.15 ns (grt-rep),
+against 1.140 ns at ``u_erasure_map.u_macro/din0[4]`` and 133 pins on
+grt-p9's database by the same script. The worst pin is driven by a buf_1
+that the repair put in on the long wire to it (``wire20371``, 34 um away,
+70 fF), so the repair's wire buffers do not hold these pins to the 0.15 ns
+of the flow's views.
+
+Commit d26794e takes the repair into the flow, with the move as
+``flow/off_macros.tcl`` (the trial's procedure written again; the committed
+form was run on one tree-step database with a cell moved over the basis and
+one above the die, and moved both). The seventh pass builds with it.
