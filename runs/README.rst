@@ -128,6 +128,7 @@ place-sB       (l)      groute  6      58,639  530,245   -1.440  -59.364    -0.0
 place-sD       (l)      groute  6      58,639  530,245                               24,534            route-rep
 grt-rep1       (l)      groute  6      58,639  530,245                                                 route-rep
 grt-rep        (l)      groute  6      58,639  530,245   -0.163  -0.428     +0.033   3,674             route-rep
+tree-tr2       (l)      groute  6      58,639  530,245   -0.318  -1.198     +0.061   3,826             route-rep
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -238,9 +239,10 @@ route repeat cts-p8 and grt-p8 to the last digit, and its detailed route
 differs from drt-p8 from the first round on (50,068 against 50,056
 violations).
 
-(l) Trials on copies of the flow at 2ddeb12 with scripts that were not
-committed in that form, at 4 threads, from the synthesis (fp-fA to
-place-sD) or the tree step (grt-rep1, grt-rep) of release-p9. fp-fA to
+(l) Trials on copies of the flow at 2ddeb12 (tree-tr2: d26794e) with
+scripts that were not committed in that form, at 4 threads, from the
+synthesis (fp-fA to place-sD), the placement (tree-tr2) or the tree step
+(grt-rep1, grt-rep) of release-p9. fp-fA to
 fp-fC stopped at the start of global placement (GPL-0301), place-sD was
 stopped after its first full global route, and grt-rep1 stopped in the
 repair's legalization (DPL-0036). Hold is that of the fast corner.

@@ -147,3 +147,44 @@ Commit d26794e takes the repair into the flow, with the move as
 ``flow/off_macros.tcl`` (the trial's procedure written again; the committed
 form was run on one tree-step database with a cell moved over the basis and
 one above the die, and moved both). The seventh pass builds with it.
+
+Trunk repeaters at global-route parasitics
+==========================================
+
+The tree's latest sinks on grt-rep are the ingress's tone input registers
+(``u_ingress.in_tones_reg[34]`` at 5.370 ns, by
+``scripts/report_clock_tree.tcl`` at global-route parasitics), which are
+also the latest port registers of the kit-update ECO on the sixth pass
+(0.528 ns after the mean, run eco-signoff9b). On the final database of
+release-p9 their clock runs from the trunk buffer beside the pin
+(``clock_trunk19113``, a clkbuf_16 at x = 14 um) over the whole trunk to
+the root gates at x = 1,101 to 1,147 um, a net of 0.388 pF at the slow
+corner's extraction with a 1.317 ns slew at the gates (1.352 ns on the
+ECO), then through the ungated branch's head at x = 1,043 um to a middle
+buffer in the lower sub-band at x = 380 um and back to the ingress's
+input-data gate at x = 33 um, 0.498 ns of slew at that gate (0.599 ns on
+the ECO).
+
+The tree script's option of trunk repeaters was off since route-fb, where
+it made the insertion worse at placement parasitics. Run tree-tr2 set two
+repeaters on a copy of d26794e's flow and ran the tree step and the global
+route with the repair from release-p9's placement:
+
+====================== =============== ===============
+Figure                 grt-rep         tree-tr2
+====================== =============== ===============
+Insertion, ss, GR      5.370 ns        5.106 ns
+Skew, ss, GR           1.666 ns        1.259 ns
+Latest sink            ingress tone    basis port-1
+                       inputs          read registers
+Overflow               3,674           3,826
+Setup at ss, GR        -0.163 ns       -0.318 ns
+Hold at ff, GR         +0.033 ns       +0.061 ns
+====================== =============== ===============
+
+The repeaters took 0.26 ns off the insertion and 0.41 ns off the skew at
+global-route parasitics, but left the insertion 1.6 ns over its limit,
+cost 152 of overflow and 0.155 ns of setup at ss, and the tree step's own
+slack did not move (+0.048 ns). It was not taken; a repeated trunk with
+the tree's heads rebuilt round it would need the design review that a
+change of clock structure takes.
