@@ -183,7 +183,9 @@ if {$left > 0} {
 global_connect
 eco_time "barred cells replaced"
 
-if {!$routed} {
+if {$routed} {
+    eco_parasitics_again
+} else {
     eco_parasitics
 }
 puts "After the replacement, derived views:"

@@ -64,3 +64,21 @@ proc eco_parasitics {} {
     }
     file delete $copy
 }
+
+# After cells are replaced, the annotation read before holds the nets with
+# the pins that they had. On the seventh pass's base, with the base's
+# antenna diodes in place, slack at ss then read -12.808 ns at a diode pin
+# that no path reaches, and repair_timing stopped on it with signal 11 in
+# sta::PathExpanded; read again, the same SPEF gave -0.420 ns (run eco-dbg10).
+# The SPEF is therefore read again for each corner once the netlist has
+# changed. Pins of the removed cells are reported as not connected (STA-1651).
+proc eco_parasitics_again {} {
+    global routed corners
+    if {!$routed} {
+        estimate_parasitics -placement
+        return
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $::env(ECO_RESULTS)/$corner.spef
+    }
+}
