@@ -8,7 +8,8 @@
 # bank b0's read-port clock, whose pin lies on the core's top edge, are put
 # above the die and never legalize (runs ant-p8 and eco-p6k). Here the
 # diodes that land outside the core are left out and the rest legalized.
-# The caller routes again where diodes were placed.
+# The nets that get diodes lose their wires and are routed globally again;
+# the caller then runs the detailed router.
 
 # Diodes placed, after those outside the core are left out
 proc fluting_repair_antennas {} {
@@ -38,12 +39,35 @@ proc fluting_repair_antennas {} {
         detailed_placement
     }
 
+    # The router keeps a net that has its wires, so a diode on it stays
+    # unconnected: on the seventh pass the 1,622 diodes of 798 nets were
+    # left open (run signoff-p10). Each net with a new diode loses its wires
+    # and gets a global route again, so that the next detailed route
+    # reaches the diode.
     set added 0
+    set nets [dict create]
     foreach inst [$block getInsts] {
-        if {![dict exists $existing [$inst getName]]} {
-            incr added
+        if {[dict exists $existing [$inst getName]]} {
+            continue
+        }
+        incr added
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
         }
     }
-    puts "Antenna repair: $added diodes placed"
+    if {$added} {
+        global_route -start_incremental
+        foreach net [dict values $nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental -allow_congestion
+    }
+    puts "Antenna repair: $added diodes placed on [dict size $nets] nets, routed again"
     return $added
 }
