@@ -223,10 +223,58 @@ foreach inst [$block getInsts] {
 }
 source $::env(FLUTING_FLOW)/padding.tcl
 detailed_placement -report_file_name $reports/eco_placement.json
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+# On the seventh pass's base the placer left 12 of the cells that timing
+# repair had resized overlapping locked neighbours, and a conb_1 of the base
+# with an antenna diode against it broke its padding (run eco-p10a). The
+# cells that the check names, on either side, locked or firm, are unlocked
+# and the placer runs again, up to three times, with the conb_1 cells within
+# 5 um of a named cell, since a padding miss names one cell of the pair.
+for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {check_placement -verbose} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$round > 3} {
+        error "eco: placement still illegal after $round legalizations: $message"
+    }
+    set named [dict create]
+    foreach line [split $log "\n"] {
+        foreach word [regexp -all -inline {\S+} $line] {
+            set inst [$block findInst [string map {"\\" ""} $word]]
+            if {$inst ne "NULL" && [$inst getPlacementStatus] in {LOCKED FIRM}} {
+                dict set named $word $inst
+            }
+        }
+    }
+    # A padding miss names one cell of the pair: conb_1 cells nearby move too
+    set reach [expr {round(5 * [$block getDbUnitsPerMicron])}]
+    foreach inst [dict values $named] {
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] getName] ne "sky130_fd_sc_hd__conb_1" || [$other getPlacementStatus] ni {LOCKED FIRM}} {
+                continue
+            }
+            set b [$other getBBox]
+            if {[$b xMax] >= [$box xMin] - $reach && [$b xMin] <= [$box xMax] + $reach &&
+                [$b yMax] >= [$box yMin] - $reach && [$b yMin] <= [$box yMax] + $reach} {
+                dict set named [$other getName] $other
+            }
+        }
+    }
+    foreach inst [dict values $named] {
+        $inst setPlacementStatus PLACED
+    }
+    puts "Legalization $round left the placement illegal; [dict size $named] fixed cells named by the check, or conb_1 beside them, unlocked"
+    detailed_placement
 }
-check_placement -verbose
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 eco_time "legalized"
 
 # ------------------------------------------------------------------------------
