@@ -129,6 +129,10 @@ place-sD       (l)      groute  6      58,639  530,245                          
 grt-rep1       (l)      groute  6      58,639  530,245                                                 route-rep
 grt-rep        (l)      groute  6      58,639  530,245   -0.163  -0.428     +0.033   3,674             route-rep
 tree-tr2       (l)      groute  6      58,639  530,245   -0.318  -1.198     +0.061   3,826             route-rep
+cts-p10        d26794e  cts     6      58,639  530,245   +0.048  0.00       +0.099                     route-rep
+grt-p10        d26794e  groute  6      58,639  530,245   -0.163  -0.428     +0.033   3,674             route-rep
+drt-p10        d26794e  route   6      58,639  530,245                                         2,772   route-rep
+final-p10      d26794e  final   6      58,639  530,245   +0.032  0.00       -0.023             2,772   route-rep
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -246,6 +250,12 @@ synthesis (fp-fA to place-sD), the placement (tree-tr2) or the tree step
 fp-fC stopped at the start of global placement (GPL-0301), place-sD was
 stopped after its first full global route, and grt-rep1 stopped in the
 repair's legalization (DPL-0036). Hold is that of the fast corner.
+
+cts-p10 to final-p10 are steps of ``make signoff`` from a clean checkout
+of d26794e with ``CORES=11 CHECK_CORES=4`` and the router capped at ten
+rounds (release-p10). The tree step and the global route repeat cts-p9 and
+grt-rep to the last digit; drt-p10 gives the router's count after the
+antenna repair and its ten further rounds (1,565 after the first ten).
 
 The function runs are these.
 
@@ -498,6 +508,34 @@ handoff-p9     b55eac8  make handoff in the build: 14 views, check PASS         
 eco-handoff9   b55eac8  make handoff-eco in the build: 14 views, check PASS        route-cut
 ci-c6675d8     c6675d8  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
                         failed in 12 minutes
+ci-2ca516b     2ca516b  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
+                        failed in 14 minutes
+release-p10    d26794e  make signoff CORES=11 CHECK_CORES=4 from a clean checkout, route-rep
+                        the router capped at ten rounds and the antenna repairs
+                        on: cts-p10 to signoff-p10, the base checks and hand-off
+                        in 111 minutes; its ECO stopped (eco-p10s); exit status 2;
+                        the build that the README reports
+signoff-p10    d26794e  its signoff run: SIGNOFF FAIL, 20 checks passed, on the    route-rep
+                        800 open nets (routing, LVS, parasitics) and the port-
+                        register skew, which had no pending rows; setup -0.065 ns
+                        at ss, hold -0.020 ns at tt; router 1,227, DRC 887, LVS 5
+                        shorts
+project-p10    d26794e  project scripts in the build: floorplan, scan shift, four- route-rep
+                        state, hold buffers (1.11%) and idle power (0.109) PASS;
+                        tree (5.414 ns, 1.733 ns) and SRAM pins (0.394 ns) FAIL
+handoff-p10    d26794e  make handoff in the build: 14 views, check PASS            route-rep
+eco-p10s       d26794e  the ECO of that build: slack at ss read -12.808 ns after   route-rep
+                        the barred cells were replaced, and repair_timing stopped
+                        with signal 11 in sta::PathExpanded
+eco-dbg10      d26794e  its eco.tcl to the replacement with reports added, in a    route-rep
+                        session of its own at 8 threads: no path reaches the diode
+                        pin; the same SPEF read again gave -0.420 ns at ss
+ant-p10        c919b4b  flow/antenna_repair.tcl in a session of its own on the     route-rep
+                        unrepaired route of drt-p10: 1,622 diodes on 800 nets,
+                        none of the nets left with wires
+eco-p10a       c919b4b  make eco-flow on release-p10: check_placement stopped the  route-rep
+                        ECO with DPL-0033 on 12 overlaps and 13 padding misses
+                        after its legalization
 ============== ======== ========================================================== =====================
 
 (g) The tree script of b104128 before commit, sourced on the placed

@@ -2,10 +2,11 @@
 Open misses and the attempts made
 =================================
 
-The sixth pass (release build release-p9 at b55eac8, sign-off signoff-p9
-and project-p9) leaves the misses of ``signoff/pending`` open, and the
-kit-update ECO on its database (eco-p9, eco-signoff9b, eco-project9) the
-same classes and the port-register skew. This record lists, for each class,
+The seventh pass (release build release-p10 at d26794e, sign-off
+signoff-p10 and project-p10) leaves the misses of ``signoff/pending``
+open, and the kit-update ECO on its database the same classes; the ECO's
+figures of record are those of the sixth pass (eco-p9, eco-signoff9b,
+eco-project9) where the seventh pass's ECO has none. This record lists, for each class,
 the attempts that the run records state, the best figure of record and the
 cause that the records give. Runs are named as in the run table; the
 details of each are in the record named beside it.
@@ -36,9 +37,13 @@ The table gives each class of the base with its attempts.
        (grt-xm), Brent-Kung and Sklansky final adders (synth-bk,
        synth-sk), placement without timing drive (place-td0), a density
        limit over the knot (place-kb), the basis moved 200 um east or
-       west (fp-r180e, fp-west; route-cut)
+       west (fp-r180e, fp-west; route-cut); placement regions for the
+       notch descriptors (fp-fA to fp-fC, stopped by GPL-0301) and seeds
+       that held them apart (place-sA, place-sB, place-sD); the repair
+       after global routing (grt-rep, release-p10); trunk repeaters
+       (tree-tr2; route-rep)
      - Overflow 2,773 (cts-rB, not taken); router check 1,142 and 79
-       shorts (signoff-p7)
+       shorts (signoff-p7); 1,227 and 72 on the seventh pass (signoff-p10)
      - Horizontal demand in the upper sub-band at x = 880 to 1,120 um,
        where port 0 of the basis and of bank b1 face each other and the
        placer packs the notch descriptors of reg_file, ingress and
@@ -50,27 +55,46 @@ The table gives each class of the base with its attempts.
        the flow's repair after the detailed route, on the uncapped route
        (drt-full) and alone (ant-p8), stopped with DPL-0036; the repair of
        flow/route_antennas_drt.tcl with the unplaceable diodes left out
-       (ant-p8f; route-uncapped)
-     - 847 nets (signoff-pass2); 229 after the repair and four router
+       (ant-p8f; route-uncapped); that repair inside the build
+       (release-p10), and with the nets that get diodes routed again
+       (c919b4b, in a session of its own; route-rep)
+     - 798 nets (signoff-p10); 229 after the repair and four router
        rounds (ant-p8f)
-     - The repair was skipped with the cap on every pass; the flow's own
-       repair cannot place diodes for bank b0's read-port clock, whose pin
-       lies on the core's edge
+     - The repair was skipped with the cap until the sixth pass; the
+       flow's own repair cannot place diodes for bank b0's read-port
+       clock, whose pin lies on the core's edge; on the seventh pass the
+       repair left the nets' wires in place, and the router never reached
+       its 1,622 diodes
+   * - Open nets and partial parasitics
+     - Nets that get diodes lose their wires and are routed globally again
+       (c919b4b; route-rep), not yet run in a full build
+     - 800 open nets, 800 nets with partial parasitics (signoff-p10)
+     - The antenna diodes of the seventh pass, left unconnected
+   * - Port-register skew
+     - Port budgets from the mean clock arrival (b55eac8); trunk repeaters
+       (tree-tr2; route-rep)
+     - 0.407 ns at ss (signoff-p9); 1.323 ns on the seventh pass
+       (signoff-p10)
+     - The ingress's tone input registers are clocked through
+       ``clock_free_head_0_net``, one of 25 clock nets with an unconnected
+       diode and partial parasitics on the seventh pass
    * - Setup at ss, func
      - Registered factors and adders of their own (place-n6b, place-n6c);
        rounds against overflow (i0 to i10, cugr; route-grt); repair on the
        routed database forced past its limit (eco-p5 to eco-p5c, eco-p6);
-       root gates moved (cts-rA, cts-rB); clock nets first (grt-cf)
-     - -1.161 ns (signoff-pass3)
+       root gates moved (cts-rA, cts-rB); clock nets first (grt-cf); repair
+       after global routing (grt-rep, release-p10; route-rep)
+     - -0.065 ns on 2 endpoints (signoff-p10)
      - Clock detours over the macros and nets detoured by the overflow;
        the repair on the routed database is skipped over 1,000 router
        markers, and forced it stopped (DRT-1010, DRT-1231) or diverged
    * - Hold at ss, tt and ff
      - Ungated branch rebuilt (cts-p5); repair on the routed database
        forced (eco-p5 to eco-p6); root gates moved; clock nets first
-       (grt-cf)
-     - ss -0.193, tt -0.208, ff -0.144 ns (signoff-p9)
-     - As for setup
+       (grt-cf); repair after global routing (grt-rep, release-p10)
+     - ss +0.249, tt -0.020, ff +0.049 ns (signoff-p10)
+     - Seven port paths from ``in_sos`` at tt, a corner that the flow's
+       repair does not see
    * - Clock-pin slew at tt
      - Trunk repeaters and head moves (zA, zB, zC), leaves split over 200
        and 300 um (zL2, zL3), middles split (zM6, zM8; route-fb); clock
@@ -79,15 +103,17 @@ The table gives each class of the base with its attempts.
      - Clock nets that the global route sends over the macros
    * - Slew and capacitance
      - Ungated branch rebuilt (cts-p5); slew repair on the routed database
-       (eco-p5 to eco-p5c, eco-p6)
-     - 1,702 slew and 81 capacitance misses at ss (signoff-pass2)
-     - Wire sent over the basis; the repair on the routed database is
-       skipped over 1,000 router markers
+       (eco-p5 to eco-p5c, eco-p6); repair after global routing on
+       global-route parasitics (grt-rep, release-p10; route-rep)
+     - 906 slew and 14 capacitance misses at ss, 18 and 9 at tt, 3 and 2
+       at ff (signoff-p10)
+     - Wire that the detailed route lengthens after the repair; the
+       repair on the routed database is skipped over 1,000 router markers
    * - LVS and DRC
      - Booth netlist and new floorplan (signoff-pass2); fifteen rounds
        against overflow (signoff-pass4); clock nets first (signoff-p8);
        detailed route without a cap (drt-full)
-     - LVS 10 shorts (signoff-p7) and 3,759 contacts (signoff-p9); DRC
+     - LVS 5 shorts (signoff-p10) and 3,759 contacts (signoff-p9); DRC
        829 (signoff-pass4)
      - Wires that the capped detailed route leaves over the macros
    * - Tree insertion and skew
@@ -95,7 +121,8 @@ The table gives each class of the base with its attempts.
        head and leaf variants (s00 to x2; tree-band-97ca208); lower-gate
        variants (cts-t1 to cts-t3; route-pass3); repeaters and head spread
        (cts-q0 to cts-q11, cts-p5; signoff-pass3); root moves (cts-rA,
-       cts-rB); clock nets first (grt-cf, cts-rBcf, grt-cfL)
+       cts-rB); clock nets first (grt-cf, cts-rBcf, grt-cfL); trunk
+       repeaters at global-route parasitics (tree-tr2; route-rep)
      - After the tree step 3.446 / 0.482 ns (tree-m6d); routed 4.839 ns
        (project-p5) and 1.163 ns (signoff-pass1)
      - Insertion missed by design after the tree step (design review row
@@ -104,8 +131,9 @@ The table gives each class of the base with its attempts.
      - 0.15 ns limit in the flow's run-time views (8d0ea3f; route-pass3);
        a driver at the nearest free point outside each macro input
        (sd1 to sd4; route-uncapped); buf_1 and buf_2 drivers upsized
-       to buf_4 after the tree (sram-sz; route-cut)
-     - 0.500 ns, 112 of 463 pins (project-p9)
+       to buf_4 after the tree (sram-sz; route-cut); the repair after
+       global routing (grt-rep; route-rep)
+     - 0.394 ns, 125 of 463 pins (project-p10)
      - Repeaters of buf_1 up to 59 um from the pins, and no repair on the
        routed database
    * - Record

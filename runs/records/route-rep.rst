@@ -146,7 +146,7 @@ of the flow's views.
 Commit d26794e takes the repair into the flow, with the move as
 ``flow/off_macros.tcl`` (the trial's procedure written again; the committed
 form was run on one tree-step database with a cell moved over the basis and
-one above the die, and moved both). The seventh pass builds with it.
+one above the die, and moved both).
 
 Trunk repeaters at global-route parasitics
 ==========================================
@@ -188,3 +188,71 @@ cost 152 of overflow and 0.155 ns of setup at ss, and the tree step's own
 slack did not move (+0.048 ns). It was not taken; a repeated trunk with
 the tree's heads rebuilt round it would need the design review that a
 change of clock structure takes.
+
+Seventh pass
+============
+
+``make signoff CORES=11 CHECK_CORES=4 DETAILED_ROUTE_END_ITERATION=9
+ECO_ROUTE_ROUNDS=10`` from a clean checkout of d26794e built the seventh
+pass (release-p10): the router capped at ten rounds as before, but the
+antenna repairs after the base's route and after the ECO's left on, as the
+committed settings have them. The command ran for 111 minutes and ended
+with exit status 2 when the ECO stopped (below); the base's sign-off,
+project checks and hand-off, which run beside the ECO, completed.
+
+The tree step and the global route repeat cts-p9 and grt-rep to the last
+digit. The detailed router's first ten rounds ended at 1,565 violations
+(drt-p9: 1,379 on the same global route without the repair). The antenna
+repair after it found 798 nets, placed 1,622 diodes (11 outside the core
+left out after DPL-0036, as in ant-p8f) and the router's ten further rounds
+ended at 2,772. The sign-off of the base against the sixth pass:
+
+================================ ======================= =======================
+Figure                           signoff-p9              signoff-p10
+================================ ======================= =======================
+Setup at ss, func                -1.479 ns (80, -32.4)   -0.065 ns (2, -0.088)
+Setup at tt, ff, func            +3.439, +4.197 ns       +3.243, +4.021 ns
+Hold at ss, tt, ff               -0.193, -0.208, -0.144  +0.249, -0.020, +0.049
+Slew misses at ss, tt, ff        1,948, 313, 139         906, 18, 3
+Capacitance misses at ss, tt, ff 102, 46, 12             14, 9, 2
+Router check, rule violations    1,393                   1,227
+Router check, shorts             94                      72
+Open nets                        0                       800
+Antenna nets                     862                     798
+DRC markers                      874                     887
+LVS shorts, macro-edge contacts  20, 3,759               5, 4,103
+Port-register skew at ss         0.407 ns                1.323 ns
+Clock-pin slew at tt             13 pins, 354.0 ps       13 pins, 341.8 ps
+Tree insertion, skew (project)   5.254, 1.412 ns         5.414, 1.733 ns
+SRAM input slew (project)        0.500 ns, 112 pins      0.394 ns, 125 pins
+Hold buffers (project)           0.54%                   1.11% (761 cells)
+Idle ratio (project)             0.107                   0.109
+Power at tt                      78.55 mW                79.15 mW
+================================ ======================= =======================
+
+Setup, hold, slew and capacitance improved as the repair after global
+routing promised: setup at ss misses by 65 ps on two fit-engine endpoints,
+and hold only at tt, by 20 ps on seven port paths from ``in_sos``, a
+corner that the flow's repair does not see. The hold buffers of that
+repair doubled the delay cells (746 ``dlygate4sd3_1``), still within the
+8% limit.
+
+The antenna repair did not work. Sign-off finds the same 798 antenna nets
+that the repair found, and 800 nets open, each in pieces at one of the new
+diodes, for instance::
+
+    fail opens: 800 of 76210 signal nets open: ahb_hwdata[17] (ANTENNA_342/DIODE
+      on li1 at 1531.800 1549.040 um does not reach port ahb_hwdata[17]), ...
+    fail ss_100C_1v60: 800 of 75677 loaded nets have no or partial parasitics
+
+The detailed router keeps a net that has its wires, and the repair leaves
+the nets' wires in place, so no round reached the diodes. 25 of the nets
+are clock nets, among them ``clock_free_head_0_net``, through which the
+ingress's tone input registers are clocked: their arrival at ss is 5.766
+ns against a mean of 4.442 ns, and the port-register skew, 0.407 ns on the
+sixth pass, reads 1.323 ns on these partial parasitics. Commit c919b4b
+takes the wires off every net that gets a diode and routes it globally
+again inside ``flow/antenna_repair.tcl``. Run on the unrepaired route of
+this pass in a session of its own, it placed the same 1,622 diodes on 800
+nets and left none of those nets with wires, ready for the router; no full
+build has run it.
