@@ -480,9 +480,26 @@ the derived wire capacitance lengthens the tree's branches unevenly. The
 project's scripts (run eco-project9) find no barred cell, the macros and
 scan order held, and hold buffers at 0.74% of cell area.
 
-6.11 Not run
+6.11 On the routed base of the seventh pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final database of the seventh pass (release-p10 at d26794e), whose
+nets carry 1,622 unconnected antenna diodes, the ECO stopped inside
+``make signoff`` and twice after it (runs eco-p10s, eco-p10a and eco-p10b,
+record route-rep); it now reads its SPEF again after the replacement and
+legalizes again where the placement check fails. Run at ff81a02 with
+``ECO_REPAIR_ANTENNAS=0`` (run eco-p10), it replaced the 746
+``dlygate4sd3_1`` and the one ``clkdlybuf4s18_1``, and 1,562 of the base's
+84,616 instances (1.846%) were added, resized or moved. The sign-off (run
+eco-signoff10) gives setup at ss of -0.158 ns, hold met at every corner
+(+0.208, +0.045 and +0.043 ns), port-register skew of 1.570 ns at ss on
+the base's partial parasitics, and the base's 795 open nets; the project's
+scripts (run eco-project10) find no barred cell, the macros and scan order
+held, and hold buffers at 1.39% of cell area.
+
+6.12 Not run
 ~~~~~~~~~~~~
 
 The ECO has not run on a base whose detailed route ran to its end, nor with
-its antenna repair, and the four-state run has not been made on the ECO's
+its antenna repair to the end, and the four-state run has not been made on the ECO's
 netlist.

@@ -536,6 +536,25 @@ ant-p10        c919b4b  flow/antenna_repair.tcl in a session of its own on the  
 eco-p10a       c919b4b  make eco-flow on release-p10: check_placement stopped the  route-rep
                         ECO with DPL-0033 on 12 overlaps and 13 padding misses
                         after its legalization
+signoff-p10b   d36a943  signoff run again on release-p10 with the seventh pass's   route-rep
+                        pending rows: SIGNOFF OPEN, 20 checks passed
+eco-p10b       c919b4b  make eco-flow on release-p10 with its antenna repair: the  route-rep
+                        repair found 832 nets and stopped with signal 11 in
+                        RepairAntennas::setDiodeLoc
+eco-p10        ff81a02  make eco-flow ECO_THREADS=11 ECO_ROUTE_ROUNDS=10           route-rep
+                        ECO_REPAIR_ANTENNAS=0 on release-p10: 747 barred cells
+                        replaced, 24 cells unlocked for a second legalization;
+                        1.846% of the instances changed; 0 barred left
+eco-signoff10  ff81a02  its signoff run: SIGNOFF FAIL, 21 checks passed, on the    route-rep
+                        795 open nets (routing, LVS, parasitics) that had no ECO
+                        rows; setup -0.158 ns at ss, hold met; router 1,179, DRC
+                        899, LVS 1 short
+eco-project10  ff81a02  make eco-checks: barred cells, frozen macros and scan      route-rep
+                        order, hold buffers (1.39%) and idle power (0.109) PASS;
+                        tree (5.838 ns, 1.967 ns) and SRAM pins (0.439 ns) FAIL
+eco-handoff10  ff81a02  make handoff-eco: 14 views, check PASS                     route-rep
+ci-8bf6d84     8bf6d84  CI from an empty build folder, CI_CORES=4: 7 passed, 0     ci-clean-checkout
+                        failed in 11 minutes
 ============== ======== ========================================================== =====================
 
 (g) The tree script of b104128 before commit, sourced on the placed

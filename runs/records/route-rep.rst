@@ -256,3 +256,20 @@ again inside ``flow/antenna_repair.tcl``. Run on the unrepaired route of
 this pass in a session of its own, it placed the same 1,622 diodes on 800
 nets and left none of those nets with wires, ready for the router; no full
 build has run it.
+
+The kit-update ECO on this base stopped three times. Inside the build
+(eco-p10s) the slack at ss read -12.808 ns after the barred cells were
+replaced, at a diode pin that no path reaches, and repair_timing stopped
+with signal 11; read again, the same SPEF gave -0.420 ns (eco-dbg10), and
+commit 96ee25b reads it again after the replacement. Run again (eco-p10a),
+its legalization left 12 resized cells overlapping fixed neighbours and a
+conb_1 with a diode against it, and check_placement stopped it with
+DPL-0033; commit ff81a02 legalizes again with the cells that the check
+names unlocked. Run again (eco-p10b), its antenna repair found 832 nets
+and stopped with signal 11 in the router's diode placement, on nets that
+already carry the base's unconnected diodes. The ECO of record (eco-p10,
+ECO_REPAIR_ANTENNAS=0) replaced all 747 barred cells and changed 1.846% of
+the instances; its sign-off (eco-signoff10) gives setup at ss of -0.158
+ns, hold met at every corner, 1,179 router violations, 899 DRC markers,
+1 LVS short and the base's open nets (795), and ended SIGNOFF FAIL on
+those opens, which the ECO's pending list did not hold yet.
