@@ -110,7 +110,13 @@ export CTS_ARGS    = -clk_nets ahb_clk -sink_clustering_enable -repair_clock_net
 # read again with the tree in place
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
-export HOLD_SLACK_MARGIN      = 0.1
+
+# The flow repairs hold at ss and ff only. At 0.1 ns the routed design met
+# hold at both (+0.249 and +0.049 ns) but missed it at tt by 0.020 ns on
+# seven in_sos paths, whose tt slack ran 0.069 ns under the ff slack (run
+# signoff-p10). The margin covers that difference with the same 0.05 ns
+# that the detailed route took off ff.
+export HOLD_SLACK_MARGIN      = 0.15
 
 # ------------------------------------------------------------------------------
 # Routing
