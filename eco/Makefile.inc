@@ -136,14 +136,17 @@ eco-signoff:
 		--out build/signoff/fluting-eco -j $(CORES)
 
 # The project's own targets on the final ECO database: no barred cell, the
-# frozen state, the share changed, and the tree, SRAM pins, hold buffers and
-# idle power as on the base
+# frozen state, the share changed, a pattern shifted through every scan
+# chain of the ECO's netlist, and the tree, SRAM pins, hold buffers and idle
+# power as on the base
 ECO_FINAL = $(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT)
 eco-checks:
 	status=0; \
 	$(MAKE) --no-print-directory eco-check-banned ECO_CHECK=$(ECO_FINAL)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory eco-check-frozen ECO_FROZEN=$(ECO_FINAL)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory eco-changes || status=1; \
+	sh scripts/scan_shift.sh $(ECO_FINAL)/6_final.odb $(FLOW_RESULT)/scan_chains.txt \
+		$(ECO_BUILD)/scan-shift || status=1; \
 	for check in flow-clock-tree flow-sram-pins flow-hold-buffers power-idle; do \
 		$(MAKE) --no-print-directory $$check FLOW_RESULT=$(ECO_FINAL) FLOW_LOGS=$(ECO_LOGS) \
 			POWER_IDLE_OUT=$(ECO_BUILD)/power-idle || status=1; \
