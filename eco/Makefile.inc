@@ -25,7 +25,10 @@ ECO_RESULTS       = $(ECO_BUILD)/results
 ECO_REPORTS       = $(ECO_BUILD)/reports
 ECO_LOGS          = $(ECO_BUILD)/logs
 ECO_THREADS      ?= 3
-ECO_SETUP_MARGIN ?= 0
+# The ECO's setup repair ended at +0.006 ns at ss on the seventh pass, and
+# legalization and the new routes took it to -0.156 ns (run eco-p10): the
+# margin covers that loss
+ECO_SETUP_MARGIN ?= 0.2
 ECO_HOLD_MARGIN  ?= 0.05
 ECO_ROUTE_ROUNDS ?= 64
 ECO_VARIANT      ?= eco
