@@ -25,10 +25,11 @@ ECO_RESULTS       = $(ECO_BUILD)/results
 ECO_REPORTS       = $(ECO_BUILD)/reports
 ECO_LOGS          = $(ECO_BUILD)/logs
 ECO_THREADS      ?= 3
-# The ECO's setup repair ended at +0.006 ns at ss on the seventh pass, and
-# legalization and the new routes took it to -0.156 ns (run eco-p10): the
-# margin covers that loss
-ECO_SETUP_MARGIN ?= 0.2
+# Legalization and the new routes take slack from the setup repair's end:
+# +0.006 to -0.156 ns at ss with no margin on the seventh pass's base (run
+# eco-p10), +0.203 to -0.010 ns with 0.2 ns (run eco-m2). The margin covers
+# the larger loss.
+ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN  ?= 0.05
 ECO_ROUTE_ROUNDS ?= 64
 ECO_VARIANT      ?= eco
