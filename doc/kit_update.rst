@@ -213,14 +213,26 @@ OpenROAD session on three threads (``ECO_THREADS``).
    the instance's name and output net, so loads and names of endpoints are
    unchanged. The step stops if a barred instance is left.
 4. ``repair_timing`` repairs setup and hold at all three corners together,
-   with a setup margin of 0.3 ns (``ECO_SETUP_MARGIN``) and a hold margin
+   with a setup margin of 0.2 ns (``ECO_SETUP_MARGIN``) and a hold margin
    of 0.05 ns (``ECO_HOLD_MARGIN``), over the 0.05 ns hold uncertainty of
    the SDC. The typical corner lies between the other two and keeps its
    slack. The legalization and new routes of steps 5 and 6 take slack from
-   the repair's end: on the seventh pass's base the repair ended at
-   +0.006 ns at ss with no margin and the ECO at -0.156 ns (run eco-p10),
-   and at +0.203 ns with a margin of 0.2 ns and the ECO at -0.010 ns (run
-   eco-m2, 1.944% of the instances changed against 1.846%).
+   the repair's end, by an amount that depends on which nets are routed
+   again. On the seventh pass's base, at ss:
+
+   ====== ============ ============ ======== =========
+   Margin Repair's end After the    Changed  Run
+                       ECO
+   ====== ============ ============ ======== =========
+   0      +0.006 ns    -0.156 ns    1.846%   eco-p10
+   0.2 ns +0.203 ns    -0.010 ns    1.944%   eco-m2
+   0.3 ns +0.252 ns    -0.214 ns    2.028%   eco-m3
+   ====== ============ ============ ======== =========
+
+   In eco-m3 the worst path starts at a fit-engine flop whose output net
+   came out of the new route at 91 fF, with 1.33 ns of slew. The best of
+   the three margins is kept; a second repair round on the routed ECO
+   database, which would meet the loss where it arises, is not written.
 5. Every cell that was there before and kept its master is locked, and
    ``detailed_placement`` legalizes the new and resized cells, with the
    padding of ``conb_1``. The locks are then released.

@@ -25,11 +25,14 @@ ECO_RESULTS       = $(ECO_BUILD)/results
 ECO_REPORTS       = $(ECO_BUILD)/reports
 ECO_LOGS          = $(ECO_BUILD)/logs
 ECO_THREADS      ?= 3
-# Legalization and the new routes take slack from the setup repair's end:
-# +0.006 to -0.156 ns at ss with no margin on the seventh pass's base (run
-# eco-p10), +0.203 to -0.010 ns with 0.2 ns (run eco-m2). The margin covers
-# the larger loss.
-ECO_SETUP_MARGIN ?= 0.3
+# Legalization and the new routes take slack from the setup repair's end,
+# by an amount that depends on which nets are routed again. On the seventh
+# pass's base the ECO ended at ss at -0.156 ns with no margin (repair's end
+# +0.006, run eco-p10), -0.010 ns with 0.2 ns (+0.203, run eco-m2) and
+# -0.214 ns with 0.3 ns (+0.252, run eco-m3), where a fit-engine flop's
+# output net came out of the new route at 91 fF. The best of the three is
+# kept.
+ECO_SETUP_MARGIN ?= 0.2
 ECO_HOLD_MARGIN  ?= 0.05
 ECO_ROUTE_ROUNDS ?= 64
 ECO_VARIANT      ?= eco
