@@ -20,19 +20,25 @@ eco_time "views read"
 # Base snapshot
 # ------------------------------------------------------------------------------
 
-set old_insts [dict create]
-foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict set old_insts [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-}
-set old_nets [dict create]
-foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Cell masters and places, and each net's pins: what a round of the ECO
+# compares with to find the cells that stay locked and the nets to route
+proc eco_snapshot {block} {
+    set insts [dict create]
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
     }
-    dict set old_nets [$net getName] [lsort $pins]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $insts $nets]
 }
+lassign [eco_snapshot $block] old_insts old_nets
 
 # Metal fill of the final stage blocks the router, and the flow's final
 # stage draws it again on the ECO database
@@ -207,117 +213,118 @@ eco_time "timing repaired"
 
 # Only new and resized cells move: every other placed cell is locked while
 # the placer legalizes
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $old_insts $name]} {
-        continue
-    }
-    if {[lindex [dict get $old_insts $name] 0] ne [[$inst getMaster] getName]} {
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-source $::env(FLUTING_FLOW)/padding.tcl
-detailed_placement -report_file_name $reports/eco_placement.json
-
-# On the seventh pass's base the placer left 12 of the cells that timing
-# repair had resized overlapping locked neighbours, and a conb_1 of the base
-# with an antenna diode against it broke its padding (run eco-p10a). The
-# cells that the check names, on either side, locked or firm, are unlocked
-# and the placer runs again, up to three times, with the conb_1 cells within
-# 5 um of a named cell, since a padding miss names one cell of the pair.
-for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {check_placement -verbose} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$round > 3} {
-        error "eco: placement still illegal after $round legalizations: $message"
-    }
-    set named [dict create]
-    foreach line [split $log "\n"] {
-        foreach word [regexp -all -inline {\S+} $line] {
-            set inst [$block findInst [string map {"\\" ""} $word]]
-            if {$inst ne "NULL" && [$inst getPlacementStatus] in {LOCKED FIRM}} {
-                dict set named $word $inst
-            }
+proc eco_legalize {block old_insts reports} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $old_insts $name]} {
+            continue
+        }
+        if {[lindex [dict get $old_insts $name] 0] ne [[$inst getMaster] getName]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    # A padding miss names one cell of the pair: conb_1 cells nearby move too
-    set reach [expr {round(5 * [$block getDbUnitsPerMicron])}]
-    foreach inst [dict values $named] {
-        set box [$inst getBBox]
-        foreach other [$block getInsts] {
-            if {[[$other getMaster] getName] ne "sky130_fd_sc_hd__conb_1" || [$other getPlacementStatus] ni {LOCKED FIRM}} {
-                continue
-            }
-            set b [$other getBBox]
-            if {[$b xMax] >= [$box xMin] - $reach && [$b xMin] <= [$box xMax] + $reach &&
-                [$b yMax] >= [$box yMin] - $reach && [$b yMin] <= [$box yMax] + $reach} {
-                dict set named [$other getName] $other
+    source $::env(FLUTING_FLOW)/padding.tcl
+    detailed_placement -report_file_name $reports/eco_placement.json
+
+    # On the seventh pass's base the placer left 12 of the cells that timing
+    # repair had resized overlapping locked neighbours, and a conb_1 of the base
+    # with an antenna diode against it broke its padding (run eco-p10a). The
+    # cells that the check names, on either side, locked or firm, are unlocked
+    # and the placer runs again, up to three times, with the conb_1 cells within
+    # 5 um of a named cell, since a padding miss names one cell of the pair.
+    for {set round 1} {1} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {check_placement -verbose} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$round > 3} {
+            error "eco: placement still illegal after $round legalizations: $message"
+        }
+        set named [dict create]
+        foreach line [split $log "\n"] {
+            foreach word [regexp -all -inline {\S+} $line] {
+                set inst [$block findInst [string map {"\\" ""} $word]]
+                if {$inst ne "NULL" && [$inst getPlacementStatus] in {LOCKED FIRM}} {
+                    dict set named $word $inst
+                }
             }
         }
+        # A padding miss names one cell of the pair: conb_1 cells nearby move too
+        set reach [expr {round(5 * [$block getDbUnitsPerMicron])}]
+        foreach inst [dict values $named] {
+            set box [$inst getBBox]
+            foreach other [$block getInsts] {
+                if {[[$other getMaster] getName] ne "sky130_fd_sc_hd__conb_1" || [$other getPlacementStatus] ni {LOCKED FIRM}} {
+                    continue
+                }
+                set b [$other getBBox]
+                if {[$b xMax] >= [$box xMin] - $reach && [$b xMin] <= [$box xMax] + $reach &&
+                    [$b yMax] >= [$box yMin] - $reach && [$b yMin] <= [$box yMax] + $reach} {
+                    dict set named [$other getName] $other
+                }
+            }
+        }
+        foreach inst [dict values $named] {
+            $inst setPlacementStatus PLACED
+        }
+        puts "Legalization $round left the placement illegal; [dict size $named] fixed cells named by the check, or conb_1 beside them, unlocked"
+        detailed_placement
     }
-    foreach inst [dict values $named] {
-        $inst setPlacementStatus PLACED
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
-    puts "Legalization $round left the placement illegal; [dict size $named] fixed cells named by the check, or conb_1 beside them, unlocked"
-    detailed_placement
 }
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-eco_time "legalized"
-
-# ------------------------------------------------------------------------------
-# Routing
-# ------------------------------------------------------------------------------
 
 # A net is routed again when it is new, its pins changed, or one of its
-# cells changed master or place
-set touched 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $old_nets $name]}]
-    if {!$changed} {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# cells changed master or place. Returns the count of such nets.
+proc eco_touch {block old_insts old_nets} {
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
         }
-        set changed [expr {[lsort $pins] ne [dict get $old_nets $name]}]
-    }
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lassign [$inst getLocation] x y
-            if {[list [[$inst getMaster] getName] $x $y [$inst getOrient]] ne [dict get $old_insts [$inst getName]]} {
-                set changed 1
-                break
+        set name [$net getName]
+        set changed [expr {![dict exists $old_nets $name]}]
+        if {!$changed} {
+            set pins {}
+            foreach iterm [$net getITerms] {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            set changed [expr {[lsort $pins] ne [dict get $old_nets $name]}]
+        }
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                lassign [$inst getLocation] x y
+                if {[list [[$inst getMaster] getName] $x $y [$inst getOrient]] ne [dict get $old_insts [$inst getName]]} {
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {$changed} {
+            incr touched
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
             }
         }
     }
-    if {$changed} {
-        incr touched
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+    return $touched
 }
-puts "Nets touched by the ECO: $touched"
 
-if {$routed} {
+# Incremental global route of the nets without wires, detailed route,
+# antenna repair, fill cells
+proc eco_route_all {reports} {
     global_route -end_incremental -allow_congestion
     eco_time "global route"
     source $::env(FLUTING_FLOW)/eco_route.tcl
@@ -340,6 +347,18 @@ if {$routed} {
     check_placement
     global_connect
     eco_time "routed"
+}
+
+eco_legalize $block $old_insts $reports
+eco_time "legalized"
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+puts "Nets touched by the ECO: [eco_touch $block $old_insts $old_nets]"
+if {$routed} {
+    eco_route_all $reports
 } else {
     puts "Routing skipped: the base database has no routes"
 }
@@ -347,6 +366,50 @@ if {$routed} {
 eco_parasitics
 puts "After the ECO, derived views:"
 source $::env(FLUTING_FLOW)/corner_slack.tcl
+
+# ------------------------------------------------------------------------------
+# Second round on the extracted routes
+# ------------------------------------------------------------------------------
+
+# The first repair works on the base's parasitics, and legalization and the
+# new routes take slack from its end, by an amount that depends on the nets
+# routed again: 0.16 to 0.47 ns at ss on the seventh pass's base (runs
+# eco-p10, eco-m2, eco-m3). Where setup or hold is missed at any corner
+# after the first round, a second one repairs on the extracted routes of
+# the first, with the same margins, and routes the nets that it touches.
+# ECO_ROUNDS=1 leaves it out.
+proc eco_missed {} {
+    foreach corner $::env(CORNERS) {
+        if {[sta::worst_slack -scene $corner -max] < 0 || [sta::worst_slack -scene $corner -min] < 0} {
+            return 1
+        }
+    }
+    return 0
+}
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+if {$routed && $rounds >= 2 && [eco_missed]} {
+    remove_fillers
+    lassign [eco_snapshot $block] round_insts round_nets
+    global_route -start_incremental
+    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+        -repair_tns 100 -verbose
+    eco_time "round 2 timing repaired"
+    eco_legalize $block $round_insts $reports
+    eco_time "round 2 legalized"
+    puts "Nets touched by the second round: [eco_touch $block $round_insts $round_nets]"
+    eco_route_all $reports
+    eco_parasitics
+    puts "After the second round, derived views:"
+    source $::env(FLUTING_FLOW)/corner_slack.tcl
+} else {
+    if {!$routed} {
+        puts "Second round skipped: the base database has no routes"
+    } elseif {$rounds < 2} {
+        puts "Second round skipped: ECO_ROUNDS=$rounds"
+    } else {
+        puts "Second round skipped: setup and hold met at every corner"
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Results
