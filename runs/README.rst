@@ -133,6 +133,10 @@ cts-p10        d26794e  cts     6      58,639  530,245   +0.048  0.00       +0.0
 grt-p10        d26794e  groute  6      58,639  530,245   -0.163  -0.428     +0.033   3,674             route-rep
 drt-p10        d26794e  route   6      58,639  530,245                                         2,772   route-rep
 final-p10      d26794e  final   6      58,639  530,245   +0.032  0.00       -0.023             2,772   route-rep
+cts-p11        5031d59  cts     6      58,639  530,245   +0.048  0.00       +0.136                     route-p11
+grt-p11        5031d59  groute  6      58,639  530,245   -0.220  -1.395     +0.091   4,077             route-p11
+drt-p11        5031d59  route   6      58,639  530,245                                         3,876   route-p11
+final-p11      5031d59  final   6      58,639  530,245   -0.042  -0.042     -0.043             3,876   route-p11
 ============== ======== ======= ====== ======= ========= ======= ========== ======== ========= ======= ==================
 
 (a) The work tree just before commit e73b8ac, with the then current front-end
@@ -256,6 +260,12 @@ of d26794e with ``CORES=11 CHECK_CORES=4`` and the router capped at ten
 rounds (release-p10). The tree step and the global route repeat cts-p9 and
 grt-rep to the last digit; drt-p10 gives the router's count after the
 antenna repair and its ten further rounds (1,565 after the first ten).
+
+cts-p11 to final-p11 are steps of ``make signoff`` from a clean checkout
+of 5031d59 with the command line of release-p10 (release-p11), with the
+flow's hold margin at 0.15 ns; drt-p11 gives the router's count after the
+antenna repair, which routed its 840 nets again, and ten further rounds
+(2,156 after the first ten).
 
 The function runs are these.
 
