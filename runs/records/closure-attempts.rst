@@ -2,11 +2,10 @@
 Open misses and the attempts made
 =================================
 
-The seventh pass (release build release-p10 at d26794e, sign-off
-signoff-p10 and project-p10) leaves the misses of ``signoff/pending``
-open, and the kit-update ECO on its database the same classes; the ECO's
-figures of record are those of the sixth pass (eco-p9, eco-signoff9b,
-eco-project9) where the seventh pass's ECO has none. This record lists, for each class,
+The eighth pass (release build release-p11 at 5031d59, sign-off
+signoff-p11 and project-p11; record route-p11) leaves the misses of
+``signoff/pending`` open, and the kit-update ECO on its database the same
+classes. This record lists, for each class,
 the attempts that the run records state, the best figure of record and the
 cause that the records give. Runs are named as in the run table; the
 details of each are in the record named beside it.
@@ -43,7 +42,8 @@ The table gives each class of the base with its attempts.
        after global routing (grt-rep, release-p10); trunk repeaters
        (tree-tr2; route-rep)
      - Overflow 2,773 (cts-rB, not taken); router check 1,142 and 79
-       shorts (signoff-p7); 1,227 and 72 on the seventh pass (signoff-p10)
+       shorts (signoff-p7); 1,713 and 144 on the eighth pass, whose
+       antenna repair routed 840 nets again (signoff-p11)
      - Horizontal demand in the upper sub-band at x = 880 to 1,120 um,
        where port 0 of the basis and of bank b1 face each other and the
        placer packs the notch descriptors of reg_file, ingress and
@@ -57,44 +57,48 @@ The table gives each class of the base with its attempts.
        flow/route_antennas_drt.tcl with the unplaceable diodes left out
        (ant-p8f; route-uncapped); that repair inside the build
        (release-p10), and with the nets that get diodes routed again
-       (c919b4b, in a session of its own; route-rep)
-     - 798 nets (signoff-p10); 229 after the repair and four router
-       rounds (ant-p8f)
+       (c919b4b, in a session of its own; route-rep), which the eighth
+       pass ran inside the build (release-p11; route-p11)
+     - 56 nets (signoff-p11); 798 on the seventh pass (signoff-p10)
      - The repair was skipped with the cap until the sixth pass; the
        flow's own repair cannot place diodes for bank b0's read-port
        clock, whose pin lies on the core's edge; on the seventh pass the
        repair left the nets' wires in place, and the router never reached
        its 1,622 diodes
-   * - Open nets and partial parasitics
+   * - Open nets and partial parasitics (closed)
      - Nets that get diodes lose their wires and are routed globally again
-       (c919b4b; route-rep), not yet run in a full build
-     - 800 open nets, 800 nets with partial parasitics (signoff-p10)
+       (c919b4b; route-rep), run in the eighth pass's build (release-p11)
+     - None (signoff-p11); 800 on the seventh pass (signoff-p10)
      - The antenna diodes of the seventh pass, left unconnected
-   * - Port-register skew
+   * - Port-register skew (met)
      - Port budgets from the mean clock arrival (b55eac8); trunk repeaters
-       (tree-tr2; route-rep)
-     - 0.407 ns at ss (signoff-p9); 1.323 ns on the seventh pass
-       (signoff-p10)
-     - The ingress's tone input registers are clocked through
-       ``clock_free_head_0_net``, one of 25 clock nets with an unconnected
-       diode and partial parasitics on the seventh pass
+       (tree-tr2; route-rep); clock nets whole again (release-p11)
+     - 0.398 ns at ss, 0.229 at tt, 0.138 at ff (signoff-p11); 1.323 ns
+       on the seventh pass (signoff-p10)
+     - On the seventh pass the ingress's tone input registers were
+       clocked through ``clock_free_head_0_net``, one of 25 clock nets
+       with an unconnected diode and partial parasitics
    * - Setup at ss, func
      - Registered factors and adders of their own (place-n6b, place-n6c);
        rounds against overflow (i0 to i10, cugr; route-grt); repair on the
        routed database forced past its limit (eco-p5 to eco-p5c, eco-p6);
        root gates moved (cts-rA, cts-rB); clock nets first (grt-cf); repair
        after global routing (grt-rep, release-p10; route-rep)
-     - -0.065 ns on 2 endpoints (signoff-p10)
+     - -0.065 ns on 2 endpoints (signoff-p10); -0.369 ns on 10 on the
+       eighth pass (signoff-p11)
      - Clock detours over the macros and nets detoured by the overflow;
        the repair on the routed database is skipped over 1,000 router
        markers, and forced it stopped (DRT-1010, DRT-1231) or diverged
-   * - Hold at ss, tt and ff
+   * - Hold at ss, tt and ff (met)
      - Ungated branch rebuilt (cts-p5); repair on the routed database
        forced (eco-p5 to eco-p6); root gates moved; clock nets first
-       (grt-cf); repair after global routing (grt-rep, release-p10)
-     - ss +0.249, tt -0.020, ff +0.049 ns (signoff-p10)
-     - Seven port paths from ``in_sos`` at tt, a corner that the flow's
-       repair does not see
+       (grt-cf); repair after global routing (grt-rep, release-p10); hold
+       margin 0.15 ns (5031d59, release-p11)
+     - ss +0.308, tt +0.077, ff +0.087 ns (signoff-p11); tt -0.020 ns on
+       the seventh pass (signoff-p10)
+     - On the seventh pass, seven port paths from ``in_sos`` at tt, a
+       corner that the flow's repair does not see; the larger margin
+       covers it
    * - Clock-pin slew at tt
      - Trunk repeaters and head moves (zA, zB, zC), leaves split over 200
        and 300 um (zL2, zL3), middles split (zM6, zM8; route-fb); clock
