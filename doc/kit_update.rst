@@ -231,8 +231,11 @@ OpenROAD session on three threads (``ECO_THREADS``).
 
    In eco-m3 the worst path starts at a fit-engine flop whose output net
    came out of the new route at 91 fF, with 1.33 ns of slew. The best of
-   the three margins is kept, and the second round of step 7 repairs what
-   the first round's routes take.
+   the three margins is kept. A second repair round on the extracted
+   routes of the first, legalized and routed as in steps 5 and 6, was
+   written (85739fb) and stopped on the eighth pass's base in its repair
+   with RSZ-0074 (no tree from the global routes of a net that the first
+   round had routed, run eco-p11b); it was taken out again.
 5. Every cell that was there before and kept its master is locked, and
    ``detailed_placement`` legalizes the new and resized cells, with the
    padding of ``conb_1``. The locks are then released.
@@ -241,12 +244,7 @@ OpenROAD session on three threads (``ECO_THREADS``).
    ``detailed_route`` (64 rounds, ``ECO_ROUTE_ROUNDS``) route those nets.
    Antennas are repaired and routed once more where a diode was added.
    Filler cells are placed and supplies connected again.
-7. The routes are extracted as in step 2 and slack is printed for each
-   corner. Where setup or hold is missed at any corner, a second round
-   repairs again on these extracted routes, with the same margins, and
-   steps 5 and 6 follow against the database as the first round left it
-   (``ECO_ROUNDS``, 2 by default; 1 leaves the second round out).
-8. Slack is printed for each corner, and ``eco.odb``, ``eco.def``, ``eco.v``
+7. Slack is printed for each corner, and ``eco.odb``, ``eco.def``, ``eco.v``
    and a copy of the SDC (``eco.sdc``) are written to ``build/eco/results``.
 
 The make targets of the stage are listed below. Each writes under
@@ -255,7 +253,7 @@ The make targets of the stage are listed below. Each writes under
 ==================== ==========================================================
 Target               Action
 ==================== ==========================================================
-``eco-flow``         Steps 1 to 8, then ``eco-check-banned`` and ``eco-changes``
+``eco-flow``         Steps 1 to 7, then ``eco-check-banned`` and ``eco-changes``
 ``eco-check-banned`` Counts barred instances in ``ECO_CHECK`` (the ECO
                      database by default, or any ``.odb`` or netlist) and fails
                      on any

@@ -37,7 +37,6 @@ ECO_HOLD_MARGIN  ?= 0.05
 ECO_ROUTE_ROUNDS ?= 64
 ECO_VARIANT      ?= eco
 ECO_REPAIR_ANTENNAS ?= 1
-ECO_ROUNDS       ?= 2
 
 KIT_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 KIT_VIEWS   = ECO_LIBERTY=$(KIT_LIBERTY) ECO_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
@@ -45,8 +44,7 @@ KIT_VIEWS   = ECO_LIBERTY=$(KIT_LIBERTY) ECO_SETRC=$(FLOW_HOME)/platforms/sky130
 ECO_VIEWS   = ECO_LIBERTY=$(KIT_UPDATE)/lib ECO_SETRC=$(KIT_UPDATE)/platform/setRC.tcl ECO_RCX=$(KIT_UPDATE)/rcx
 ECO_ENV     = FLUTING_VIEWS=$(FLOW_VIEWS) FLUTING_FLOW=$(CURDIR)/flow ECO_RESULTS=$(ECO_RESULTS) \
 	ECO_REPORTS=$(ECO_REPORTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_REPAIR_ANTENNAS=$(ECO_REPAIR_ANTENNAS) \
-	ECO_ROUNDS=$(ECO_ROUNDS)
+	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_REPAIR_ANTENNAS=$(ECO_REPAIR_ANTENNAS)
 OPENROAD_ECO = openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
 
 ECO_SRAM_LIBS = $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,$(FLOW_VIEWS)/$(m)_TT_1p8V_25C.lib)
@@ -63,7 +61,7 @@ eco-flow: flow-views
 		$(OPENROAD_ECO) eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 		|| { tail -n 20 $(ECO_LOGS)/eco.log; exit 1; }
 	cp $(ECO_SDC) $(ECO_RESULTS)/eco.sdc
-	grep "^Database\|^Barred\|^Replaced\|^After\|^Base database\|^Corner\|^Nets touched\|^Routing\|^Second\|^Time" $(ECO_LOGS)/eco.log
+	grep "^Database\|^Barred\|^Replaced\|^After\|^Base database\|^Corner\|^Nets touched\|^Routing\|^Time" $(ECO_LOGS)/eco.log
 	$(MAKE) --no-print-directory eco-check-banned eco-changes
 
 # Any database or netlist: make eco-check-banned ECO_CHECK=FILE

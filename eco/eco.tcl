@@ -368,50 +368,6 @@ puts "After the ECO, derived views:"
 source $::env(FLUTING_FLOW)/corner_slack.tcl
 
 # ------------------------------------------------------------------------------
-# Second round on the extracted routes
-# ------------------------------------------------------------------------------
-
-# The first repair works on the base's parasitics, and legalization and the
-# new routes take slack from its end, by an amount that depends on the nets
-# routed again: 0.16 to 0.47 ns at ss on the seventh pass's base (runs
-# eco-p10, eco-m2, eco-m3). Where setup or hold is missed at any corner
-# after the first round, a second one repairs on the extracted routes of
-# the first, with the same margins, and routes the nets that it touches.
-# ECO_ROUNDS=1 leaves it out.
-proc eco_missed {} {
-    foreach corner $::env(CORNERS) {
-        if {[sta::worst_slack -scene $corner -max] < 0 || [sta::worst_slack -scene $corner -min] < 0} {
-            return 1
-        }
-    }
-    return 0
-}
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
-if {$routed && $rounds >= 2 && [eco_missed]} {
-    remove_fillers
-    lassign [eco_snapshot $block] round_insts round_nets
-    global_route -start_incremental
-    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-        -repair_tns 100 -verbose
-    eco_time "round 2 timing repaired"
-    eco_legalize $block $round_insts $reports
-    eco_time "round 2 legalized"
-    puts "Nets touched by the second round: [eco_touch $block $round_insts $round_nets]"
-    eco_route_all $reports
-    eco_parasitics
-    puts "After the second round, derived views:"
-    source $::env(FLUTING_FLOW)/corner_slack.tcl
-} else {
-    if {!$routed} {
-        puts "Second round skipped: the base database has no routes"
-    } elseif {$rounds < 2} {
-        puts "Second round skipped: ECO_ROUNDS=$rounds"
-    } else {
-        puts "Second round skipped: setup and hold met at every corner"
-    }
-}
-
-# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 

@@ -11,9 +11,48 @@
 # The nets that get diodes lose their wires and are routed globally again;
 # the caller then runs the detailed router.
 
+# The repair names its diodes ANTENNA_0, ANTENNA_1 and on in each session.
+# On a database that already holds diodes of those names, as the base's
+# final database does for the ECO, it failed to create the first one and
+# stopped with signal 11 in RepairAntennas::setDiodeLoc (runs eco-p10b and
+# eco-p11a; with the base's diodes renamed first, the same session placed
+# its diodes, run ant-t5). The diodes there are held under other names
+# during the repair, the new ones then numbered on from the highest held
+# number, and the held names given back.
+proc fluting_hold_diodes {block} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+            lappend held [list $inst $number]
+            $inst rename "fluting_held_$number"
+        }
+    }
+    return $held
+}
+
+proc fluting_release_diodes {block held new} {
+    set next 0
+    foreach pair $held {
+        set next [expr {max($next, [lindex $pair 1] + 1)}]
+    }
+    if {[llength $held] > 0} {
+        foreach inst $new {
+            $inst rename "fluting_new_[$inst getName]"
+        }
+        foreach inst $new {
+            $inst rename "ANTENNA_$next"
+            incr next
+        }
+    }
+    foreach pair $held {
+        [lindex $pair 0] rename "ANTENNA_[lindex $pair 1]"
+    }
+}
+
 # Diodes placed, after those outside the core are left out
 proc fluting_repair_antennas {} {
     set block [ord::get_db_block]
+    set held [fluting_hold_diodes $block]
     set existing [dict create]
     foreach inst [$block getInsts] {
         dict set existing [$inst getName] 1
@@ -46,11 +85,13 @@ proc fluting_repair_antennas {} {
     # reaches the diode.
     set added 0
     set nets [dict create]
+    set new {}
     foreach inst [$block getInsts] {
         if {[dict exists $existing [$inst getName]]} {
             continue
         }
         incr added
+        lappend new $inst
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -68,6 +109,7 @@ proc fluting_repair_antennas {} {
         }
         global_route -end_incremental -allow_congestion
     }
-    puts "Antenna repair: $added diodes placed on [dict size $nets] nets, routed again"
+    fluting_release_diodes $block $held $new
+    puts "Antenna repair: $added diodes placed on [dict size $nets] nets, routed again ([llength $held] diodes held under other names)"
     return $added
 }
