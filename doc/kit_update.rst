@@ -517,9 +517,54 @@ the base's partial parasitics, and the base's 795 open nets; the project's
 scripts (run eco-project10) find no barred cell, the macros and scan order
 held, and hold buffers at 1.39% of cell area.
 
-6.12 Not run
+6.12 On the routed base of the eighth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final database of the eighth pass (release-p11 at 5031d59, record
+route-p11), whose 1,659 antenna diodes are connected, the ECO's antenna
+repair still stopped with signal 11 in ``RepairAntennas::setDiodeLoc``
+(run eco-p11a). In sessions of their own on that database (ant-t1 to
+ant-t5) the repair stopped the same way with or without fill and filler
+cells and with the diode cell named, and placed its diodes once the
+base's diodes had been renamed: the repair names its diodes
+``ANTENNA_0`` and on in each session, and a name that the database
+already holds leaves it without the new diode. Commit 88a92a5 holds the
+base's diodes under other names while the repair runs. The ECO then
+placed 180 diodes on 94 nets, and its detailed route after the repair
+stopped with DRT-1231 (no access point) on the pins of base diodes, which
+the retry of ``flow/eco_route.tcl`` did not clear (run eco-p11c); the
+cause was not found. A second repair round on the extracted routes of the
+first stopped with RSZ-0074 (run eco-p11b, section 6.1) and was taken out.
+
+The ECO of record on this base ran at 88a92a5 with ``ECO_REPAIR_ANTENNAS=0``
+(run eco-p11), as on the seventh pass. It replaced the 1,045
+``dlygate4sd3_1`` and the one ``clkdlybuf4s18_1``, and 2,281 of the base's
+84,957 instances (2.685%) were added (1,060), resized (1,161) or moved
+(60). The setup repair ended at +0.145 ns at ss, and after legalization
+and the new routes of 3,674 touched nets the ECO's own timing read
+-0.776 ns (hold +0.224, +0.079 and +0.065 ns at ss, tt and ff). Its
+first legalization left the placement illegal, and the second unlocked
+the 152 fixed cells that the check named, or ``conb_1`` beside them; 7 of
+the 60 moved cells are tap cells, and the sign-off's tap check still
+passes (13.8 um at most against 15, run eco-signoff11).
+
+The sign-off (run eco-signoff11, SIGNOFF FAIL, 21 checks passed, on three
+pending rows for open nets that no longer fail) gives setup at ss of
+-0.781 ns on 21 endpoints, hold met at every corner (+0.221, +0.076 and
++0.063 ns), port-register skew of 0.522 ns at ss against 0.398 ns on the
+base, 94 antenna nets, 1,492 router violations and 92 shorts, 1,607 DRC
+markers and 6 LVS shorts, and no open net. The project's scripts (run
+eco-project11) find no barred cell of 181,522, the macros and scan order
+held, a pattern shifted through every chain of the ECO netlist (SCAN
+PASS), hold buffers at 1.86% of cell area and idle power at 0.106 of full
+load; tree insertion 5.654 ns and skew 1.678 ns, and SRAM input slew
+0.431 ns, miss. ``make handoff-eco`` wrote its 14 views (run
+eco-handoff11).
+
+6.13 Not run
 ~~~~~~~~~~~~
 
-The ECO has not run on a base whose detailed route ran to its end, nor with
-its antenna repair to the end, and the four-state run has not been made on the ECO's
-netlist.
+The ECO has not run on a base whose detailed route ran to its end, nor
+with its antenna repair to the end, and no four-state run was made on a
+netlist (the four-state run is an RTL simulation, which the ECO does not
+change).
