@@ -549,7 +549,8 @@ the 60 moved cells are tap cells, and the sign-off's tap check still
 passes (13.8 um at most against 15, run eco-signoff11).
 
 The sign-off (run eco-signoff11, SIGNOFF FAIL, 21 checks passed, on three
-pending rows for open nets that no longer fail) gives setup at ss of
+pending rows for open nets that no longer fail; SIGNOFF OPEN, 22 checks
+passed, with those rows taken out, run eco-signoff11b) gives setup at ss of
 -0.781 ns on 21 endpoints, hold met at every corner (+0.221, +0.076 and
 +0.063 ns), port-register skew of 0.522 ns at ss against 0.398 ns on the
 base, 94 antenna nets, 1,492 router violations and 92 shorts, 1,607 DRC

@@ -43,7 +43,8 @@ ss by 22 ps, since the new routes of its 3,674 touched nets went through
 the same full layout; its antenna repair is left out (see the open
 items). Its sign-off ended SIGNOFF FAIL (run eco-signoff11, 21 checks
 passed) on three pending rows for open nets that no longer fail; run
-again with those rows taken out, it gave ECO_B.
+again with those rows taken out, it gave SIGNOFF OPEN, 22 checks passed
+(run eco-signoff11b).
 
 **RTL freeze:** commit 4d0947e, with the outline of section 10.1 of the
 specification: a core of 2,230.08 x 1,672.80 um in a die of 2,250.32 x
