@@ -169,13 +169,22 @@ record route-cut). Its own open classes and attempts are these.
      - 971 (eco-signoff6), 58 shorts (eco-signoff8b)
      - The base's own violations over the basis and bank b1
    * - Antenna nets
-     - ECO antenna repair left in (eco-p6k, stopped with DPL-0036)
-     - 866 nets (eco-signoff9b)
-     - As in the base
+     - ECO antenna repair left in (eco-p6k, stopped with DPL-0036;
+       eco-p10b and eco-p11a, signal 11); the base's diodes held under
+       other names (88a92a5; eco-p11c, the route after it stopped with
+       DRT-1231 on base diodes; route-p11)
+     - 94 nets (eco-signoff11)
+     - The repair names its diodes from ANTENNA_0 in each session and so
+       cannot add one to a database that holds that name; the cause of
+       DRT-1231 after the renaming was not found
    * - Setup at ss
      - eco-p6k, eco-p7 and eco-p8 (route-pass4, route-pass5); port hold
-       margin (eco-m8; route-uncapped)
-     - -0.767 ns (eco-signoff8b)
+       margin (eco-m8; route-uncapped); setup margins of 0.2 and 0.3 ns
+       (eco-m2, eco-m3), a second repair round on the extracted routes
+       (eco-p11b, stopped with RSZ-0074; route-p11)
+     - -0.158 ns (eco-signoff10); -0.010 ns by the ECO's own timing
+       with a margin of 0.2 ns (eco-m2); -0.781 ns on the eighth pass
+       (eco-signoff11)
      - The base's fit-engine paths; hold buffers at the input ports that
        legalization puts far from their loads
    * - Port-register skew
