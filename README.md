@@ -21,7 +21,7 @@ The design is **not signed off**, and release 1.0 is not made: the
 sign-off's release bars allow nothing open. What stands is the build of
 commit 5031d59 from a clean checkout by `make signoff` (below), which built
 the base and ran the sign-off, the project's scripts and the hand-off views
-on it; the ECO inside that build was stopped by hand, and the ECO of record
+on it; the ECO inside that build was stopped in its first minutes, and the ECO of record
 was run at a later commit by its own make targets on the same base
 database (see the ECO column). The eighth pass is the first whose antenna
 repair routes the nets that get diodes again: no net is open, the antenna
@@ -255,7 +255,7 @@ the project's own scripts' misses stand there under `project:` keys.
   release bars allow nothing open. `make signoff` has run from clean
   checkouts with the caps above on the command line: at commit 5031d59
   with `CORES=11 CHECK_CORES=4`, whose base stages took 78 minutes and
-  whose ECO was stopped by hand (the build reported here, exit status 2);
+  whose ECO was stopped in its first minutes (the build reported here, exit status 2);
   at d26794e in 111 minutes, where the ECO stopped (exit status 2); at
   b55eac8 with `CORES=6` in 219 minutes, at 0004ee0 in 204 minutes and at
   057ab33 in 155 minutes. The last three ran end to end and ended with
