@@ -53,7 +53,8 @@ ECO_SRAM_LIBS = $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte
 	eco-final eco-signoff eco-checks
 
 # Barred cells replaced, timing repaired at all three corners, new and
-# resized cells legalized, touched nets routed again
+# resized cells legalized, touched nets routed again; then, in a session of
+# its own, the antenna repair of the routed ECO database
 eco-flow: flow-views
 	test -f $(KIT_UPDATE)/derived.txt || $(MAKE) --no-print-directory kit-update
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
@@ -62,6 +63,15 @@ eco-flow: flow-views
 		|| { tail -n 20 $(ECO_LOGS)/eco.log; exit 1; }
 	cp $(ECO_SDC) $(ECO_RESULTS)/eco.sdc
 	grep "^Database\|^Barred\|^Replaced\|^After\|^Base database\|^Corner\|^Nets touched\|^Routing\|^Time" $(ECO_LOGS)/eco.log
+	if [ "$(ECO_REPAIR_ANTENNAS)" != 0 ]; then \
+		cp $(ECO_RESULTS)/eco.odb $(ECO_RESULTS)/eco_unrepaired.odb && \
+		$(ECO_ENV) $(ECO_VIEWS) ECO_DATABASE=$(ECO_RESULTS)/eco_unrepaired.odb ECO_SDC=$(ECO_RESULTS)/eco.sdc \
+			$(OPENROAD_ECO) eco/eco_antennas.tcl > $(ECO_LOGS)/eco_antennas.log 2>&1 \
+			|| { tail -n 20 $(ECO_LOGS)/eco_antennas.log; exit 1; }; \
+		grep "^Antenna\|^After\|^Corner\|^Time" $(ECO_LOGS)/eco_antennas.log; \
+	else \
+		echo "Antenna repair skipped (ECO_REPAIR_ANTENNAS=0)"; \
+	fi
 	$(MAKE) --no-print-directory eco-check-banned eco-changes
 
 # Any database or netlist: make eco-check-banned ECO_CHECK=FILE

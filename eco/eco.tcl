@@ -154,16 +154,7 @@ puts "Barred instances before the ECO: [count_barred $block]"
 
 if {$routed} {
     eco_parasitics
-
-    # The written SDC keeps the reference register that the base's tree step
-    # chose for the port budgets, which arrives up to 0.19 ns after this
-    # database's mean. The project's SDC is read again on the extracted
-    # routes, so that the budgets count from the mean at every corner.
-    set ::clock_tree_built 1
-    set ::env(FLUTING_TEST_FREE) 1
-    set ::env(FLUTING_CONSTRAINTS) [file normalize [file join [file dirname [info script]] .. constraints]]
-    source $::env(FLUTING_CONSTRAINTS)/fluting_func.sdc
-    puts "Port budgets from [get_full_name [lindex $core_reference 3]] and [get_full_name [lindex $ahb_reference 3]]"
+    eco_constraints
 
     puts "Base database, derived views, before the replacement:"
     source $::env(FLUTING_FLOW)/corner_slack.tcl
@@ -322,27 +313,15 @@ proc eco_touch {block old_insts old_nets} {
     return $touched
 }
 
-# Incremental global route of the nets without wires, detailed route,
-# antenna repair, fill cells
+# Incremental global route of the nets without wires, detailed route, fill
+# cells. The antenna repair follows in a session of its own
+# (eco/eco_antennas.tcl).
 proc eco_route_all {reports} {
     global_route -end_incremental -allow_congestion
     eco_time "global route"
     source $::env(FLUTING_FLOW)/eco_route.tcl
     fluting_eco_route $reports/eco_drc.rpt $::env(ECO_ROUTE_ROUNDS)
-    # Antenna repair as after the base's route (flow/antenna_repair.tcl),
-    # which leaves out the diodes that land outside the core: the flow's
-    # own repair could not legalize 11 of them and stopped the session
-    # (DPL-0036, first try of run eco-p6k). ECO_REPAIR_ANTENNAS=0 leaves
-    # the repair out.
-    if {![info exists ::env(ECO_REPAIR_ANTENNAS)] || $::env(ECO_REPAIR_ANTENNAS)} {
-        source $::env(FLUTING_FLOW)/antenna_repair.tcl
-        if {[fluting_repair_antennas]} {
-            fluting_eco_route $reports/eco_drc.rpt $::env(ECO_ROUTE_ROUNDS)
-        }
-    } else {
-        puts "Antenna repair skipped (ECO_REPAIR_ANTENNAS=0)"
-    }
-    check_antennas -report_file $reports/eco_antennas.log
+    check_antennas -report_file $reports/eco_route_antennas.log
     filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
     check_placement
     global_connect

@@ -82,3 +82,20 @@ proc eco_parasitics_again {} {
         read_spef -corner $corner $::env(ECO_RESULTS)/$corner.spef
     }
 }
+
+# ------------------------------------------------------------------------------
+# Constraints on the routes
+# ------------------------------------------------------------------------------
+
+# The written SDC keeps the reference register that the base's tree step
+# chose for the port budgets, which arrives up to 0.19 ns after this
+# database's mean. The project's SDC is read again on the extracted routes,
+# so that the budgets count from the mean at every corner.
+set ::eco_constraints [file normalize [file join [file dirname [info script]] .. constraints]]
+proc eco_constraints {} {
+    set ::clock_tree_built 1
+    set ::env(FLUTING_TEST_FREE) 1
+    set ::env(FLUTING_CONSTRAINTS) $::eco_constraints
+    uplevel #0 [list source $::env(FLUTING_CONSTRAINTS)/fluting_func.sdc]
+    puts "Port budgets from [get_full_name [lindex $::core_reference 3]] and [get_full_name [lindex $::ahb_reference 3]]"
+}
