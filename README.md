@@ -140,8 +140,10 @@ CHECK_CORES=4`, and its checks and hand-off 31 more, record route-p11).
 
 For the kit update: `make kit-update` (the derived kit in build/kit-update,
 with its own check), `make eco-flow` (barred cells replaced, timing repaired
-and the touched nets routed again on the base database; `ECO_REPAIR_ANTENNAS=0`
-leaves its antenna repair out, `ECO_ROUTE_ROUNDS` caps its router), `make
+and the touched nets routed again on the base database, then the antenna
+repair of the routed ECO database in a session of its own;
+`ECO_REPAIR_ANTENNAS=0` leaves that repair out, `ECO_ROUTE_ROUNDS` caps its
+router), `make
 eco-check-banned`, `make eco-check-frozen` (macro placement and each scan
 flop's predecessor against the base), `make eco-changes`, `make eco-checks`
 (the project's scripts on the final ECO database, with a pattern shifted through every scan chain of its netlist), `make eco-final` (fill and GDS of the
