@@ -235,17 +235,33 @@ OpenROAD session on three threads (``ECO_THREADS``).
    routes of the first, legalized and routed as in steps 5 and 6, was
    written (85739fb) and stopped on the eighth pass's base in its repair
    with RSZ-0074 (no tree from the global routes of a net that the first
-   round had routed, run eco-p11b); it was taken out again.
+   round had routed, run eco-p11b); it was taken out again. In sessions of
+   their own on the routed ECO database, a second setup repair stopped with
+   signal 11 in the global router's callbacks when the router's
+   incremental mode was not started (runs eco-s2, eco-s4), and with
+   RSZ-0074 on a net of the first round when it was (runs eco-s3, eco-s5;
+   record route-p12).
 5. Every cell that was there before and kept its master is locked, and
    ``detailed_placement`` legalizes the new and resized cells, with the
    padding of ``conb_1``. The locks are then released.
 6. Each net that is new, whose pins changed, or one of whose cells changed
    master or place loses its wires. The incremental global route and
    ``detailed_route`` (64 rounds, ``ECO_ROUTE_ROUNDS``) route those nets.
-   Antennas are repaired and routed once more where a diode was added.
    Filler cells are placed and supplies connected again.
 7. Slack is printed for each corner, and ``eco.odb``, ``eco.def``, ``eco.v``
    and a copy of the SDC (``eco.sdc``) are written to ``build/eco/results``.
+8. Unless ``ECO_REPAIR_ANTENNAS=0``, ``eco/eco_antennas.tcl`` repairs the
+   antennas of the routed ECO database in an OpenROAD session of its own,
+   on a copy kept as ``eco_unrepaired.odb``: the filler cells are removed,
+   the base's diodes are held under other names while the repair places
+   its own (``flow/antenna_repair.tcl``), each net with a new diode loses
+   its wires and is routed again, and the router runs ``ECO_ROUTE_ROUNDS``
+   rounds. Fill, supplies, extraction and the slack of each corner follow,
+   and ``eco.odb``, ``eco.def`` and ``eco.v`` are written again. In the
+   ECO's own session the router had loaded the design before the repair,
+   and stopped with DRT-1231 on renamed diodes (run eco-p11c); in a
+   session of its own it loads the design after the repair (run
+   eco-ant11).
 
 The make targets of the stage are listed below. Each writes under
 ``build/eco`` (``ECO_BUILD``).
@@ -253,7 +269,7 @@ The make targets of the stage are listed below. Each writes under
 ==================== ==========================================================
 Target               Action
 ==================== ==========================================================
-``eco-flow``         Steps 1 to 7, then ``eco-check-banned`` and ``eco-changes``
+``eco-flow``         Steps 1 to 8, then ``eco-check-banned`` and ``eco-changes``
 ``eco-check-banned`` Counts barred instances in ``ECO_CHECK`` (the ECO
                      database by default, or any ``.odb`` or netlist) and fails
                      on any
@@ -562,10 +578,40 @@ load; tree insertion 5.654 ns and skew 1.678 ns, and SRAM input slew
 0.431 ns, miss. ``make handoff-eco`` wrote its 14 views (run
 eco-handoff11).
 
-6.13 Not run
+6.13 On the routed base of the ninth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO of record is the one inside ``make signoff`` on the ninth pass
+(release-p12 at 9f041f9, record route-p12), with its setup margin of
+0.2 ns, ten router rounds and the antenna repair of step 8 (run eco-p12).
+It replaced the 1,045 ``dlygate4sd3_1`` and the one ``clkdlybuf4s18_1``,
+and 2,475 of the base's 84,960 cells (2.913%) were added (1,260, the 207
+new diodes among them), resized (1,156) or moved (59); no barred cell is
+left of 181,704 instances. The setup repair ended at +0.200 ns at ss.
+After the new routes of the 3,640 touched nets the ECO's own timing read
+-4.361 ns at ss: the output net of the fit-engine flop
+``g_tone_square[3].part_high[15]``, whose hold buffer had been replaced,
+came out of the route at 419 fF for three pins within 100 um, along the
+top edge of bank a0, and its ``sdfxtp_1`` driver took 4.7 ns. The antenna
+repair placed 207 diodes on 104 nets and routed them again; after it the
+ECO's own timing read -0.612 ns at ss (hold +0.187, +0.009 and +0.037 ns
+at ss, tt and ff).
+
+The sign-off (run eco-signoff12, SIGNOFF OPEN, 22 checks passed) gives
+setup at ss of -0.618 ns on 17 endpoints (TNS -4.807 ns), hold met at
+every corner (+0.190, +0.014 and +0.035 ns), port-register skew of
+0.558 ns at ss against 0.377 ns on the base, 9 antenna nets against 94 on
+the eighth pass, 1,399 router violations and 85 shorts, 1,068 DRC markers
+and 1 LVS short, and no open net. The project's scripts (run
+eco-project12) find no barred cell, the macros and scan order held, a
+pattern shifted through every chain of the ECO netlist (SCAN PASS), hold
+buffers at 1.86% of cell area and idle power at 0.107 of full load; tree
+insertion 5.819 ns and skew 1.773 ns, and SRAM input slew 0.424 ns, miss.
+``make handoff-eco`` wrote its 14 views (run eco-handoff12).
+
+6.14 Not run
 ~~~~~~~~~~~~
 
-The ECO has not run on a base whose detailed route ran to its end, nor
-with its antenna repair to the end, and no four-state run was made on a
-netlist (the four-state run is an RTL simulation, which the ECO does not
+The ECO has not run on a base whose detailed route ran to its end, and no
+four-state run was made on a netlist (the four-state run is an RTL simulation, which the ECO does not
 change).
