@@ -79,25 +79,25 @@ Clock        Edge  Period func  Period shift  Tree
 
 The project's clock-tree report gives the figures below for ``core_clk`` at
 ss with 5% derates and a clkbuf_8 driving the port, on the final databases
-of the eighth pass and of its kit-update ECO (runs project-p11 and
-eco-project11, extracted parasitics) and after the tree step, which the
-eighth pass repeats from the fifth (run tree-p8, placement parasitics).
+of the ninth pass and of its kit-update ECO (runs project-p12 and
+eco-project12, extracted parasitics) and after the tree step, which the
+ninth pass repeats from the fifth (run tree-p8, placement parasitics).
 
 ========================================== ============= =============== ========== ==========
-Quantity                                   project-p11   eco-project11     tree-p8    Limit
+Quantity                                   project-p12   eco-project12     tree-p8    Limit
 ========================================== ============= =============== ========== ==========
 Sinks                                      7,160         7,160           7,160
-Latest arrival, insertion delay            5.293 ns      5.654 ns        4.003 ns   3.5 ns
-Skew                                       1.501 ns      1.678 ns        0.575 ns   0.6 ns
+Latest arrival, insertion delay            5.261 ns      5.819 ns        4.003 ns   3.5 ns
+Skew                                       1.409 ns      1.773 ns        0.575 ns   0.6 ns
 ========================================== ============= =============== ========== ==========
 
 The clock nets are routed before the other nets, so the trunk and heads
-keep off the macros; the route still adds 1.29 ns to the latest arrival,
+keep off the macros; the route still adds 1.26 ns to the latest arrival,
 the basis's port-1 read registers. The sign-off run measures the
-port-register skew at 0.398 ns at ss, 0.229 ns at tt and 0.138 ns at ff on
-the base (run signoff-p11), within the 0.5 ns limit, with the ingress's
-tone input registers latest, and at 0.522 ns at ss on the ECO (run
-eco-signoff11), over it.
+port-register skew at 0.377 ns at ss, 0.213 ns at tt and 0.128 ns at ff on
+the base (run signoff-p12), within the 0.5 ns limit, with the ingress's
+tone input registers latest, and at 0.558 ns at ss on the ECO (run
+eco-signoff12), over it.
 
 The timing models of a database carry the latency that the top sees at each
 clock port, without a driving cell. The clock-tree arcs of the models of run
@@ -231,9 +231,9 @@ The views have these limits:
 9 Verification of the views
 ---------------------------
 
-The hand-off has run on the final database of the eighth pass inside the
-build that the README reports (run handoff-p11) and on its kit-update
-ECO's after it (run eco-handoff11), neither signed off: ``make handoff`` and
+The hand-off has run on the final database of the ninth pass and on its
+kit-update ECO's, both inside the build that the README reports (runs
+handoff-p12 and eco-handoff12), neither signed off: ``make handoff`` and
 ``make handoff-eco`` wrote all 14 views of each, every timing model in a
 session of its own for its corner, and the hand-off check passed on both.
 Their clock arcs were written but not read out. The views of the seventh

@@ -2,8 +2,8 @@
 Open misses and the attempts made
 =================================
 
-The eighth pass (release build release-p11 at 5031d59, sign-off
-signoff-p11 and project-p11; record route-p11) leaves the misses of
+The ninth pass (release build release-p12 at 9f041f9, sign-off
+signoff-p12 and project-p12; record route-p12) leaves the misses of
 ``signoff/pending`` open, and the kit-update ECO on its database the same
 classes. This record lists, for each class,
 the attempts that the run records state, the best figure of record and the
@@ -43,7 +43,8 @@ The table gives each class of the base with its attempts.
        (tree-tr2; route-rep)
      - Overflow 2,773 (cts-rB, not taken); router check 1,142 and 79
        shorts (signoff-p7); 1,713 and 144 on the eighth pass, whose
-       antenna repair routed 840 nets again (signoff-p11)
+       antenna repair routed 840 nets again (signoff-p11), 1,710 and 122
+       on the ninth (signoff-p12)
      - Horizontal demand in the upper sub-band at x = 880 to 1,120 um,
        where port 0 of the basis and of bank b1 face each other and the
        placer packs the notch descriptors of reg_file, ingress and
@@ -58,8 +59,10 @@ The table gives each class of the base with its attempts.
        (ant-p8f; route-uncapped); that repair inside the build
        (release-p10), and with the nets that get diodes routed again
        (c919b4b, in a session of its own; route-rep), which the eighth
-       pass ran inside the build (release-p11; route-p11)
-     - 56 nets (signoff-p11); 798 on the seventh pass (signoff-p10)
+       and ninth passes ran inside the build (release-p11, release-p12;
+       route-p11, route-p12)
+     - 56 nets (signoff-p11); 65 on the ninth pass (signoff-p12), 798 on
+       the seventh (signoff-p10)
      - The repair was skipped with the cap until the sixth pass; the
        flow's own repair cannot place diodes for bank b0's read-port
        clock, whose pin lies on the core's edge; on the seventh pass the
@@ -68,13 +71,15 @@ The table gives each class of the base with its attempts.
    * - Open nets and partial parasitics (closed)
      - Nets that get diodes lose their wires and are routed globally again
        (c919b4b; route-rep), run in the eighth pass's build (release-p11)
-     - None (signoff-p11); 800 on the seventh pass (signoff-p10)
+     - None (signoff-p11, signoff-p12); 800 on the seventh pass
+       (signoff-p10)
      - The antenna diodes of the seventh pass, left unconnected
    * - Port-register skew (met)
      - Port budgets from the mean clock arrival (b55eac8); trunk repeaters
        (tree-tr2; route-rep); clock nets whole again (release-p11)
-     - 0.398 ns at ss, 0.229 at tt, 0.138 at ff (signoff-p11); 1.323 ns
-       on the seventh pass (signoff-p10)
+     - 0.377 ns at ss, 0.213 at tt, 0.128 at ff (signoff-p12); 0.398 ns
+       on the eighth pass (signoff-p11), 1.323 ns on the seventh
+       (signoff-p10)
      - On the seventh pass the ingress's tone input registers were
        clocked through ``clock_free_head_0_net``, one of 25 clock nets
        with an unconnected diode and partial parasitics
@@ -85,7 +90,8 @@ The table gives each class of the base with its attempts.
        root gates moved (cts-rA, cts-rB); clock nets first (grt-cf); repair
        after global routing (grt-rep, release-p10; route-rep)
      - -0.065 ns on 2 endpoints (signoff-p10); -0.369 ns on 10 on the
-       eighth pass (signoff-p11)
+       eighth pass (signoff-p11), -0.319 ns on 10 on the ninth
+       (signoff-p12)
      - Clock detours over the macros and nets detoured by the overflow;
        the repair on the routed database is skipped over 1,000 router
        markers, and forced it stopped (DRT-1010, DRT-1231) or diverged
@@ -94,7 +100,7 @@ The table gives each class of the base with its attempts.
        forced (eco-p5 to eco-p6); root gates moved; clock nets first
        (grt-cf); repair after global routing (grt-rep, release-p10); hold
        margin 0.15 ns (5031d59, release-p11)
-     - ss +0.308, tt +0.077, ff +0.087 ns (signoff-p11); tt -0.020 ns on
+     - ss +0.290, tt +0.107, ff +0.060 ns (signoff-p12); tt -0.020 ns on
        the seventh pass (signoff-p10)
      - On the seventh pass, seven port paths from ``in_sos`` at tt, a
        corner that the flow's repair does not see; the larger margin
@@ -172,25 +178,36 @@ record route-cut). Its own open classes and attempts are these.
      - ECO antenna repair left in (eco-p6k, stopped with DPL-0036;
        eco-p10b and eco-p11a, signal 11); the base's diodes held under
        other names (88a92a5; eco-p11c, the route after it stopped with
-       DRT-1231 on base diodes; route-p11)
-     - 94 nets (eco-signoff11)
+       DRT-1231 on base diodes; route-p11); the repair in a session of
+       its own (eco-ant11, e247877; eco-p12 inside the ninth pass's
+       build; route-p12)
+     - 9 nets (eco-signoff12); 94 on the eighth pass, whose ECO left the
+       repair out (eco-signoff11)
      - The repair names its diodes from ANTENNA_0 in each session and so
-       cannot add one to a database that holds that name; the cause of
-       DRT-1231 after the renaming was not found
+       cannot add one to a database that holds that name; in the ECO's
+       own session the router had loaded the design before the repair
+       renamed the diodes (DRT-1231); the 9 nets left are routed through
+       the full layout in ten rounds
    * - Setup at ss
      - eco-p6k, eco-p7 and eco-p8 (route-pass4, route-pass5); port hold
        margin (eco-m8; route-uncapped); setup margins of 0.2 and 0.3 ns
        (eco-m2, eco-m3), a second repair round on the extracted routes
-       (eco-p11b, stopped with RSZ-0074; route-p11)
+       (eco-p11b, stopped with RSZ-0074; route-p11); a second repair in a
+       session of its own without and with the global router's
+       incremental start and placement estimates (eco-s2 to eco-s5,
+       signal 11 or RSZ-0074; route-p12)
      - -0.158 ns (eco-signoff10); -0.010 ns by the ECO's own timing
        with a margin of 0.2 ns (eco-m2); -0.781 ns on the eighth pass
-       (eco-signoff11)
-     - The base's fit-engine paths; hold buffers at the input ports that
-       legalization puts far from their loads
+       (eco-signoff11), -0.618 ns on the ninth (eco-signoff12)
+     - The base's fit-engine paths; touched nets that the ECO's route
+       takes far round (one flop output at 419 fF, -4.361 ns, on the
+       ninth pass before its antenna repair routed it again); hold
+       buffers at the input ports that legalization puts far from their
+       loads
    * - Port-register skew
      - Inherited from the base (cts-p5, grt-cf); port budgets counted from
        the ECO's own mean arrival (eco-sdc8, eco-p9; route-cut)
      - 0.4997 ns, met (eco-sdc8); 0.528 ns on the sixth pass
-       (eco-signoff9b)
+       (eco-signoff9b), 0.558 ns on the ninth (eco-signoff12)
      - The derived kit's wire capacitance lengthens the tree's branches
        unevenly; the base's own skew is 0.407 ns (signoff-p9)
