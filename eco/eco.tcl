@@ -2,11 +2,6 @@
 # eco.tcl  Kit-update ECO on the base database
 # ==============================================================================
 
-set started [clock seconds]
-proc eco_time {step} {
-    puts [format "Time %-28s %6d s" $step [expr {[clock seconds] - $::started}]]
-}
-
 source [file join [file dirname [info script]] eco_views.tcl]
 
 set block   [ord::get_db_block]
@@ -346,12 +341,4 @@ eco_parasitics
 puts "After the ECO, derived views:"
 source $::env(FLUTING_FLOW)/corner_slack.tcl
 
-# ------------------------------------------------------------------------------
-# Results
-# ------------------------------------------------------------------------------
-
-write_db $results/eco.odb
-write_def $results/eco.def
-write_verilog $results/eco.v
-eco_time "written"
-puts "ECO database written: $results/eco.odb"
+eco_write $results

@@ -12,11 +12,6 @@
 # matched the database. Here the router first loads the design after the
 # repair, with the final names.
 
-set started [clock seconds]
-proc eco_time {step} {
-    puts [format "Time %-28s %6d s" $step [expr {[clock seconds] - $::started}]]
-}
-
 source [file join [file dirname [info script]] eco_views.tcl]
 
 set block   [ord::get_db_block]
@@ -48,9 +43,5 @@ if {!$routed} {
     puts "After the antenna repair, derived views:"
     source $::env(FLUTING_FLOW)/corner_slack.tcl
 
-    write_db $results/eco.odb
-    write_def $results/eco.def
-    write_verilog $results/eco.v
-    eco_time "written"
-    puts "ECO database written: $results/eco.odb"
+    eco_write $results
 }

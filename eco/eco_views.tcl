@@ -2,6 +2,12 @@
 # eco_views.tcl  Corners, views and parasitics of an ECO session
 # ==============================================================================
 
+# Seconds since the session started, printed after each step
+set started [clock seconds]
+proc eco_time {step} {
+    puts [format "Time %-28s %6d s" $step [expr {[clock seconds] - $::started}]]
+}
+
 set corners {slow typical fast}
 set ::env(CORNERS) $corners
 
@@ -98,4 +104,17 @@ proc eco_constraints {} {
     set ::env(FLUTING_CONSTRAINTS) $::eco_constraints
     uplevel #0 [list source $::env(FLUTING_CONSTRAINTS)/fluting_func.sdc]
     puts "Port budgets from [get_full_name [lindex $::core_reference 3]] and [get_full_name [lindex $::ahb_reference 3]]"
+}
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+# The ECO database, its DEF and its netlist
+proc eco_write {results} {
+    write_db $results/eco.odb
+    write_def $results/eco.def
+    write_verilog $results/eco.v
+    eco_time "written"
+    puts "ECO database written: $results/eco.odb"
 }
