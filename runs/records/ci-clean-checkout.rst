@@ -118,3 +118,26 @@ beside the flow steps::
 
 The function step ran beside the flow (its mutants took 343 s) and its
 verdict was read after it, hence the 0 s.
+
+Runs ``ci-9f041f9`` and ``ci-7912114`` on commits 9f041f9 and 7912114, each
+in a fresh clone with an empty build folder, an empty ``HOME`` and
+``CI_CORES=4``, passed in 14 and 17 minutes, the first beside the release
+build release-p12 at 11 threads and the second beside the antenna session
+eco-ant12 at 4. The second gave::
+
+    === cases: PASS in 6 s
+    === lint: PASS in 0 s
+    === fourstate: PASS in 6 s
+    === flow: PASS in 934 s
+    === scan: PASS in 5 s
+    PASS  placement    2 of 2 items passed, 33 s
+    PASS  constrained  19 of 19 items passed, 58 s
+    PASS  exceptions   3 of 3 items passed, 58 s
+    PASS  sdc          21 of 21 items passed, 58 s
+    === early: PASS in 59 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 57 s
+    PASS  coverage     3 of 3 items passed, 58 s
+    PASS  mutants      2 of 2 items passed, 502 s
+    === function: PASS in 0 s
+    7 passed, 0 failed

@@ -187,3 +187,13 @@ scripts that were not committed in that form (run table, note (m)).
   started, and the incremental start does not rebuild the global route of
   that net. No second round is in the flow; the ECO's setup miss stands
   with these attempts in record closure-attempts.
+* eco-ant12: eco/eco_antennas.tcl as committed at 7912114, where the
+  session timer and the writing of the database moved into
+  eco/eco_views.tcl, on a copy of eco-p12's database before its antenna
+  repair, at 4 threads. It placed the same 207 diodes on 104 nets, the
+  router ended at 1,402 after ten rounds as in eco-p12, and the slack at
+  each corner matched eco-p12's to the last digit.
+
+The sign-off runs were made again with the pending rows of this pass
+committed (dd83e9c): SIGNOFF OPEN with 21 checks passed on the base
+(signoff-p12b) and 22 on the ECO (eco-signoff12b).

@@ -31,7 +31,8 @@ ss misses by 0.319 ns on 10 endpoints; within the ten router rounds before
 the antenna repair and ten after it, the router check ends at 1,710
 violations and 122 shorts, DRC at 1,075 markers and the antennas at 65
 nets. The sign-off verdict of the base is SIGNOFF OPEN (not signed off;
-run signoff-p12, 21 checks passed), each miss on its row in
+run signoff-p12, 21 checks passed, and signoff-p12b with this pass's
+pending rows), each miss on its row in
 `signoff/pending` and at the end of this page. Idle power, the
 hold-buffer share, scan, equivalence and the function checks pass on the
 routed database. The kit-update ECO on this base leaves no barred cell
@@ -40,7 +41,8 @@ corner; its antenna repair, now in a session of its own, leaves 9 antenna
 nets (94 on the eighth pass, whose ECO left it out), and it misses setup
 at ss by 0.618 ns and the port-register skew at ss by 58 ps, since the
 new routes of its 3,640 touched nets went through the same full layout.
-Its sign-off is SIGNOFF OPEN, 22 checks passed (run eco-signoff12).
+Its sign-off is SIGNOFF OPEN, 22 checks passed (runs eco-signoff12 and
+eco-signoff12b).
 
 **RTL freeze:** commit 4d0947e, with the outline of section 10.1 of the
 specification: a core of 2,230.08 x 1,672.80 um in a die of 2,250.32 x
