@@ -25,23 +25,7 @@ proc fluting_extract {} {
     file delete $copy
 }
 
-# Cell masters and places, and each net's pins, before the repair
-proc fluting_snapshot {block} {
-    set insts [dict create]
-    foreach inst [$block getInsts] {
-        lassign [$inst getLocation] x y
-        dict set insts [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-    }
-    set nets [dict create]
-    foreach net [$block getNets] {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return [list $insts $nets]
-}
+source $::env(FLUTING_FLOW)/eco_place.tcl
 
 fluting_extract
 puts "Before the repair, extracted parasitics:"
@@ -59,68 +43,8 @@ repair_design -verbose
 repair_timing -setup_margin 0 -hold_margin $::env(FLUTING_ECO_HOLD_MARGIN) -repair_tns 100 \
     -match_cell_footprint -verbose
 
-# Only new and resized cells move: every other placed cell is locked while
-# the placer legalizes
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $old_insts $name]} {
-        continue
-    }
-    if {[lindex [dict get $old_insts $name] 0] ne [[$inst getMaster] getName]} {
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-source $::env(FLUTING_FLOW)/padding.tcl
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# A net is routed again when it is new, its pins changed, or one of its
-# cells changed master or place
-set touched 0
-foreach net [$block getNets] {
-    set sig [$net getSigType]
-    if {$sig eq "POWER" || $sig eq "GROUND"} {
-        continue
-    }
-    set name [$net getName]
-    set changed 0
-    if {![dict exists $old_nets $name]} {
-        set changed 1
-    } else {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        if {[lsort $pins] ne [dict get $old_nets $name]} {
-            set changed 1
-        } else {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                lassign [$inst getLocation] x y
-                set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-                if {$now ne [dict get $old_insts [$inst getName]]} {
-                    set changed 1
-                    break
-                }
-            }
-        }
-    }
-    if {$changed} {
-        incr touched
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
+fluting_legalize $block $old_insts $::env(REPORTS_DIR)/5_4_eco_placement.json
+set touched [fluting_touch $block $old_insts $old_nets]
 puts "ECO nets routed again: $touched"
 
 global_route -end_incremental -allow_congestion

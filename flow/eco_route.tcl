@@ -23,15 +23,7 @@
 # base's own first route, and ended at 1,245 after eleven rounds (run
 # eco-p8).
 
-proc fluting_eco_find_inst {block name} {
-    foreach candidate [list $name [string map {"\\" ""} $name]] {
-        set inst [$block findInst $candidate]
-        if {$inst ne "NULL"} {
-            return $inst
-        }
-    }
-    return "NULL"
-}
+source [file join [file dirname [info script]] eco_place.tcl]
 
 # Nets of every cell whose outline comes within radius um of inst, inst's own
 # among them, without the supplies
@@ -88,7 +80,7 @@ proc fluting_eco_route {report rounds} {
         set last_pin $pin
         set radius [lindex $radii $step]
         set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [fluting_eco_find_inst $block $inst_name]
+        set inst [fluting_find_inst $block $inst_name]
         if {$inst eq "NULL"} {
             error "eco_route: DRT-1231 names $pin, whose cell is not in the database"
         }
