@@ -5,7 +5,9 @@ Open misses and the attempts made
 The ninth pass (release build release-p12 at 9f041f9, sign-off
 signoff-p12 and project-p12; record route-p12) leaves the misses of
 ``signoff/pending`` open, and the kit-update ECO on its database the same
-classes. This record lists, for each class,
+classes. The tenth pass (release-p13, record route-p13) repeated that
+build from a clean checkout of 0d8184e within the detailed route's spread.
+This record lists, for each class,
 the attempts that the run records state, the best figure of record and the
 cause that the records give. Runs are named as in the run table; the
 details of each are in the record named beside it.
@@ -88,7 +90,9 @@ The table gives each class of the base with its attempts.
        rounds against overflow (i0 to i10, cugr; route-grt); repair on the
        routed database forced past its limit (eco-p5 to eco-p5c, eco-p6);
        root gates moved (cts-rA, cts-rB); clock nets first (grt-cf); repair
-       after global routing (grt-rep, release-p10; route-rep)
+       after global routing (grt-rep, release-p10; route-rep); the repair
+       on the routed database forced past its limit, with the ECO's
+       legalization (beco to beco3; route-p13)
      - -0.065 ns on 2 endpoints (signoff-p10); -0.369 ns on 10 on the
        eighth pass (signoff-p11), -0.319 ns on 10 on the ninth
        (signoff-p12)
@@ -114,7 +118,10 @@ The table gives each class of the base with its attempts.
    * - Slew and capacitance
      - Ungated branch rebuilt (cts-p5); slew repair on the routed database
        (eco-p5 to eco-p5c, eco-p6); repair after global routing on
-       global-route parasitics (grt-rep, release-p10; route-rep)
+       global-route parasitics (grt-rep, release-p10; route-rep); the
+       repair on the routed database forced past its limit (beco3;
+       route-p13), which mended them on the flow's parasitics and lost
+       setup to its new routes
      - 906 slew and 14 capacitance misses at ss, 18 and 9 at tt, 3 and 2
        at ff (signoff-p10)
      - Wire that the detailed route lengthens after the repair; the
@@ -195,7 +202,9 @@ record route-cut). Its own open classes and attempts are these.
        (eco-p11b, stopped with RSZ-0074; route-p11); a second repair in a
        session of its own without and with the global router's
        incremental start and placement estimates (eco-s2 to eco-s5,
-       signal 11 or RSZ-0074; route-p12)
+       signal 11 or RSZ-0074; route-p12), and with a retry that took the
+       named net's wires off (eround, RSZ-0074 on the same net again;
+       route-p13)
      - -0.158 ns (eco-signoff10); -0.010 ns by the ECO's own timing
        with a margin of 0.2 ns (eco-m2); -0.781 ns on the eighth pass
        (eco-signoff11), -0.618 ns on the ninth (eco-signoff12)

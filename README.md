@@ -201,8 +201,12 @@ the project's own scripts' misses stand there under `project:` keys.
   after 65 rounds at 267 shorts on met1 and met2, where nets lie over the
   macros (run drt-full), so the router alone does not close it. DRC (1,075
   markers) and the LVS shorts (11) and macro-edge contacts (8,074) come
-  from the same route. The attempts on each open class are listed in
-  record closure-attempts.
+  from the same route. A repeat of the whole build from a clean checkout
+  of 0d8184e on an empty build folder (release-p13) gave the same tree
+  step and global route to the last digit and a detailed route within the
+  same spread: router check 1,668 and 124 shorts, DRC 1,162, setup -0.337
+  ns at ss, hold +0.079 ns at ff (run signoff-p13, record route-p13). The
+  attempts on each open class are listed in record closure-attempts.
 * The antenna repair routes the nets that get diodes again: 1,662 diodes
   on 835 nets, no open net, and 65 antenna nets left (56 on the eighth
   pass, 798 on the seventh). Each of those nets was routed again in the
@@ -216,6 +220,12 @@ the project's own scripts' misses stand there under `project:` keys.
   skips a layout whose router report lists over 1,000 markers, as this
   one does (3,715). Slew is missed on 1,029 pins at ss, 21 at tt and 6 at
   ff, capacitance on 15, 11 and 4, for the same reason.
+  Forced past that limit on the tenth pass's route, the repair now
+  legalizes with the ECO's retry (17f55ff); it mended 314 slew and 19
+  capacitance misses and met setup on the flow's parasitics, but the new
+  routes of its 843 touched nets left -0.615 ns at ss and -0.027 ns of
+  hold at ff by the flow's extraction, where the route before it read
+  +0.001 and -0.039 ns (trial beco3, record route-p13). The limit stays.
 * Hold is met at every corner with the flow's margin at 0.15 ns (ss
   +0.290, tt +0.107, ff +0.060 ns), at a hold-buffer share of 1.52% of
   cell area. The flow's repair still sees only ss and ff; the margin
@@ -239,7 +249,9 @@ the project's own scripts' misses stand there under `project:` keys.
   repair round stopped each time: in the ECO's session with RSZ-0074 (run
   eco-p11b), and in a session of its own with signal 11 in the global
   router's callbacks or with RSZ-0074 on a net of the first round (runs
-  eco-s2 to eco-s5); with margins of 0.2 and 0.3 ns on the seventh pass's
+  eco-s2 to eco-s5), and again with RSZ-0074 on the same net after its
+  wires were taken off and the incremental route ended and started again
+  (run eround, record route-p13); with margins of 0.2 and 0.3 ns on the seventh pass's
   base the ECO ended at -0.010 and -0.214 ns (runs eco-m2, eco-m3). Its
   port-register skew is 0.558 ns at ss. It meets hold at every corner
   (+0.190, +0.014 and +0.035 ns). Its antenna repair runs in a session of
