@@ -141,3 +141,18 @@ eco-ant12 at 4. The second gave::
     PASS  mutants      2 of 2 items passed, 502 s
     === function: PASS in 0 s
     7 passed, 0 failed
+
+Run ``ci-f6e42b2`` on commit f6e42b2, from an empty build folder and an
+empty home with ``CI_CORES=4``, passed in 22 minutes (1,339 s), beside the
+sign-off and checks of the ECO of release-p13 at 11 threads; the flow
+step, which places the full design, took 1,227 s of it against 934 s
+beside the lighter load of ci-7912114::
+
+    === cases: PASS in 10 s
+    === lint: PASS in 1 s
+    === fourstate: PASS in 9 s
+    === flow: PASS in 1227 s
+    === scan: PASS in 6 s
+    === early: PASS in 86 s
+    === function: PASS in 0 s
+    7 passed, 0 failed

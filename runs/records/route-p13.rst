@@ -75,7 +75,45 @@ route, as route-p12 found between the eighth and ninth passes.
 ECO
 ===
 
-ECO_PLACEHOLDER
+The ECO inside the build (eco-p13, at 0d8184e) replaced the 1,046
+barred cells, ended its repair at +0.202 ns, routed 3,656 touched nets
+again in ten rounds, and its antenna repair in a session of its own placed
+206 diodes on 99 nets. Its slack at ss as the sessions print it: -0.780 ns
+after the replacement, -0.514 ns after the ECO's route and -0.505 ns
+after the antenna repair, with no net detoured as in eco-p12. It changed
+2,477 of 84,965 base cells (2.915%: 1,262 added, 1,157 resized, 58
+moved).
+
+================================ ======================= =======================
+Figure                           eco-signoff12           eco-signoff13
+================================ ======================= =======================
+Setup at ss, func                -0.618 ns (17, -4.807)  -0.510 ns (16, -3.059)
+Setup at tt, ff, func            +3.456, +4.214 ns       +3.432, +4.196 ns
+Hold at ss, tt, ff               +0.190, +0.014, +0.035  +0.206, +0.047, +0.057
+Port-register skew at ss         0.558 ns (18 over)      0.478 ns (met)
+Clock-pin slew at tt             22 pins, 611.9 ps       22 pins, 407.4 ps
+Antenna nets                     9                       16
+Router check, rules and shorts   1,399, 85               1,239, 79
+DRC markers                      1,068                   1,299
+LVS shorts, macro-edge contacts  1, 7,658                2, 7,690
+Slew misses at ss, tt, ff        2,083, 66, 10           2,024, 47, 19
+Power at tt                      80.17 mW                80.15 mW
+================================ ======================= =======================
+
+The ECO sign-off (eco-signoff13) ends SIGNOFF FAIL with 22 checks passed:
+every miss is under a pending row, but the port-register skew, which the
+ninth pass's ECO missed (0.558 ns) and whose row the committed pending
+list therefore holds, is met on this route (0.478 ns at ss against 0.5),
+and a row that matches nothing fails the clock check. The committed list
+stays that of the build that the README reports (release-p12), whose ECO
+misses the skew; the two routes differ by 80 ps of it, as by 108 ps of
+setup and by 233 DRC markers.
+
+``make eco-checks`` in the build (eco-project13) passes the barred-cell
+check (0 of 181,693 instances), the frozen macros and scan order, scan
+shift, the hold-buffer share (1.86%) and the idle ratio (0.106), and fails
+the tree (5.606 ns insertion, 1.678 ns skew) and SRAM-pin (0.425 ns, 141
+pins over) checks, as on the ninth pass.
 
 The repair on the base's routed database, forced
 ================================================

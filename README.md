@@ -259,7 +259,11 @@ the project's own scripts' misses stand there under `project:` keys.
   own session had stopped with DRT-1231 on renamed diodes, run eco-p11c),
   and left 9 antenna nets of 104 that got diodes (runs eco-ant11,
   eco-p12). Its routing, DRC, LVS, slew and clock-tree misses are the
-  base's classes.
+  base's classes. The ECO of the repeat build (release-p13) ended at
+  -0.510 ns at ss and met the port-register skew (0.478 ns), so its
+  sign-off failed on the ECO's pending row for that skew, which matched
+  nothing there (run eco-signoff13, record route-p13); the committed rows
+  are those of the build that this page reports.
 * The SRAM inputs reach 0.397 ns of slew on the routed database against
   the 0.15 ns that the flow holds them to, 121 of 463 pins over (run
   project-p12). A driver beside each input met the limit at the tree step
