@@ -18,10 +18,13 @@ The build
 ECO_ROUTE_ROUNDS=10`` from a clean checkout of 0d8184e, started at 23:22.
 Synthesis, placement and the tree step ended by 23:48, the global route at
 00:25 and the detailed route with its antenna repair at 02:08 (103
-minutes at 11 threads, against 71 in release-p12). The run names are
+minutes at 11 threads, against 71 in release-p12), and the whole target
+at 04:43 (321 minutes against 195), with the trials below and a CI run
+beside it for the last two and a half hours. It ended with exit status 2
+from the project checks and the ECO sign-off that fail. The run names are
 cts-p13, grt-p13, drt-p13, flow-eco-p13 (skipped with 3,650 markers),
 final-p13, signoff-p13, project-p13 and handoff-p13 for the base, and
-eco-p13, eco-signoff13 and eco-project13 for the ECO.
+eco-p13, eco-signoff13, eco-project13 and eco-handoff13 for the ECO.
 
 The tree step and the global route repeat cts-p12 and grt-p12 to the last
 digit (+0.048 ns after the tree; 4,077 overflow and -0.220 ns at global
@@ -113,7 +116,8 @@ setup and by 233 DRC markers.
 check (0 of 181,693 instances), the frozen macros and scan order, scan
 shift, the hold-buffer share (1.86%) and the idle ratio (0.106), and fails
 the tree (5.606 ns insertion, 1.678 ns skew) and SRAM-pin (0.425 ns, 141
-pins over) checks, as on the ninth pass.
+pins over) checks, as on the ninth pass, and ``make handoff-eco``
+writes its 14 views (eco-handoff13).
 
 The repair on the base's routed database, forced
 ================================================
