@@ -180,7 +180,10 @@ ECO_UNIT_LIBERTY  = $(KIT_LIBERTY)/sky130_fd_sc_hd__tt_025C_1v80.lib
 .PHONY: eco-unit
 
 # One cell of each barred family through eco-flow, proved equal to the
-# original netlist; a mux tree with a swapped select must fail the proof
+# original netlist; a mux tree with a swapped select must fail the proof.
+# The hold-buffer report must count both dlymetal6s6s_1 stages that replace
+# hold7; on this small block the hold buffers' share is over its limit, so
+# the report's FAIL verdict is expected.
 eco-unit:
 	mkdir -p $(ECO_UNIT)
 	ECO_UNIT_LIBERTY=$(ECO_UNIT_LIBERTY) ECO_UNIT_DATABASE=$(ECO_UNIT)/barred.odb FLOW_HOME=$(FLOW_HOME) \
@@ -193,3 +196,7 @@ eco-unit:
 	sed '/sky130_fd_sc_hd__mux2_1 u_mux4 (/,/X(m4)/s/\.S(s1)/.S(s0)/' $(ECO_UNIT)/eco/results/eco.v > $(ECO_UNIT)/miswired.v
 	! cmp -s $(ECO_UNIT)/eco/results/eco.v $(ECO_UNIT)/miswired.v
 	! sh eco/unit/equivalence.sh $(ECO_UNIT_LIBERTY) eco/unit/barred.v $(ECO_UNIT)/miswired.v
+	FLUTING_ODB=$(ECO_UNIT)/eco/results/eco.odb $(OPENROAD_CHECK) scripts/report_hold_buffers.tcl \
+		> $(ECO_UNIT)/hold_buffers.log 2>&1 || grep -q "^FAIL: hold buffers take" $(ECO_UNIT)/hold_buffers.log
+	grep "^Hold buffers\|dlymetal6s6s_1" $(ECO_UNIT)/hold_buffers.log
+	test "$$(awk '$$1 == "sky130_fd_sc_hd__dlymetal6s6s_1" {print $$2}' $(ECO_UNIT)/hold_buffers.log)" = 2

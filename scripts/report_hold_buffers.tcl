@@ -11,8 +11,11 @@ read_db $::env(FLUTING_ODB)
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Timing repair names each hold buffer holdN. Delay cells are counted apart,
-# because the kit update bans dlygate4sd and its replacement is larger.
+# Timing repair names each hold buffer holdN. The kit-update ECO replaces a
+# barred holdN by a chain whose last stage keeps the name holdN and whose
+# earlier stages are holdN_stage0, holdN_stage1 (eco/eco.tcl), so each stage
+# counts. Delay cells are counted apart, because the kit update bans
+# dlygate4sd and its replacement is larger.
 set cell_area  0.0
 set hold_area  0.0
 set delay_area 0.0
@@ -23,7 +26,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {^hold\d+(_stage\d+)?$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
         dict incr hold_masters [$master getName]
