@@ -125,7 +125,9 @@ Reset          Clock        Behaviour
 ============== ============ ===================================================================
 ``core_rst_n`` asynchronous Asserted asynchronously in both domains, released through a
                             ``reset_sync`` in each clock
-``ahb_rst_n``  ``ahb_clk``  Released synchronously by the fabric, timed as an AHB input (11 ns)
+``ahb_rst_n``  ``ahb_clk``  Asserted asynchronously; ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_irq``
+                            take their reset values at once. Released synchronously by the fabric,
+                            timed as an AHB input (11 ns)
 ============== ============ ===================================================================
 
 Both resets are asserted at power-up and can be released in either order. In

@@ -37,7 +37,8 @@ Port           Dir Width Clock        Budget        Edge Reset Meaning
                                                                 asynchronously, released through a
                                                                 ``reset_sync`` on ``core_clk``
 ``ahb_clk``    in  1     n/a          period 20.0   N    n/a   AHB clock, 40 ns in shift mode
-``ahb_rst_n``  in  1     ``ahb_clk``  11 ns in      N    n/a   AHB reset, active low, released
+``ahb_rst_n``  in  1     ``ahb_clk``  11 ns in      N    n/a   AHB reset, active low, asserted
+                                                                asynchronously, released
                                                                 synchronously by the fabric
 ============== === ===== ============ ============= ==== ===== ============================================
 
@@ -248,7 +249,8 @@ with n of ``NOTCHES`` or more
 Write to the erasure map                                     yes
 Write to a register of access R                              yes
 Access in flight when the AHB side sees the core in reset    yes
-Access that waited 64 ``ahb_clk`` cycles for a core reset    no
+Access that waited 64 ``ahb_clk`` cycles from its address    no
+phase for a core reset (7.5)
 ============================================================ ==========================
 
 5.3 Read data
@@ -263,9 +265,10 @@ and must be ignored.
 ~~~~~~~~~~~~~
 
 ``ahb_irq`` is high while ``STATUS.RUN_LIMIT`` and ``CTRL.IRQ_EN`` are both
-set. It is a level that crosses from the core through a two-stage
-synchronizer, so it follows a change of either bit a few ``ahb_clk`` cycles
-later, and it can still be high for those cycles after the write that clears
+set. It is a level that crosses from a core register through a two-stage
+synchronizer and the output register, so it follows a change of either bit
+within 5 ``ahb_clk`` cycles, also after ``ahb_rst_n`` is released, and it can
+still be high for those cycles after the write that clears
 ``STATUS.RUN_LIMIT`` has completed.
 
 6 Register and table map
@@ -291,7 +294,8 @@ Address           Contents                         Access         Entry
 ~~~~~~~~~~
 
 The tables are SRAM. Their contents are not defined after power-up and are
-kept through both resets. Their word formats are these.
+kept through both resets. Table contents are not defined after shift mode.
+Their word formats are these.
 
 ==================== ========== ======================================================================
 Word                 Bits       Contents
@@ -369,14 +373,15 @@ CTRL             [0]     ENABLE         RW     0     Set, an ``in_sos`` can star
                                                      no symbol starts and an open one is finished
 CTRL             [1]     IRQ_EN         RW     0     Enables ``ahb_irq``
 COMMAND          [0]     STATS_RESTART  W      0     Writing 1 empties the statistics and sets
-                                                     ``STATUS.WARMUP``. Writing 0 does nothing.
+                                                     ``STATUS.WARMUP``. A restart leaves the erase
+                                                     run counter unchanged. Writing 0 does nothing.
                                                      Reads 0
 STATUS           [0]     WARMUP         R      1     Set while fewer than 16 symbols are held in the
                                                      statistics. Writes are ignored
-STATUS           [1]     RUN_LIMIT      W1C    0     Set at the erased symbol that makes the erase
-                                                     run ``RUN_LIMIT`` + 1, which also restarts the
-                                                     warm-up. Writing 1 clears it
-PILOT_AMP        [10:0]  P              RW     0x200 Pilot amplitude, two's complement
+STATUS           [1]     RUN_LIMIT      W1C    0     Set at an erased symbol that finds the erase
+                                                     run at ``RUN_LIMIT`` or more, which also
+                                                     restarts the warm-up. Writing 1 clears it
+PILOT_AMP        [10:0]  P              RW     0x200 Pilot amplitude, unsigned
 K_PILOT          [7:0]   K              RW     0x30  Pilot multiple, unsigned, value K/8
 K_RESID          [7:0]   K              RW     0x30  Residual multiple, unsigned, value K/8
 ABS_PILOT        [31:0]  THRESHOLD      RW     all 1 Pilot error threshold during warm-up
@@ -402,7 +407,8 @@ NOTCH_n          [31]    ENABLE         RW     0     Slot enabled
 ================ ======= ============== ====== ===== ================================================
 
 Beat p is in the window of slot n when the slot is enabled and s <= p < s + l.
-Where windows overlap, the lowest slot wins. The basis word of beat p is
+Where windows overlap, the lowest slot wins, and the beat belongs to that slot
+alone, for the fit and the correction. The basis word of beat p is
 (a + p - s) modulo 512, and software keeps a + l at 480 or less.
 
 6.4 Notch slot use
@@ -495,6 +501,10 @@ or ``RUN_LIMIT`` write during traffic                beat or decision that uses 
                                                      can apply to part of a symbol's pilots
 ``COMMAND.STATS_RESTART`` in the cycle of a          Order free: the statistics are left empty, or hold only
 statistics push                                      that symbol
+``COMMAND.STATS_RESTART`` landing between a          Order free for that decision, whose thresholds were
+symbol's close and its decision                      formed in the ten cycles after the close (specification,
+                                                     section 9). The statistics are then left empty, or hold
+                                                     only that symbol
 Write 1 to ``STATUS.RUN_LIMIT`` in the cycle of a    The new event wins and the bit stays set
 run-limit event
 Counter read in the cycle of its increment           Order free: the value before or after the increment
@@ -503,6 +513,12 @@ cycles of a statistics push or restart               the statistics after the la
 ``LAST_PILOT``, ``LAST_RESID``, ``PILOT_MEAN`` or    Each read is separate, so two reads can belong to
 ``PILOT_MAD`` read one after another                 different symbols
 ``NOTCH_BUSY`` read                                  The slot use in the core cycle of the read
+Registers that a symbol's decision changes           Its erasure-map entry, ``SYMBOL_COUNT``,
+                                                     ``ERASED_COUNT``, ``LAST_PILOT``, ``LAST_RESID`` and
+                                                     ``STATUS.RUN_LIMIT`` change by its first output beat,
+                                                     ``INCOMPLETE`` 2 cycles after its close, and
+                                                     ``DROP_BEATS`` and ``DROP_SOS`` 2 cycles after the edge
+                                                     that samples the dropped beat
 ==================================================== =========================================================
 
 7.5 Resets
@@ -519,14 +535,19 @@ Event                                                Outcome
                                                      block are lost. Tables keep their contents
 Access in flight when the AHB side sees the core in  Ends with ERROR. A table write may or may not have
 reset                                                landed, and it is never repeated
-Access arriving while the AHB side sees the core in  Waits. Completes normally if the core leaves reset
-reset                                                within 64 ``ahb_clk`` cycles, else ends with ERROR
+Access arriving while the AHB side sees the core in  Waits. Completes normally if the AHB side sees the
+reset                                                core out of reset within 64 ``ahb_clk`` cycles of the
+                                                     address phase, else ends with ERROR. The AHB side sees
+                                                     it about 6 ``ahb_clk`` cycles after ``core_rst_n``
+                                                     rises, so the access completes when ``core_rst_n``
+                                                     rises up to 58 cycles after its address phase
 Access in the first ``ahb_clk`` cycle after          Waits until the core side is out of reset, then
 ``core_rst_n`` is released                           completes normally
 Beat before the third rising edge of ``core_clk``    Ignored. The beat sampled at that edge is the first that
 with ``core_rst_n`` high                             can be accepted
-``ahb_rst_n`` asserted                               ``ahb_hreadyout`` high, ``ahb_hresp`` and ``ahb_irq``
-                                                     low. The core keeps processing with its registers
+``ahb_rst_n`` asserted                               Asserted asynchronously: ``ahb_hreadyout`` goes high,
+                                                     ``ahb_hresp`` and ``ahb_irq`` low at once. The core
+                                                     keeps processing with its registers
 Core access pending when ``ahb_rst_n`` is asserted   Order free: completed whole or dropped whole, never in
                                                      part and never repeated
 Access in the first ``ahb_clk`` cycle after          Taken and completed normally
@@ -674,6 +695,6 @@ between upstream slots, or clears ``CTRL.ENABLE`` and waits 1,100 cycles
 
 ``ahb_irq`` is a level in the ``ahb_clk`` domain. A handler reads ``STATUS``,
 writes 1 to ``STATUS.RUN_LIMIT`` and must tolerate ``ahb_irq`` staying high
-for a few ``ahb_clk`` cycles after that write completes (5.4). To read the
+for up to 5 ``ahb_clk`` cycles after that write completes (5.4). To read the
 erasure log, software reads ``SYMBOL_COUNT`` and then the entries below it,
 and must read each entry within 1,024 symbols of its logging.

@@ -128,7 +128,8 @@ that can be accepted.
 Notch slot n (0 to ``NOTCHES``-1) has a register ``NOTCH_n`` with a start
 beat s, a length l (in beats), a basis base address a and an enable bit. Beat
 p is in the window of slot n when the slot is enabled and s <= p < s + l. When
-windows overlap, the lowest slot number wins. The basis word of beat p in
+windows overlap, the lowest slot number wins, and the beat belongs to that
+slot alone, for the fit and the correction. The basis word of beat p in
 window n is at address (a + p - s) modulo 512. Software keeps a + l <= 480.
 
 The notch registers are sampled when a symbol is accepted. The fit,
@@ -211,11 +212,12 @@ A symbol that is not erased is accepted, and its PE enters the statistics as
 h(0). An erased symbol never enters the statistics.
 
 An erase run counter counts consecutive erased symbols and clears on an
-accepted one. When it passes ``RUN_LIMIT`` (that is, at the erased symbol that
-makes it ``RUN_LIMIT`` + 1), ``STATUS.RUN_LIMIT`` is set, the statistics are
-emptied (warm-up restarts) and the counter clears. Writing 1 to
-``COMMAND.STATS_RESTART`` empties the statistics too. ``ahb_irq`` is high
-while ``STATUS.RUN_LIMIT`` and ``CTRL.IRQ_EN`` are both set.
+accepted one. At an erased symbol that finds the run at ``RUN_LIMIT`` or more
+(with the limit unchanged, the one that makes it ``RUN_LIMIT`` + 1),
+``STATUS.RUN_LIMIT`` is set, the statistics are emptied (warm-up restarts)
+and the counter clears. Writing 1 to ``COMMAND.STATS_RESTART`` empties the
+statistics too. A restart leaves the erase run counter unchanged. ``ahb_irq``
+is high while ``STATUS.RUN_LIMIT`` and ``CTRL.IRQ_EN`` are both set.
 
 4.8 Erasure log
 ~~~~~~~~~~~~~~~
@@ -420,8 +422,11 @@ The bridge is reset as follows.
   that was in flight is never repeated.
 * An access that has been sent to the core half when the AHB side sees the
   core reset ends with ERROR. An access that arrives while the core is in
-  reset waits for it, and ends with ERROR if the core is still in reset after
-  64 ``ahb_clk`` cycles.
+  reset waits for it, and ends with ERROR if the AHB side does not see the
+  core out of reset within 64 ``ahb_clk`` cycles of its address phase. The
+  AHB side sees the core out of reset about 6 ``ahb_clk`` cycles after
+  ``core_rst_n`` rises, so the access completes when ``core_rst_n`` rises up
+  to 58 ``ahb_clk`` cycles after its address phase.
 * While ``ahb_rst_n`` is asserted the core keeps processing with its current
   registers. A core access that was pending when the AHB reset arrived is
   either completed whole or dropped whole.
@@ -506,10 +511,10 @@ A slot takes two cycles because its two inverse Gram words come through port 1
 of ``u_basis`` one word a cycle, so the solve uses four 16 x 27 multipliers and
 the residual two. The multiplier factors are registered once more after the
 table word arrives, which costs one cycle and keeps the phase select and the
-wire from ``u_basis`` out of the multiplier stage. Slots are solved in slot order. The thresholds of the
-decision are formed while the fit is solved, because the statistics change only
-at a decision, and reconstruction starts its reads in the cycle after the
-decision.
+wire from ``u_basis`` out of the multiplier stage. Slots are solved in slot order. A symbol's
+thresholds are formed from ``K_PILOT``, ``K_RESID``, the ``ABS_*`` registers and
+the statistics in the ten cycles after its close, while the fit is solved, and
+reconstruction starts its reads in the cycle after the decision.
 
 The totals over the accepted range of ``NOTCHES`` and the cycles left under the
 52-cycle bound are these.
