@@ -78,42 +78,44 @@ Clock        Edge  Period func  Period shift  Tree
 ============ ===== ============ ============= =====================================
 
 The project's clock-tree report gives the figures below for ``core_clk`` at
-ss with 5% derates and a clkbuf_8 driving the port, on the final databases
-of the ninth pass and of its kit-update ECO (runs project-p12 and
-eco-project12, extracted parasitics) and after the tree step, which the
-ninth pass repeats from the fifth (run tree-p8, placement parasitics).
+ss with 5% derates and a clkbuf_8 driving the port, on the delivered final
+databases of the eleventh pass and of its kit-update ECO (runs project-p14
+and eco-project14, extracted parasitics) and after the tree step, which
+the eleventh pass repeats from the fifth (run tree-p8, placement
+parasitics).
 
 ========================================== ============= =============== ========== ==========
-Quantity                                   project-p12   eco-project12     tree-p8    Limit
+Quantity                                   project-p14   eco-project14     tree-p8    Limit
 ========================================== ============= =============== ========== ==========
 Sinks                                      7,160         7,160           7,160
-Latest arrival, insertion delay            5.261 ns      5.819 ns        4.003 ns   3.5 ns
-Skew                                       1.409 ns      1.773 ns        0.575 ns   0.6 ns
+Latest arrival, insertion delay            5.223 ns      5.609 ns        4.003 ns   3.5 ns
+Skew                                       1.436 ns      1.564 ns        0.575 ns   0.6 ns
 ========================================== ============= =============== ========== ==========
 
 The clock nets are routed before the other nets, so the trunk and heads
-keep off the macros; the route still adds 1.26 ns to the latest arrival,
+keep off the macros; the route still adds 1.22 ns to the latest arrival,
 the basis's port-1 read registers. The sign-off run measures the
-port-register skew at 0.377 ns at ss, 0.213 ns at tt and 0.128 ns at ff on
-the base (run signoff-p12), within the 0.5 ns limit, with the ingress's
-tone input registers latest, and at 0.558 ns at ss on the ECO (run
-eco-signoff12), over it.
+port-register skew at 0.353 ns at ss, 0.201 ns at tt and 0.123 ns at ff on
+the base (run signoff-p14), within the 0.5 ns limit, with the ingress's
+tone input registers latest, and at 0.528 ns at ss on the ECO (run
+eco-signoff14), over it.
 
 The timing models of a database carry the latency that the top sees at each
-clock port, without a driving cell. The clock-tree arcs of the models of run
-cts-p3 are given below for the rising edge; those of signoff-pass2 were
-written but not read out.
+clock port, without a driving cell. The clock-tree arcs of the models of the
+delivered base (run handoff-p14, extracted parasitics of each corner) are
+given below for the rising edge. Those of the ECO's models (run
+eco-handoff14) were written but not read out; its insertion delay at ss is
+the 5.609 ns above.
 
 ============ ============= ============= =============
 Clock        ss min, max   tt min, max   ff min, max
 ============ ============= ============= =============
-``core_clk`` 3.411, 3.660  1.952, 2.101  1.328, 1.454
-``ahb_clk``  0.718, 0.738  0.421, 0.433  0.295, 0.304
+``core_clk`` 4.157, 5.365  2.287, 3.008  1.452, 1.900
+``ahb_clk``  0.782, 0.835  0.448, 0.481  0.305, 0.328
 ============ ============= ============= =============
 
-The figures are in ns. They rest on placement parasitics and on the
-typical-only SRAM views, so they are estimates until they are measured on the
-routed database.
+The figures are in ns. They rest on the typical-only SRAM views, so they
+are estimates.
 
 4 Resets
 --------
@@ -142,15 +144,18 @@ The block has one supply pair, which is named as in the table below.
 ========= ====== =================================================================
 Pin       Use    Shapes
 ========= ====== =================================================================
-``vccd1`` POWER  met5 straps, 1.6 um wide, east to west across the core
+``vccd1`` POWER  met5 straps, 1.6 um wide, each from x = 10.12 to 2,240.20 um
 ``vssd1`` GROUND met5 straps, 1.6 um wide, interleaved with those of ``vccd1``
 ========= ====== =================================================================
 
-Each net has straps at a pitch of 27.2 um, so that a ``vccd1`` and a
-``vssd1`` strap alternate every 13.6 um. On the abstract of run cts-p3 each
-net has 62 straps from x = 10.12 um to x = 2,202.48 um. Inside the block the
-met5 straps join met4 straps over the logic, the met1 rails of the rows and
-the met4 rings of every SRAM.
+met5 is horizontal, so the straps run along x and are spaced along y. Each
+net has straps at a pitch of 27.2 um, so that a ``vccd1`` and a ``vssd1``
+strap alternate every 13.6 um. The grid lays them from the core's lower edge
+(y = 19.04 um) at an offset of 13.60 um. On the abstract of the delivered
+base (run handoff-p14) ``vssd1`` has 62 straps with centres from y = 32.64
+to 1,691.84 um and ``vccd1`` 61 with centres from y = 46.24 to 1,678.24 um.
+Inside the block the met5 straps join met4 straps over the logic, the met1
+rails of the rows and the met4 rings of every SRAM.
 
 The top joins the block on met5. Its own met5 straps are laid over the
 block's straps, at the same pitch and offset, so that they overlap the pin
@@ -165,14 +170,15 @@ from these pins inward, and the drop of the top's grid adds to it.
 Signals inside the block are routed on met1 to met4, and met5 carries only
 the power grid. The abstract obstructs every layer from li1 to met5 over the
 block, apart from the pins, so the top routes no wire across it and reaches
-only the edge pins and the met5 straps. On the abstract of run cts-p3 the
-obstruction covers x = 0 to 2,212.6 um and y = 18.8 to 1,688.36 um of a block
-of 2,212.6 x 1,688.36 um. The strip along the south edge has no pin and no
-shape.
+only the edge pins and the met5 straps. On the abstract of the delivered
+base (run handoff-p14) the block is 2,250.32 x 1,701.96 um, the die of the
+specification's section 10.1, and the obstruction of every layer from nwell
+to met5 is one rectangle from x = 0 to 2,250.32 um and y = 0.835 to
+1,701.96 um. The south edge has no signal pin.
 
 The signal pins are rectangles at the block's edge. Their layers and sizes
-on the abstract of run cts-p3 are listed below, with the size given along the
-edge first.
+on the same abstract are listed below, with the size given along the edge
+first.
 
 ===== ===== ============== ================================================
 Edge  Layer Size (um)      Pins
@@ -193,11 +199,9 @@ name, direction, edge, layer and the x and y of its centre in um, all read
 from the database.
 
 The datasheet gives the order in which the flow places the pins, each bus
-from its highest bit. On the final database of run signoff-pass2 every pin
-is on its edge and in that order, and the hand-off step reports the count
-of pins off their edge or out of order (0 and 0 there). On the earlier
-database of run cts-p3, before the datasheet was brought in line, 196 of
-the 226 pins were out of the order it then gave.
+from its highest bit. The hand-off step reports the count of pins off their
+edge or out of order: on the delivered base (run handoff-p14) all 226 pins
+are on their edge and in that order (0 and 0).
 
 8 Timing views
 --------------
@@ -233,40 +237,34 @@ The views have these limits:
 9 Verification of the views
 ---------------------------
 
-The hand-off has run on the final database of the ninth pass and on its
+The hand-off has run on the final database of the eleventh pass and on its
 kit-update ECO's, both inside the build that the README reports (runs
-handoff-p12 and eco-handoff12), neither signed off: ``make handoff`` and
+handoff-p14 and eco-handoff14), neither signed off: ``make handoff`` and
 ``make handoff-eco`` wrote all 14 views of each, every timing model in a
 session of its own for its corner, and the hand-off check passed on both.
-Their clock arcs were written but not read out. The views of the seventh
-pass (runs handoff-p10 and eco-handoff10) carried its 800 open nets.
-The same ran on the fourth to sixth
-passes (runs handoff-p6, eco-handoff6, handoff-p8, eco-handoff8,
-handoff-p9 and eco-handoff9). Earlier it ran on the final database of run
-signoff-pass2 (routed,
-with the detailed route capped at five rounds, so its views carry that
-layout's timing misses): ``make handoff`` wrote all 14 views in 6 minutes
-(extraction 33 to 35 s a corner, mode SDCs 75 and 90 s, timing models 27
-to 32 s a corner) and the hand-off check passed. Before that it ran on the
-placed database after the clock tree of run cts-p3, on the trial outline
-2.5% under the frozen one, with ``HANDOFF_PLACED=1``. The steps and their
-results on that database are listed below.
+``make handoff-readback`` on the base's views (run readback-p14) gave the
+results below.
 
 =============================================== ====================================================
-Step                                            Result on the database of run cts-p3
+Step                                            Result on the delivered base
 =============================================== ====================================================
-Abstract, netlists                              written
-Pin order                                       226 pins, all on their edge, 196 out of order
+Abstract, netlists, GDS                         written
+Pin order                                       226 pins, all on their edge and in order
+Parasitics                                      extracted at ss, tt and ff, 24 to 27 s a corner
 Mode SDCs                                       written, with case analysis, derates and every
                                                 budget as a number
-Timing models at ss, tt and ff                  written from placement estimates
-Hand-off check                                  PASS with 10 views, and FAIL with one model removed
-Read-back at ss, ``func``                       setup +0.131 ns, hold +0.168 ns from both SDCs
-Read-back at ss, ``shift``                      setup +16.125 ns, hold +0.168 ns from both SDCs
+Timing models at ss, tt and ff                  written from the extracted parasitics
+Hand-off check                                  PASS with 14 views
+Read-back at ss, ``func``                       setup -0.379 ns, hold +0.292 ns from both SDCs
+Read-back at ss, ``shift``                      setup +15.196 ns, hold +0.292 ns from both SDCs
 =============================================== ====================================================
 
-The read-back fails on a functional SDC whose period was changed to
-12.333 ns. The GDS copy, the extraction of the three corners and the timing
-models on extracted parasitics need a routed database and have not run. No
-timing model has been compared with flat timing of the block at the top, and
-the abstract has not been read by a top-level flow.
+The read-back times the base with the hand-off's own extraction at ss, so
+its setup differs from the sign-off's -0.383 ns (run signoff-p14). The
+hand-off check fails with one model removed, on an SDC that sources a file
+and on one that keeps a Tcl variable, and the read-back fails on a
+functional SDC whose period was changed to 12.333 ns (-1.379 ns against
+-0.379 ns), all on copies of these views (``make handoff-check-bad``, run
+checkbad-p14).
+No timing model has been compared with flat timing of the block at the
+top, and the abstract has not been read by a top-level flow.

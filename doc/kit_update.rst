@@ -308,6 +308,10 @@ Barred cell          Replacement                                             Fun
                      ``mux2_2`` and ``mux2_4`` for N of 1, 2 and 4)
 ==================== ======================================================= ==============================
 
+The last stage keeps the barred cell's name and the earlier stages are
+named after it with ``_stage0`` and on, so the hold-buffer report counts
+both cells that replace a hold buffer ``holdN``.
+
 The hold buffers of the base are ``dlygate4sd3_1``. In the placed trial
 database one gave 1.09 to 1.15 ns at ss and 0.37 to 0.39 ns at ff, and one
 ``dlymetal6s6s_1`` in its place gave 0.49 to 0.78 ns and 0.17 to 0.23 ns.
@@ -329,7 +333,9 @@ is taken over the base's cells.
 ports, runs ``eco-flow`` on it and proves the ECO netlist equal to the
 original with Yosys, the cells being read with their Liberty functions. A
 copy of the ECO netlist whose last ``mux2`` takes S0 in place of S1 must fail
-the proof.
+the proof. The delay cell of the block is named ``hold7``, as the flow names
+its hold buffers, and the hold-buffer report of the ECO database must count
+both ``dlymetal6s6s_1`` stages that replace it.
 
 The results of the checks are given below.
 
@@ -344,6 +350,8 @@ Missing database                                           barred      ``FAIL``
 Barred-cell block after ``eco-flow``                       barred      ``PASS``, 0 of 15
 Barred-cell block after ``eco-flow``                       equivalence ``PASS``
 Same, last ``mux2`` on S0                                  equivalence ``FAIL``
+Barred-cell block after ``eco-flow``                       hold count  ``PASS``, 2 stages (00fefde)
+Same, with the report of 5ff1ffc                           hold count  ``FAIL``, 1 stage
 Missing base database                                      changes     ``FAIL``
 ========================================================== =========== =========================
 
@@ -573,15 +581,16 @@ base, 94 antenna nets, 1,492 router violations and 92 shorts, 1,607 DRC
 markers and 6 LVS shorts, and no open net. The project's scripts (run
 eco-project11) find no barred cell of 181,522, the macros and scan order
 held, a pattern shifted through every chain of the ECO netlist (SCAN
-PASS), hold buffers at 1.86% of cell area and idle power at 0.106 of full
-load; tree insertion 5.654 ns and skew 1.678 ns, and SRAM input slew
+PASS), hold buffers at 1.86% of cell area (one cell of each replaced
+hold buffer counted, section 6.14) and idle power at 0.106 of full load;
+tree insertion 5.654 ns and skew 1.678 ns, and SRAM input slew
 0.431 ns, miss. ``make handoff-eco`` wrote its 14 views (run
 eco-handoff11).
 
 6.13 On the routed base of the ninth pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO of record is the one inside ``make signoff`` on the ninth pass
+The ECO inside ``make signoff`` on the ninth pass
 (release-p12 at 9f041f9, record route-p12), with its setup margin of
 0.2 ns, ten router rounds and the antenna repair of step 8 (run eco-p12).
 It replaced the 1,045 ``dlygate4sd3_1`` and the one ``clkdlybuf4s18_1``,
@@ -605,11 +614,42 @@ the eighth pass, 1,399 router violations and 85 shorts, 1,068 DRC markers
 and 1 LVS short, and no open net. The project's scripts (run
 eco-project12) find no barred cell, the macros and scan order held, a
 pattern shifted through every chain of the ECO netlist (SCAN PASS), hold
-buffers at 1.86% of cell area and idle power at 0.107 of full load; tree
+buffers at 1.86% of cell area by the report before 00fefde, which counted
+one cell of each replaced hold buffer, and idle power at 0.107 of full
+load; tree
 insertion 5.819 ns and skew 1.773 ns, and SRAM input slew 0.424 ns, miss.
 ``make handoff-eco`` wrote its 14 views (run eco-handoff12).
 
-6.14 Not run
+6.14 On the routed base of the eleventh pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO of record is the one inside ``make signoff`` on the eleventh pass
+(release-p14 at 5ff1ffc, record route-p14), with the settings of the ninth
+(run eco-p14). It replaced the 1,045 ``dlygate4sd3_1`` and the one
+``clkdlybuf4s18_1``, and 2,524 of the base's 84,958 cells (2.971%) were
+added (1,272, the 215 new diodes among them), resized (1,179) or moved
+(73); no barred cell is left of 181,706 instances. The setup repair ended
+at +0.188 ns at ss. After the new routes of the 3,747 touched nets the
+ECO's own timing read -4.035 ns at ss, and after the antenna repair (215
+diodes on 103 nets) -4.264 ns: the output net of the fit-engine flop
+``g_tone_square[3].part_high[15]``, whose hold buffer had been replaced,
+came out of the route at 417.5 fF against 102.5 fF, as on the ninth pass,
+and this time the antenna repair's routes left it there.
+
+The sign-off (run eco-signoff14, SIGNOFF OPEN, 22 checks passed) gives
+setup at ss of -4.264 ns on 17 endpoints (TNS -10.98 ns), hold met at
+every corner (+0.185, +0.036 and +0.036 ns), port-register skew of
+0.528 ns at ss against 0.353 ns on the base, 6 antenna nets, 1,322 router
+violations and 81 shorts, 1,137 DRC markers, 6 LVS shorts, and no open
+net. The project's scripts (run eco-project14) find no barred cell, the
+macros and scan order held and a pattern shifted through every chain of
+the ECO netlist (SCAN PASS) and idle power at 0.107 of full load; tree
+insertion 5.609 ns and skew 1.564 ns, and SRAM input slew 0.425 ns, miss. The mended hold-buffer report (run
+eco-hold14) counts 2,094 hold cells, 3.71% of cell area: under the 8%
+limit and over the 3% aim of the specification's section 12.3, so it
+prints WARN. ``make handoff-eco`` wrote its views (run eco-handoff14).
+
+6.15 Not run
 ~~~~~~~~~~~~
 
 The ECO has not run on a base whose detailed route ran to its end, and no

@@ -2,11 +2,12 @@
 Open misses and the attempts made
 =================================
 
-The ninth pass (release build release-p12 at 9f041f9, sign-off
-signoff-p12 and project-p12; record route-p12) leaves the misses of
+The eleventh pass (release build release-p14 at 5ff1ffc, sign-off
+signoff-p14 and project-p14; record route-p14) leaves the misses of
 ``signoff/pending`` open, and the kit-update ECO on its database the same
-classes. The tenth pass (release-p13, record route-p13) repeated that
-build from a clean checkout of 0d8184e within the detailed route's spread.
+classes. It repeats the ninth (release-p12, record route-p12) and tenth
+(release-p13, record route-p13) passes within the detailed route's spread;
+the best figures below are from any of them.
 This record lists, for each class,
 the attempts that the run records state, the best figure of record and the
 cause that the records give. Runs are named as in the run table; the
@@ -207,16 +208,21 @@ record route-cut). Its own open classes and attempts are these.
        route-p13)
      - -0.158 ns (eco-signoff10); -0.010 ns by the ECO's own timing
        with a margin of 0.2 ns (eco-m2); -0.781 ns on the eighth pass
-       (eco-signoff11), -0.618 ns on the ninth (eco-signoff12)
+       (eco-signoff11), -0.618 ns on the ninth (eco-signoff12), -4.264
+       ns on the eleventh (eco-signoff14)
      - The base's fit-engine paths; touched nets that the ECO's route
        takes far round (one flop output at 419 fF, -4.361 ns, on the
-       ninth pass before its antenna repair routed it again); hold
+       ninth pass before its antenna repair routed it again; the same
+       net at 417.5 fF on the eleventh, which the antenna repair's routes
+       left there); hold
        buffers at the input ports that legalization puts far from their
        loads
    * - Port-register skew
      - Inherited from the base (cts-p5, grt-cf); port budgets counted from
        the ECO's own mean arrival (eco-sdc8, eco-p9; route-cut)
      - 0.4997 ns, met (eco-sdc8); 0.528 ns on the sixth pass
-       (eco-signoff9b), 0.558 ns on the ninth (eco-signoff12)
+       (eco-signoff9b), 0.558 ns on the ninth (eco-signoff12), 0.478 ns
+       on the tenth (eco-signoff13), 0.528 ns on the eleventh
+       (eco-signoff14)
      - The derived kit's wire capacitance lengthens the tree's branches
        unevenly; the base's own skew is 0.407 ns (signoff-p9)

@@ -10,7 +10,7 @@ is one flat sky130hd block with nine SRAM macros, clocked at 75 MHz, with a
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of the ninth sign-off pass (run release-p12): six 512x32
+The routed layout of the eleventh sign-off pass (run release-p14): six 512x32
 buffer banks along the long edges, the tone map, the basis table and the
 erasure map in a row 55 um below the middle of the central band, and the
 standard cells in the two sub-bands and the gaps beside the basis. The
@@ -19,30 +19,28 @@ not fit into the upper sub-band and sent over the macros.
 
 The design is **not signed off**, and release 1.0 is not made: the
 sign-off's release bars allow nothing open. What stands is the build of
-commit 9f041f9 from a clean checkout on an empty build folder by `make
+commit 5ff1ffc from a clean checkout on an empty build folder by `make
 signoff` (below), which built the base, ran the sign-off, the project's
 scripts and the hand-off views on it, and ran the kit-update ECO on its
-final database with the ECO's own sign-off, checks and hand-off views, in
-195 minutes. The base repeats the eighth pass up to its global route to
-the last digit (overflow 4,077) and parts from it in the detailed route:
-no net is open, hold is met at ss, tt and ff in both modes, the
-port-register skew is met at every corner (0.377 ns at ss), and setup at
-ss misses by 0.319 ns on 10 endpoints; within the ten router rounds before
-the antenna repair and ten after it, the router check ends at 1,710
-violations and 122 shorts, DRC at 1,075 markers and the antennas at 65
-nets. The sign-off verdict of the base is SIGNOFF OPEN (not signed off;
-run signoff-p12, 21 checks passed, and signoff-p12b with this pass's
-pending rows), each miss on its row in
+final database with the ECO's own sign-off, checks and hand-off views
+(record route-p14). The base repeats the ninth and tenth passes up to its
+global route to the last digit (overflow 4,077) and parts from them in the
+detailed route: no net is open, hold is met at ss, tt and ff in both
+modes, the port-register skew is met at every corner (0.353 ns at ss), and
+setup at ss misses by 0.383 ns on 10 endpoints; within the ten router
+rounds before the antenna repair and ten after it, the router check ends
+at 1,618 violations and 113 shorts, DRC at 1,368 markers and the antennas
+at 66 nets. The sign-off verdict of the base is SIGNOFF OPEN (not signed
+off; run signoff-p14, 21 checks passed), each miss on its row in
 `signoff/pending` and at the end of this page. Idle power, the
 hold-buffer share, scan, equivalence and the function checks pass on the
 routed database. The kit-update ECO on this base leaves no barred cell
-(1,046 before), changes 2.913% of the base's cells and meets hold at every
-corner; its antenna repair, now in a session of its own, leaves 9 antenna
-nets (94 on the eighth pass, whose ECO left it out), and it misses setup
-at ss by 0.618 ns and the port-register skew at ss by 58 ps, since the
-new routes of its 3,640 touched nets went through the same full layout.
-Its sign-off is SIGNOFF OPEN, 22 checks passed (runs eco-signoff12 and
-eco-signoff12b).
+(1,046 before), changes 2.971% of the base's cells, meets hold at every
+corner and leaves 6 antenna nets; its hold buffers take 3.71% of cell
+area, over the 3% aim and under the 8% limit. It misses setup at ss by
+4.264 ns, on one flop output net that its new route left at 417.5 fF, and
+the port-register skew at ss by 28 ps. Its sign-off is SIGNOFF OPEN, 22
+checks passed (run eco-signoff14).
 
 **RTL freeze:** commit 4d0947e, with the outline of section 10.1 of the
 specification: a core of 2,230.08 x 1,672.80 um in a die of 2,250.32 x
@@ -56,51 +54,51 @@ simulation, coverage, mutants and the four-state run passing on it.
 
 Each measured figure names its run; the runs and their commits are in
 [runs/](runs/README.rst). Both columns come from a clean checkout of
-commit 9f041f9 and
+commit 5ff1ffc and
 
     make signoff CORES=11 CHECK_CORES=4 DETAILED_ROUTE_END_ITERATION=9 ECO_ROUTE_ROUNDS=10
 
 which caps the base's detailed route at ten rounds before its antenna
-repair and ten after it, and the ECO's likewise (record route-p12).
+repair and ten after it, and the ECO's likewise (record route-p14).
 Without that command line the detailed route runs to the router's own
 end; on the sixth pass's global route that took 2 h 36 min at 8 threads
-and left 267 shorts (run drt-full). The base column is the ninth pass
-(runs cts-p12 to signoff-p12 and project-p12). The ECO column is the
+and left 267 shorts (run drt-full). The base column is the eleventh pass
+(runs cts-p14 to signoff-p14 and project-p14). The ECO column is the
 kit-update ECO inside the same build, at 11 threads with its setup margin
-of 0.2 ns and its antenna repair (runs eco-p12, eco-signoff12,
-eco-project12, eco-handoff12). Timing
+of 0.2 ns and its antenna repair (runs eco-p14, eco-signoff14,
+eco-project14, eco-hold14, eco-handoff14). Timing
 is from extracted parasitics with 5% derates. Figures that involve the SRAM
 macros rest on their typical-only views, so they are estimates, and SRAM
 pin timing is extrapolated past the views' 40 ps range.
 
-| Target | Specification | Base, ninth pass | Kit-update ECO | Runs |
-|--------|---------------|------------------|----------------|------|
-| Throughput | 2 tones per cycle | 2.000 tones per cycle | not measured on the ECO netlist; its gate simulation passes the 12 runs with the bench's checks | signoff-p12, eco-signoff12 |
-| Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots (50 at 12, run bench-n12) | as for throughput | signoff-p12 |
-| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -0.319 ns on 10 of 17,145 endpoints, TNS -0.864 ns (miss); tt +3.515 ns, ff +4.263 ns | setup -0.618 ns on 17 endpoints, TNS -4.807 ns (miss); tt +3.456 ns, ff +4.214 ns | signoff-p12, eco-signoff12 |
-| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss +0.290 ns, tt +0.107 ns, ff +0.060 ns, PASS; hold buffers 1.52% of cell area (1,046 cells, 1,045 of them dlygate4sd3_1) | ss +0.190 ns, tt +0.014 ns, ff +0.035 ns, PASS; hold buffers 1.86% of cell area (1,050 cells) | signoff-p12, project-p12, eco-signoff12, eco-project12 |
-| Shift mode, 40 ns | met | setup +15.174 ns at ss, +16.849 ns at tt, +17.596 ns at ff; hold as in func, PASS | setup +15.060 ns at ss, +16.790 ns at tt, +17.547 ns at ff; hold as in func, PASS | signoff-p12, eco-signoff12 |
-| AHB clock | 20 ns, asynchronous | crossings PASS; port skew 0.036 ns at ss | crossings PASS; port skew 0.040 ns at ss | signoff-p12, eco-signoff12 |
-| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 1.409 ns, insertion 5.261 ns on the final database (misses); 0.575 and 4.003 ns after the tree step | skew 1.773 ns, insertion 5.819 ns (misses) | project-p12, tree-p8, eco-project12 |
-| Port-register skew, core clock | 0.5 ns | 0.377 ns at ss, 0.213 ns at tt, 0.128 ns at ff, PASS | 0.558 ns at ss (miss, 18 of 121 port registers), 0.314 ns at tt, 0.191 ns at ff | signoff-p12, eco-signoff12 |
-| Clock-pin slew, typical corner | at most 150 ps | 13 of 7,267 clock pins over, up to 352.9 ps (miss) | 22 pins over, up to 611.9 ps (miss) | signoff-p12, eco-signoff12 |
-| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global-route overflow 4,077; router check 1,710 rule violations and 122 shorts after a route capped at ten rounds and ten more after the antenna repair; no open net (miss) | router check 1,399 rule violations and 85 shorts after an ECO route capped at ten rounds and ten more after its antenna repair; no open net (miss) | grt-p12, signoff-p12, eco-signoff12 |
-| Antennas | none | 65 nets over the ratio (miss), after 1,662 diodes on 835 nets | 9 nets (miss), after 207 diodes on 104 nets | signoff-p12, eco-p12, eco-signoff12 |
-| DRC | clean | 1,075 KLayout markers, 717 of them m1.2 and 231 m2.2 spacing (miss) | 1,068 KLayout markers, 743 of them m1.2 and 207 m2.2 (miss) | signoff-p12, eco-signoff12 |
-| LVS | clean | 11 shorts and 8,074 wire contacts at macro edges, no open (miss) | 1 short, 7,658 wire contacts at macro edges, no open (miss) | signoff-p12, eco-signoff12 |
-| Static IR drop | within 3% per rail | worst rail 0.031% (0.551 mV), PASS, estimate | 0.031%, PASS, estimate | signoff-p12, eco-signoff12 |
-| Power | - | 78.96 mW on the workload at tt, the macros' locked figures included (estimate) | 80.17 mW at tt (estimate) | signoff-p12, eco-signoff12 |
-| Idle power | within 15% of full load | 0.106 of full load: 3.001 mW idle against 28.227 mW, standard cells at tt with the macros left out, PASS | 0.107 (3.140 mW against 29.401 mW), PASS | project-p12, eco-project12 |
-| SRAM input slew | 0.15 ns at ss, held by the flow | 0.397 ns on the final database, 121 of 463 pins over (miss) | 0.424 ns, 139 pins over (miss) | project-p12, eco-project12 |
-| Scan shift | 40 ns, eight chains | 7 core chains of 1,021 or 1,022 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | scan order held: 7,267 scan flops, each with its base predecessor (own check FROZEN PASS); shift simulation on the ECO netlist SCAN PASS | project-p12, eco-project12 |
-| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | sdc and constrained PASS | signoff-p12, eco-signoff12 |
-| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | ports, pins, pin order and outline unchanged ([frozen] PASS); macros unchanged (own check) | project-p12, eco-signoff12 |
-| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um; 44.0% with the freeze netlist, 39.8% with the Booth netlist, 49.9% placed | unchanged | project-p12, eco-signoff12 |
-| Cells | about 37,000, `NOTCHES` 6 to 12 | 58,639 synthesized at `NOTCHES` = 6; sign-off size check PASS | 86,220 cells against the base's 84,960: 1,260 added (207 antenna diodes among them), 0 removed, 1,156 resized, 59 moved, 2.913% of the base's cells changed | signoff-p12, eco-p12 |
-| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL and on the final netlist; coverage 97.49% lines, 97.20% branches; mutants 28 of 30 and 16 of 20 | gate simulation of the final ECO netlist 24 of 24 PASS; bench, coverage and mutants run on the RTL, which the ECO does not change | signoff-p12, eco-signoff12 |
-| Equivalence, RTL match, structure | pass | PASS; the RTL match proves 6,881 of 7,318 register next states (Booth multipliers) and the outputs, and 64 random runs of 20,000 cycles show no difference | the ECO's final netlist proved equal to the base's synthesized netlist, PASS | signoff-p12, eco-signoff12 |
-| Four-state reset | no unknown control output | PASS, 98,596 edges, on the RTL | the RTL, which the ECO does not change; not run on a netlist | project-p12 |
-| Kit update | no barred cell; share of instances changed reported | 1,046 barred cells (1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1) in the base | 0 barred instances of 181,704 (own check BARRED CELLS PASS): 1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1 replaced | eco-p12 |
+| Target | Specification | Base, eleventh pass | Kit-update ECO | Runs |
+|--------|---------------|---------------------|----------------|------|
+| Throughput | 2 tones per cycle | 2.000 tones per cycle | not measured on the ECO netlist; its gate simulation passes the 12 runs with the bench's checks | signoff-p14, eco-signoff14 |
+| Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots (50 at 12, run bench-n12) | as for throughput | signoff-p14 |
+| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -0.383 ns on 10 of 17,145 endpoints, TNS -1.237 ns (miss); tt +3.527 ns, ff +4.271 ns | setup -4.264 ns on 17 endpoints, TNS -10.98 ns (miss); tt +3.422 ns, ff +4.190 ns | signoff-p14, eco-signoff14 |
+| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss +0.292 ns, tt +0.103 ns, ff +0.084 ns, PASS; hold buffers 1.52% of cell area (1,046 cells, 1,045 of them dlygate4sd3_1), PASS | ss +0.185 ns, tt +0.036 ns, ff +0.036 ns, PASS; hold buffers 3.71% of cell area (2,094 cells, 2,090 of them the dlymetal6s6s_1 pairs that replace the base's dlygate4sd3_1), WARN over the 3% aim | signoff-p14, project-p14, eco-signoff14, eco-hold14 |
+| Shift mode, 40 ns | met | setup +15.195 ns at ss, +16.861 ns at tt, +17.604 ns at ff; hold as in func, PASS | setup +15.043 ns at ss, +16.755 ns at tt, +17.523 ns at ff; hold as in func, PASS | signoff-p14, eco-signoff14 |
+| AHB clock | 20 ns, asynchronous | crossings PASS; port skew 0.037 ns at ss | crossings PASS; port skew 0.041 ns at ss | signoff-p14, eco-signoff14 |
+| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 1.436 ns, insertion 5.223 ns on the final database (misses); 0.575 and 4.003 ns after the tree step | skew 1.564 ns, insertion 5.609 ns (misses) | project-p14, tree-p8, eco-project14 |
+| Port-register skew, core clock | 0.5 ns | 0.353 ns at ss, 0.201 ns at tt, 0.123 ns at ff, PASS | 0.528 ns at ss (miss, 11 of 121 port registers), 0.301 ns at tt, 0.179 ns at ff | signoff-p14, eco-signoff14 |
+| Clock-pin slew, typical corner | at most 150 ps | 13 of 7,267 clock pins over, up to 348.4 ps (miss) | 22 pins over, up to 390.5 ps (miss) | signoff-p14, eco-signoff14 |
+| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global-route overflow 4,077; router check 1,618 rule violations and 113 shorts after a route capped at ten rounds and ten more after the antenna repair; no open net (miss) | router check 1,322 rule violations and 81 shorts after an ECO route capped at ten rounds and ten more after its antenna repair; no open net (miss) | grt-p14, signoff-p14, eco-signoff14 |
+| Antennas | none | 66 nets over the ratio (miss), after 1,660 diodes on 834 nets | 6 nets (miss), after 215 diodes on 103 nets | signoff-p14, eco-p14, eco-signoff14 |
+| DRC | clean | 1,368 KLayout markers, 851 of them m1.2 and 313 m2.2 spacing (miss) | 1,137 KLayout markers, 649 of them m1.2 and 356 m2.2 (miss) | signoff-p14, eco-signoff14 |
+| LVS | clean | 11 shorts and 7,473 wire contacts at macro edges, no open (miss) | 6 shorts, 6,998 wire contacts at macro edges, no open (miss) | signoff-p14, eco-signoff14 |
+| Static IR drop | within 3% per rail | worst rail 0.031% (0.551 mV), PASS, estimate | 0.031%, PASS, estimate | signoff-p14, eco-signoff14 |
+| Power | - | 78.95 mW on the workload at tt, the macros' locked figures included (estimate) | 80.17 mW at tt (estimate) | signoff-p14, eco-signoff14 |
+| Idle power | within 15% of full load | 0.106 of full load: 3.001 mW idle against 28.215 mW, standard cells at tt with the macros left out, PASS | 0.107 of full load (3.132 mW against 29.389 mW), PASS | project-p14, eco-project14 |
+| SRAM input slew | 0.15 ns at ss, held by the flow | 0.398 ns on the final database, 121 of 463 pins over (miss) | 0.425 ns, 141 pins over (miss) | project-p14, eco-project14 |
+| Scan shift | 40 ns, eight chains | 7 core chains of 1,021 or 1,022 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | scan order held: 7,267 scan flops, each with its base predecessor (own check FROZEN PASS); shift simulation on the ECO netlist SCAN PASS | project-p14, eco-project14 |
+| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | sdc and constrained PASS | signoff-p14, eco-signoff14 |
+| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | ports, pins, pin order and outline unchanged ([frozen] PASS); macros unchanged (own check) | project-p14, eco-signoff14 |
+| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um; 44.0% with the freeze netlist, 39.8% with the Booth netlist, 49.9% placed | unchanged | project-p14, eco-signoff14 |
+| Cells | about 37,000, `NOTCHES` 6 to 12 | 58,639 synthesized at `NOTCHES` = 6; sign-off size check PASS | 86,230 cells against the base's 84,958: 1,272 added (215 antenna diodes among them), 0 removed, 1,179 resized, 73 moved, 2.971% of the base's cells changed | signoff-p14, eco-p14 |
+| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL and on the final netlist; coverage 97.49% lines, 97.20% branches; mutants 28 of 30 and 16 of 20 | gate simulation of the final ECO netlist 24 of 24 PASS; bench, coverage and mutants run on the RTL, which the ECO does not change | signoff-p14, eco-signoff14 |
+| Equivalence, RTL match, structure | pass | PASS; the RTL match proves 6,881 of 7,318 register next states (Booth multipliers) and the outputs, and 64 random runs of 20,000 cycles show no difference | the ECO's final netlist proved equal to the base's synthesized netlist, PASS | signoff-p14, eco-signoff14 |
+| Four-state reset | no unknown control output | PASS, 98,596 edges, on the RTL | the RTL, which the ECO does not change; not run on a netlist | project-p14 |
+| Kit update | no barred cell; share of instances changed reported | 1,046 barred cells (1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1) in the base | 0 barred instances of 181,706 (own check BARRED CELLS PASS): 1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1 replaced | eco-p14 |
 
 ## Using the repository
 
@@ -136,7 +134,7 @@ own scripts, then the derived kit, the ECO with its sign-off run and own
 checks, and the hand-off views of both databases, the base's checks and
 hand-off beside the ECO on `CHECK_CORES` threads; with the router caps of
 the reported build and `CORES=11 CHECK_CORES=4` the base's stages took
-102 minutes and the whole target 195, record route-p12).
+123 minutes and the whole target 212, record route-p14).
 
 For the kit update: `make kit-update` (the derived kit in build/kit-update,
 with its own check), `make eco-flow` (barred cells replaced, timing repaired
@@ -178,14 +176,14 @@ the project's own scripts' misses stand there under `project:` keys.
 * Routing does not close. The global route at the realistic adjustments
   overflows by 4,077 with the clock nets routed first and the repair after
   global routing in (3,674 on the seventh pass, whose tree step put in 498
-  fewer hold buffers; run grt-p12, which repeats grt-p11), so the
-  acceptance for a detailed route is not met, and the detailed route was
-  capped at ten rounds before the antenna repair and ten after it (1,999
-  and 3,715 violations; the sign-off's router check counts 1,710 and 122
-  shorts, 1,089 of them against the basis and bank b1). Two detailed
-  routes of the same global route differ by up to a fifth in these
-  counts (DRC 1,386 against 1,075 markers, shorts 144 against 122; runs
-  signoff-p11 and signoff-p12, record route-p12). The overflow lies in the upper sub-band
+  fewer hold buffers; run grt-p14, which repeats grt-p11 to grt-p13), so
+  the acceptance for a detailed route is not met, and the detailed route
+  was capped at ten rounds before the antenna repair and ten after it
+  (2,018 and 3,641 violations; the sign-off's router check counts 1,618
+  and 113 shorts, 1,086 of them against the basis and bank b1). Detailed
+  routes of the same global route differ by up to a fourth in these
+  counts (DRC 1,075 to 1,386 markers, shorts 113 to 144; runs signoff-p11
+  to signoff-p14, record route-p14). The overflow lies in the upper sub-band
   at x = 900 to 1,200 um, between the port-0 pins of the basis and of
   bank b1, where the placer packs the notch descriptors of `reg_file`,
   `ingress` and `reconstruction` (627 nets cross x = 1,000 um there for
@@ -199,27 +197,22 @@ the project's own scripts' misses stand there under `project:` keys.
   and the basis moved 200 um either way did not help either (record
   route-cut). Routed without a cap, the sixth pass's global route ended
   after 65 rounds at 267 shorts on met1 and met2, where nets lie over the
-  macros (run drt-full), so the router alone does not close it. DRC (1,075
-  markers) and the LVS shorts (11) and macro-edge contacts (8,074) come
-  from the same route. A repeat of the whole build from a clean checkout
-  of 0d8184e on an empty build folder (release-p13) gave the same tree
-  step and global route to the last digit and a detailed route within the
-  same spread: router check 1,668 and 124 shorts, DRC 1,162, setup -0.337
-  ns at ss, hold +0.079 ns at ff (run signoff-p13, record route-p13). The
-  attempts on each open class are listed in record closure-attempts.
-* The antenna repair routes the nets that get diodes again: 1,662 diodes
-  on 835 nets, no open net, and 65 antenna nets left (56 on the eighth
+  macros (run drt-full), so the router alone does not close it. DRC (1,368
+  markers) and the LVS shorts (11) and macro-edge contacts (7,473) come
+  from the same route. The attempts on each open class are listed in
+  record closure-attempts.
+* The antenna repair routes the nets that get diodes again: 1,660 diodes
+  on 834 nets, no open net, and 66 antenna nets left (56 on the eighth
   pass, 798 on the seventh). Each of those nets was routed again in the
   ten rounds that followed, through a layout that was already full, which
-  took the router's count from 1,999 to 3,715 (record route-p12).
-* Setup at ss misses by 0.319 ns on 10 fit-engine endpoints; the worst
-  path starts with a buf_12 repeater whose net carries 387 fF to four
-  loads. The flow's final report, which reads one SPEF, gave +0.025 ns on
-  the same database (final-p12). The repair after global routing left
-  -0.220 ns, and the repair on the routed database (`make flow-eco`)
-  skips a layout whose router report lists over 1,000 markers, as this
-  one does (3,715). Slew is missed on 1,029 pins at ss, 21 at tt and 6 at
-  ff, capacitance on 15, 11 and 4, for the same reason.
+  took the router's count from 2,018 to 3,641 (record route-p14).
+* Setup at ss misses by 0.383 ns on 10 fit-engine endpoints, from
+  `u_fit_engine.acc3_tones[4]`. The flow's final report, which reads one
+  SPEF, gave -0.084 ns on the same database (final-p14). The repair after
+  global routing left -0.220 ns, and the repair on the routed database
+  (`make flow-eco`) skips a layout whose router report lists over 1,000
+  markers, as this one does (3,641). Slew is missed on 1,013 pins at ss,
+  21 at tt and 6 at ff, capacitance on 14, 9 and 4, for the same reason.
   Forced past that limit on the tenth pass's route, the repair now
   legalizes with the ECO's retry (17f55ff); it mended 314 slew and 19
   capacitance misses and met setup on the flow's parasitics, but the new
@@ -227,13 +220,13 @@ the project's own scripts' misses stand there under `project:` keys.
   hold at ff by the flow's extraction, where the route before it read
   +0.001 and -0.039 ns (trial beco3, record route-p13). The limit stays.
 * Hold is met at every corner with the flow's margin at 0.15 ns (ss
-  +0.290, tt +0.107, ff +0.060 ns), at a hold-buffer share of 1.52% of
+  +0.292, tt +0.103, ff +0.084 ns), at a hold-buffer share of 1.52% of
   cell area. The flow's repair still sees only ss and ff; the margin
   covers tt.
 * The clock tree misses both of its limits on the routed database
-  (insertion 5.261 ns, skew 1.409 ns) and 13 clock pins miss the slew limit
-  (352.9 ps at the basis port-1 read registers). The port-register skew is
-  met (0.377 ns at ss). The tree loses about 1.3 ns of insertion to the
+  (insertion 5.223 ns, skew 1.436 ns) and 13 clock pins miss the slew limit
+  (348.4 ps at the basis port-1 read registers). The port-register skew is
+  met (0.353 ns at ss). The tree loses about 1.2 ns of insertion to the
   route against the tree step (4.003 ns); its 1.1 mm trunk is driven by
   one clkbuf_16, and the front head drives 414 fF at ss. Two trunk
   repeaters took 0.26 ns of insertion and 0.41 ns of skew off at
@@ -241,32 +234,34 @@ the project's own scripts' misses stand there under `project:` keys.
   taken). A register behind a lower gate passes seven cells against five
   on a gated branch, so the insertion limit is missed by design even
   after the tree step (design review row T1).
-* The kit-update ECO on the ninth pass (run eco-p12) misses setup at ss
-  by 0.618 ns on 17 endpoints: its repair ended at +0.200 ns, the new
-  routes of the 3,640 nets that it touched took it to -4.361 ns on one
-  flop output routed again at 419 fF, and the antenna repair's new routes,
-  which took that net too, to -0.612 ns (record route-p12). A second
-  repair round stopped each time: in the ECO's session with RSZ-0074 (run
-  eco-p11b), and in a session of its own with signal 11 in the global
-  router's callbacks or with RSZ-0074 on a net of the first round (runs
-  eco-s2 to eco-s5), and again with RSZ-0074 on the same net after its
-  wires were taken off and the incremental route ended and started again
-  (run eround, record route-p13); with margins of 0.2 and 0.3 ns on the seventh pass's
-  base the ECO ended at -0.010 and -0.214 ns (runs eco-m2, eco-m3). Its
-  port-register skew is 0.558 ns at ss. It meets hold at every corner
-  (+0.190, +0.014 and +0.035 ns). Its antenna repair runs in a session of
-  its own, where the router loads the design after the repair (the ECO's
-  own session had stopped with DRT-1231 on renamed diodes, run eco-p11c),
-  and left 9 antenna nets of 104 that got diodes (runs eco-ant11,
-  eco-p12). Its routing, DRC, LVS, slew and clock-tree misses are the
-  base's classes. The ECO of the repeat build (release-p13) ended at
-  -0.510 ns at ss and met the port-register skew (0.478 ns), so its
-  sign-off failed on the ECO's pending row for that skew, which matched
-  nothing there (run eco-signoff13, record route-p13); the committed rows
-  are those of the build that this page reports.
-* The SRAM inputs reach 0.397 ns of slew on the routed database against
+* The kit-update ECO (run eco-p14) misses setup at ss by 4.264 ns on 17
+  endpoints: its repair ended at +0.188 ns, and the new routes of the
+  3,747 nets that it touched left the output net of the fit-engine flop
+  `g_tone_square[3].part_high[15]`, whose hold buffer it replaced, at
+  417.5 fF (-4.035 ns); its antenna repair's routes did not shorten it
+  (-4.264 ns, record route-p14). On the ninth pass the same net came out
+  at 419 fF and the antenna repair's routes took the ECO to -0.612 ns
+  (record route-p12), so the ECO's slack rests on the route of that one
+  net. A second repair round stopped each time: in the ECO's session with
+  RSZ-0074 (run eco-p11b), and in a session of its own with signal 11 in
+  the global router's callbacks or with RSZ-0074 on a net of the first
+  round (runs eco-s2 to eco-s5), and again with RSZ-0074 on the same net
+  after its wires were taken off and the incremental route ended and
+  started again (run eround, record route-p13); with margins of 0.2 and
+  0.3 ns on the seventh pass's base the ECO ended at -0.010 and -0.214 ns
+  (runs eco-m2, eco-m3). Its port-register skew is 0.528 ns at ss (0.478
+  and 0.558 ns on the tenth and ninth passes). It meets hold at every
+  corner (+0.185, +0.036 and +0.036 ns), with hold buffers at 3.71% of
+  cell area (run eco-hold14): over the 3% aim that the specification's
+  section 12.3 sets for the ECO, under the 8% limit. Its antenna repair
+  runs in a session of its own, where the router loads the design after
+  the repair (the ECO's own session had stopped with DRT-1231 on renamed
+  diodes, run eco-p11c), and left 6 antenna nets of 103 that got diodes
+  (run eco-p14). Its routing, DRC, LVS, slew and clock-tree misses are the
+  base's classes.
+* The SRAM inputs reach 0.398 ns of slew on the routed database against
   the 0.15 ns that the flow holds them to, 121 of 463 pins over (run
-  project-p12). A driver beside each input met the limit at the tree step
+  project-p14). A driver beside each input met the limit at the tree step
   and left 13 to 50 pins over at global route, but moved the overflow by
   up to 601 (runs sd1 to sd4); upsizing the buf_1 and buf_2 drivers to
   buf_4 left 40 pins over at global route and added 360 of overflow (run
@@ -276,10 +271,11 @@ the project's own scripts' misses stand there under `project:` keys.
   open; it is written once a pass routes clean.
 * Release 1.0 is not made: the base is not signed off, and the sign-off's
   release bars allow nothing open. `make signoff` has run from clean
-  checkouts with the caps above on the command line: at commit 9f041f9
-  with `CORES=11 CHECK_CORES=4` in 195 minutes, base and ECO end to end
+  checkouts with the caps above on the command line: at commit 5ff1ffc
+  with `CORES=11 CHECK_CORES=4` in 212 minutes, base and ECO end to end
   (the build reported here; exit status 2, since the project's tree and
-  SRAM-pin checks miss); at 5031d59, whose base stages took 78 minutes and
+  SRAM-pin checks miss); at 0d8184e in 321 minutes beside other runs and
+  at 9f041f9 in 195 minutes, both end to end (exit status 2); at 5031d59, whose base stages took 78 minutes and
   whose ECO was stopped in its first minutes (exit status 2); at d26794e in 111 minutes, where the ECO stopped (exit status 2); at
   b55eac8 with `CORES=6` in 219 minutes, at 0004ee0 in 204 minutes and at
   057ab33 in 155 minutes. The last three ran end to end and ended with
@@ -299,4 +295,4 @@ the project's own scripts' misses stand there under `project:` keys.
   settings and the floorplan check now hold the frozen outline.
 * The hand-off views of the base were built inside the reported build
   and those of the ECO by `make handoff-eco` inside the same build (runs
-  handoff-p12, eco-handoff12), on databases that are not signed off.
+  handoff-p14, eco-handoff14), on databases that are not signed off.
