@@ -62,7 +62,8 @@ IR drop, worst rail              0.031%                  0.031%                 
 
 The sign-off (signoff-p14) ends SIGNOFF OPEN with 21 checks passed, each
 miss under the ninth pass's pending rows as committed at the build's
-commit. The worst setup path at ss is again ``u_fit_engine.acc3_tones[4]``
+commit; run again at 657f304 with rows that state this pass's figures
+(signoff-p14b, 7 threads) it ends the same way. The worst setup path at ss is again ``u_fit_engine.acc3_tones[4]``
 to ``g_tone_square[0].part_low[18]``. Shift mode has +15.195, +16.861 and
 +17.604 ns at ss, tt and ff. The project's scripts (project-p14) pass the
 floorplan (39.8% at the freeze netlist, 49.9% placed), scan shift (seven
@@ -96,7 +97,8 @@ of 102.5 fF. On the ninth pass the antenna repair's new route of that net
 brought the ECO back to -0.612 ns; here it did not, so the slack at ss
 rests on which route that one net gets.
 
-The sign-off (eco-signoff14) ends SIGNOFF OPEN with 22 checks passed:
+The sign-off (eco-signoff14, and eco-signoff14b at 657f304 with this
+pass's rows) ends SIGNOFF OPEN with 22 checks passed:
 setup at ss -4.264 ns on 17 endpoints (TNS -10.98 ns), tt +3.422 ns, ff
 +4.190 ns; shift +15.043, +16.755 and +17.523 ns; hold +0.185, +0.036 and
 +0.036 ns; port-register skew 0.528 ns at ss (11 of 121 over, a miss),

@@ -31,7 +31,8 @@ setup at ss misses by 0.383 ns on 10 endpoints; within the ten router
 rounds before the antenna repair and ten after it, the router check ends
 at 1,618 violations and 113 shorts, DRC at 1,368 markers and the antennas
 at 66 nets. The sign-off verdict of the base is SIGNOFF OPEN (not signed
-off; run signoff-p14, 21 checks passed), each miss on its row in
+off; run signoff-p14, 21 checks passed, and signoff-p14b with this pass's
+pending rows), each miss on its row in
 `signoff/pending` and at the end of this page. Idle power, the
 hold-buffer share, scan, equivalence and the function checks pass on the
 routed database. The kit-update ECO on this base leaves no barred cell
@@ -40,7 +41,7 @@ corner and leaves 6 antenna nets; its hold buffers take 3.71% of cell
 area, over the 3% aim and under the 8% limit. It misses setup at ss by
 4.264 ns, on one flop output net that its new route left at 417.5 fF, and
 the port-register skew at ss by 28 ps. Its sign-off is SIGNOFF OPEN, 22
-checks passed (run eco-signoff14).
+checks passed (runs eco-signoff14 and eco-signoff14b).
 
 **RTL freeze:** commit 4d0947e, with the outline of section 10.1 of the
 specification: a core of 2,230.08 x 1,672.80 um in a die of 2,250.32 x
