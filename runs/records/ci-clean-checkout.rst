@@ -156,3 +156,19 @@ beside the lighter load of ci-7912114::
     === early: PASS in 86 s
     === function: PASS in 0 s
     7 passed, 0 failed
+
+On a replaced machine of the same kind, run ``ci-af6521c`` on commit
+af6521c, from an empty build folder and an empty home with
+``CI_CORES=4``, passed in 17 minutes (1,046 s) beside the first stages of
+release-p14 at 11 threads, and run ``ci-1d0123b`` on commit 1d0123b passed
+in 12 minutes (714 s) on an idle machine::
+
+    ci-af6521c                        ci-1d0123b
+    === cases: PASS in 8 s            === cases: PASS in 5 s
+    === lint: PASS in 0 s             === lint: PASS in 1 s
+    === fourstate: PASS in 9 s        === fourstate: PASS in 4 s
+    === flow: PASS in 962 s           === flow: PASS in 652 s
+    === scan: PASS in 4 s             === scan: PASS in 4 s
+    === early: PASS in 62 s           === early: PASS in 48 s
+    === function: PASS in 0 s         === function: PASS in 0 s
+    7 passed, 0 failed                7 passed, 0 failed

@@ -95,7 +95,11 @@ fit-engine flop ``g_tone_square[3].part_high[15]``, whose hold buffer was
 replaced, came out of the ECO's route at 417.5 fF at ss against a limit
 of 102.5 fF. On the ninth pass the antenna repair's new route of that net
 brought the ECO back to -0.612 ns; here it did not, so the slack at ss
-rests on which route that one net gets.
+rests on which route that one net gets. Read from the final ECO database,
+the net's three pins lie on one row (y = 451.52 um): the flop at x =
+497.26 um, the first stage ``hold20450_stage0`` of its replaced hold
+buffer at 488.06 um and a half adder at 396.98 um. The 417.5 fF thus
+come from the route's detour, not from the placement.
 
 The sign-off (eco-signoff14, and eco-signoff14b at 657f304 with this
 pass's rows) ends SIGNOFF OPEN with 22 checks passed:
