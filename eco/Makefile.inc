@@ -52,17 +52,31 @@ ECO_SRAM_LIBS = $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte
 .PHONY: eco-flow eco-check-banned eco-check-bad eco-check-frozen eco-check-frozen-bad eco-changes eco-base-slack \
 	eco-final eco-signoff eco-checks
 
+# Detour check of a routed ECO database (eco/eco_detours.tcl), in a session
+# of its own: the database as it stands is kept as $(1).odb and checked,
+# and the result written as eco.odb; the log is detours_$(2).log
+define eco_detours
+cp $(ECO_RESULTS)/eco.odb $(ECO_RESULTS)/$(1).odb && \
+	$(ECO_ENV) $(ECO_VIEWS) ECO_DATABASE=$(ECO_RESULTS)/$(1).odb ECO_SDC=$(ECO_RESULTS)/eco.sdc \
+	ECO_DETOUR_STEP="$(3)" $(OPENROAD_ECO) eco/eco_detours.tcl > $(ECO_LOGS)/detours_$(2).log 2>&1 \
+	|| { tail -n 20 $(ECO_LOGS)/detours_$(2).log; exit 1; }; \
+	grep "^Detour\|^After\|^Corner\|^Time" $(ECO_LOGS)/detours_$(2).log
+endef
+
 # Barred cells replaced, timing repaired at all three corners, new and
-# resized cells legalized, touched nets routed again; then, in a session of
-# its own, the antenna repair of the routed ECO database
+# resized cells legalized, touched nets routed again; then, each in a
+# session of its own, the detour check, the antenna repair of the routed ECO
+# database, and the detour check again
 eco-flow: flow-views
 	test -f $(KIT_UPDATE)/derived.txt || $(MAKE) --no-print-directory kit-update
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_REPORTS)/eco_detours.rpt
 	$(ECO_ENV) $(ECO_VIEWS) ECO_DATABASE=$(ECO_BASE) ECO_SDC=$(ECO_SDC) \
 		$(OPENROAD_ECO) eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 		|| { tail -n 20 $(ECO_LOGS)/eco.log; exit 1; }
 	cp $(ECO_SDC) $(ECO_RESULTS)/eco.sdc
 	grep "^Database\|^Barred\|^Replaced\|^After\|^Base database\|^Corner\|^Nets touched\|^Routing\|^Time" $(ECO_LOGS)/eco.log
+	$(call eco_detours,eco_routed,route,the route of the touched nets)
 	if [ "$(ECO_REPAIR_ANTENNAS)" != 0 ]; then \
 		cp $(ECO_RESULTS)/eco.odb $(ECO_RESULTS)/eco_unrepaired.odb && \
 		$(ECO_ENV) $(ECO_VIEWS) ECO_DATABASE=$(ECO_RESULTS)/eco_unrepaired.odb ECO_SDC=$(ECO_RESULTS)/eco.sdc \
@@ -71,6 +85,9 @@ eco-flow: flow-views
 		grep "^Antenna\|^After\|^Corner\|^Time" $(ECO_LOGS)/eco_antennas.log; \
 	else \
 		echo "Antenna repair skipped (ECO_REPAIR_ANTENNAS=0)"; \
+	fi
+	if [ "$(ECO_REPAIR_ANTENNAS)" != 0 ]; then \
+		$(call eco_detours,eco_antenna_routed,antennas,the antenna repair's route); \
 	fi
 	$(MAKE) --no-print-directory eco-check-banned eco-changes
 
