@@ -262,6 +262,27 @@ OpenROAD session on three threads (``ECO_THREADS``).
    and stopped with DRT-1231 on renamed diodes (run eco-p11c); in a
    session of its own it loads the design after the repair (run
    eco-ant11).
+9. After step 7, and after step 8 when it runs, ``eco/eco_detours.tcl``
+   checks the routed ECO database for detours in an OpenROAD session of
+   its own, on a copy kept as ``eco_routed.odb`` (after step 7) or
+   ``eco_antenna_routed.odb`` (after step 8). On the extracted database it
+   reads every driver over its capacitance limit at ss. A net is a detour
+   when its routed length exceeds twice the rectilinear minimum spanning
+   tree of its pins plus 50 um; the shortest Steiner tree of the pins is
+   no longer than that tree and lies inside the pins' box. A detour net loses its
+   wires and guides, and gets new guides over its pins' box widened by one
+   gcell on met1 to met4, with li1 at each pin's gcell. The router then
+   runs ``ECO_ROUTE_ROUNDS`` rounds, the net's guides are made again from
+   its routed wires in the global router's form (the antenna repair's
+   incremental global route reads them back), and the database is
+   extracted and checked again. A detour left then stops the ECO. Every
+   driver over its limit is listed in
+   ``build/eco/reports/eco_detours.rpt`` with its verdict. The slack of
+   each corner follows, and ``eco.odb``, ``eco.def`` and ``eco.v`` are
+   written again. The ECO's incremental global route runs on the base's
+   crowded grid, and there it sent a three-pin net of 107 um round the
+   die's lower left corner (2,180 um, 400.9 fF against 102.5 fF; run
+   eco-p14, record eco-detour).
 
 The make targets of the stage are listed below. Each writes under
 ``build/eco`` (``ECO_BUILD``).
@@ -269,7 +290,7 @@ The make targets of the stage are listed below. Each writes under
 ==================== ==========================================================
 Target               Action
 ==================== ==========================================================
-``eco-flow``         Steps 1 to 8, then ``eco-check-banned`` and ``eco-changes``
+``eco-flow``         Steps 1 to 9, then ``eco-check-banned`` and ``eco-changes``
 ``eco-check-banned`` Counts barred instances in ``ECO_CHECK`` (the ECO
                      database by default, or any ``.odb`` or netlist) and fails
                      on any

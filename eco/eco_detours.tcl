@@ -14,21 +14,21 @@
 # A net is a detour when its driver is over its capacitance limit at the
 # slow corner and its routed length exceeds eco_detour_ratio times the
 # rectilinear minimum spanning tree of its pins plus eco_detour_margin um.
-# No Steiner tree of the pins is longer than that tree, and every one lies
-# inside the pins' box. Such a net loses its
-# wires and its guides. New guides cover its pins' box, widened by a number
-# of gcells, on met1 to met4, with li1 at each pin's gcell, and the detailed
-# router routes it inside them; the database is then extracted and checked
-# again. The first try widens the box by one gcell, the second by three. A
-# net that is still a detour after the second try stops the ECO. Every
-# driver over its limit is written to eco_detours.rpt with its verdict.
+# The shortest Steiner tree of the pins is no longer than that tree and
+# lies inside the pins' box. Such a net loses its wires and its guides. New
+# guides cover its pins' box, widened by eco_detour_widen gcells, on met1
+# to met4, with li1 at each pin's gcell, and the detailed router routes it
+# inside them. Its guides are then made again from its routed wires, and
+# the database is extracted and checked again. A net still a detour then
+# stops the ECO. Every driver over its limit is written to eco_detours.rpt
+# with its verdict.
 
 source [file join [file dirname [info script]] eco_views.tcl]
 source [file join $::env(FLUTING_FLOW) eco_route.tcl]
 
 set ::eco_detour_ratio  2.0
 set ::eco_detour_margin 50.0
-set ::eco_detour_widths {1 3}
+set ::eco_detour_widen  1
 
 # Length of a net's routed wires in um: each path's points, end to end
 proc eco_wire_length {net} {
@@ -80,7 +80,7 @@ proc eco_pin_points {net} {
 }
 
 # Length in database units of the rectilinear minimum spanning tree of the
-# points, which no Steiner tree of them exceeds
+# points, which their shortest Steiner tree does not exceed
 proc eco_spanning_length {points} {
     set count [llength $points]
     if {$count < 2} {
@@ -239,32 +239,96 @@ proc eco_guide_nets {block nets widen} {
     }
 }
 
-# Detours found after a route are routed again inside their pins' box until
-# none is left; the database stays extracted. Returns the count of nets
-# routed again.
+# Guides of the form that the global router writes, made from each net's
+# routed wires: a gcell-wide box along each segment on its layer, and at
+# each via a gcell on its lower layer that names its upper layer, li1 ones
+# marked as reaching a pin. The box guides of eco_guide_nets serve the
+# detailed router alone: after the antenna repair's incremental global
+# route, the router stopped with DRT-0218 (guide not connected) on each net
+# that kept them (run eco-p15a).
+proc eco_guides_from_wires {block nets} {
+    set tech    [[ord::get_db] getTech]
+    set grid    [$block getGCellGrid]
+    set lines_x [$grid getGridX]
+    set lines_y [$grid getGridY]
+    set die     [$block getDieArea]
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        set boxes [dict create]
+        set decoder [odb::new_dbWireDecoder]
+        $decoder begin [$net getWire]
+        set previous {}
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set previous {}
+            } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+                set previous [lrange [$decoder getPoint] 0 1]
+            } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                set point [lrange [$decoder getPoint] 0 1]
+                set layer [$decoder getLayer]
+                if {$previous ne {}} {
+                    lassign $previous x0 y0
+                    lassign $point x1 y1
+                    dict set boxes [list [$layer getName] [$layer getName] \
+                        [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]] 1
+                }
+                set previous $point
+            } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+                if {$previous eq {}} {
+                    error "eco_detours: a via of [$net getName] has no point"
+                }
+                set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+                dict set boxes [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] {*}$previous {*}$previous] 1
+            }
+        }
+        odb::delete_dbWireDecoder $decoder
+        set cells [dict create]
+        foreach key [dict keys $boxes] {
+            lassign $key lower upper x0 y0 x1 y1
+            set box [eco_grid_box $lines_x $lines_y $x0 $y0 $x1 $y1 0 $die]
+            set cell [list $lower $upper [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[dict exists $cells $cell]} {
+                continue
+            }
+            dict set cells $cell 1
+            set guide [odb::dbGuide_create $net [$tech findLayer $lower] [$tech findLayer $upper] $box 0]
+            if {$lower eq "li1"} {
+                $guide setIsConnectedToTerm 1
+            }
+        }
+    }
+}
+
+# Detours found after a route are routed again inside their pins' box; the
+# database stays extracted. Returns the count of nets routed again.
 proc fluting_eco_detours {reports step} {
     set block [ord::get_db_block]
     set report $reports/eco_detours.rpt
-    set rerouted 0
-    set tries [llength $::eco_detour_widths]
-    for {set try 0} {1} {incr try} {
-        set detours [eco_find_detours $block $report [expr {$try ? "$step, detour route $try" : $step}]]
-        puts "Detours after $step[expr {$try ? ", detour route $try" : ""}]: [llength $detours] nets over their capacitance limit"
+    set nets {}
+    foreach check [list $step "$step, detour route"] {
+        set detours [eco_find_detours $block $report $check]
+        puts "Detours after $check: [llength $detours] nets over their capacitance limit"
         foreach detour $detours {
             lassign $detour net pin limit cap length tree
             puts [format "Detour %s: %.1f fF against %.1f fF, routed %.1f um, pins' spanning tree %.1f um" \
                 $pin [expr {$cap * 1000}] [expr {$limit * 1000}] $length $tree]
         }
         if {[llength $detours] == 0} {
-            return $rerouted
+            return [llength $nets]
         }
-        if {$try >= $tries} {
-            error "eco_detours: [llength $detours] nets still over their capacitance limit on a detour after $tries routes inside their pins' box"
+        if {[llength $nets] > 0} {
+            error "eco_detours: [llength $detours] nets still over their capacitance limit on a detour after a route inside their pins' box"
         }
-        set widen [lindex $::eco_detour_widths $try]
-        eco_guide_nets $block [lmap detour $detours {lindex $detour 0}] $widen
-        incr rerouted [llength $detours]
+        set nets [lmap detour $detours {lindex $detour 0}]
+        eco_guide_nets $block $nets $::eco_detour_widen
         fluting_eco_route $reports/eco_detours_drc.rpt $::env(ECO_ROUTE_ROUNDS)
+        eco_guides_from_wires $block $nets
         eco_time "detours routed again"
         eco_parasitics
     }
