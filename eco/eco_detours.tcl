@@ -30,15 +30,17 @@ set ::eco_detour_ratio  2.0
 set ::eco_detour_margin 50.0
 set ::eco_detour_widen  1
 
-# Length of a net's routed wires in um: each path's points, end to end
-proc eco_wire_length {net} {
+# A net's routed wires as pieces: {segment layer x0 y0 x1 y1} for each
+# pair of points on a layer, {via lower upper x y} for each via, in
+# database units
+proc eco_wire_pieces {net} {
+    set pieces {}
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return 0.0
+        return $pieces
     }
     set decoder [odb::new_dbWireDecoder]
     $decoder begin $wire
-    set length 0
     set previous {}
     while {1} {
         set op [$decoder next]
@@ -52,13 +54,31 @@ proc eco_wire_length {net} {
         } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
             set point [lrange [$decoder getPoint] 0 1]
             if {$previous ne {}} {
-                incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) +
-                                   abs([lindex $point 1] - [lindex $previous 1])}]
+                lappend pieces [list segment [[$decoder getLayer] getName] {*}$previous {*}$point]
             }
             set previous $point
+        } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+            if {$previous eq {}} {
+                odb::delete_dbWireDecoder $decoder
+                error "eco_detours: a via of [$net getName] has no point"
+            }
+            set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            lappend pieces [list via [[$via getBottomLayer] getName] [[$via getTopLayer] getName] {*}$previous]
         }
     }
     odb::delete_dbWireDecoder $decoder
+    return $pieces
+}
+
+# Length of a net's routed wires in um
+proc eco_wire_length {net} {
+    set length 0
+    foreach piece [eco_wire_pieces $net] {
+        if {[lindex $piece 0] eq "segment"} {
+            lassign $piece kind layer x0 y0 x1 y1
+            incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+    }
     return [expr {double($length) / [[$net getBlock] getDbUnitsPerMicron]}]
 }
 
@@ -257,37 +277,16 @@ proc eco_guides_from_wires {block nets} {
             odb::dbGuide_destroy $guide
         }
         set boxes [dict create]
-        set decoder [odb::new_dbWireDecoder]
-        $decoder begin [$net getWire]
-        set previous {}
-        while {1} {
-            set op [$decoder next]
-            if {$op == $odb::dbWireDecoder_END_DECODE} {
-                break
-            }
-            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-                set previous {}
-            } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
-                set previous [lrange [$decoder getPoint] 0 1]
-            } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-                set point [lrange [$decoder getPoint] 0 1]
-                set layer [$decoder getLayer]
-                if {$previous ne {}} {
-                    lassign $previous x0 y0
-                    lassign $point x1 y1
-                    dict set boxes [list [$layer getName] [$layer getName] \
-                        [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]] 1
-                }
-                set previous $point
-            } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
-                if {$previous eq {}} {
-                    error "eco_detours: a via of [$net getName] has no point"
-                }
-                set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-                dict set boxes [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] {*}$previous {*}$previous] 1
+        foreach piece [eco_wire_pieces $net] {
+            if {[lindex $piece 0] eq "segment"} {
+                lassign $piece kind layer x0 y0 x1 y1
+                dict set boxes [list $layer $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                    [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]] 1
+            } else {
+                lassign $piece kind lower upper x y
+                dict set boxes [list $lower $upper $x $y $x $y] 1
             }
         }
-        odb::delete_dbWireDecoder $decoder
         set cells [dict create]
         foreach key [dict keys $boxes] {
             lassign $key lower upper x0 y0 x1 y1
