@@ -644,31 +644,51 @@ insertion 5.819 ns and skew 1.773 ns, and SRAM input slew 0.424 ns, miss.
 6.14 On the routed base of the eleventh pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO of record is the one inside ``make signoff`` on the eleventh pass
-(release-p14 at 5ff1ffc, record route-p14), with the settings of the ninth
-(run eco-p14). It replaced the 1,045 ``dlygate4sd3_1`` and the one
-``clkdlybuf4s18_1``, and 2,524 of the base's 84,958 cells (2.971%) were
-added (1,272, the 215 new diodes among them), resized (1,179) or moved
-(73); no barred cell is left of 181,706 instances. The setup repair ended
-at +0.188 ns at ss. After the new routes of the 3,747 touched nets the
-ECO's own timing read -4.035 ns at ss, and after the antenna repair (215
-diodes on 103 nets) -4.264 ns: the output net of the fit-engine flop
-``g_tone_square[3].part_high[15]``, whose hold buffer had been replaced,
-came out of the route at 417.5 fF against 102.5 fF, as on the ninth pass,
-and this time the antenna repair's routes left it there.
+The ECO of record runs on the final database of the eleventh pass
+(release-p14 at 5ff1ffc, record route-p14) at c985197, with the settings
+of the ninth pass and the detour check of step 9 (run eco-p15, record
+eco-detour): ``make eco-flow ECO_THREADS=11 ECO_ROUTE_ROUNDS=10``, then
+``make eco-final``, ``make eco-signoff``, ``make eco-checks`` and ``make
+handoff-eco`` in that build's folder. It replaced the 1,045
+``dlygate4sd3_1`` and the one ``clkdlybuf4s18_1``, and 2,521 of the base's
+84,958 cells (2.967%) were added (1,269, the 212 new diodes among them),
+resized (1,179) or moved (73); no barred cell is left of 181,705
+instances. Its own timing at ss:
 
-The sign-off (run eco-signoff14, SIGNOFF OPEN, 22 checks passed) gives
-setup at ss of -4.264 ns on 17 endpoints (TNS -10.98 ns), hold met at
-every corner (+0.185, +0.036 and +0.036 ns), port-register skew of
-0.528 ns at ss against 0.353 ns on the base, 6 antenna nets, 1,322 router
-violations and 81 shorts, 1,137 DRC markers, 6 LVS shorts, and no open
-net. The project's scripts (run eco-project14) find no barred cell, the
-macros and scan order held and a pattern shifted through every chain of
-the ECO netlist (SCAN PASS) and idle power at 0.107 of full load; tree
-insertion 5.609 ns and skew 1.564 ns, and SRAM input slew 0.425 ns, miss. The mended hold-buffer report (run
-eco-hold14) counts 2,094 hold cells, 3.71% of cell area: under the 8%
-limit and over the 3% aim of the specification's section 12.3, so it
-prints WARN. ``make handoff-eco`` wrote its views (run eco-handoff14).
+================================================== ========== ===========
+Step                                               Setup      TNS
+================================================== ========== ===========
+Setup repair's end                                 +0.188 ns
+Route of the 3,747 touched nets                    -4.035 ns  -10.014 ns
+Detour route of 4 nets                             -0.398 ns  -1.930 ns
+Antenna repair, 212 diodes on 100 nets             -0.472 ns  -2.421 ns
+Detour route of 1 net                              -0.470 ns  -2.393 ns
+================================================== ========== ===========
+
+The first detour check found the output net of the fit-engine flop
+``g_tone_square[3].part_high[15]``, whose hold buffer the ECO replaced, at
+400.9 fF against 102.5 fF, routed 2,179.7 um for pins whose spanning tree
+is 106.6 um, and three nets of 976 to 1,091 um against trees of 141 to
+425 um; the second found ``place15534/X`` at 355.5 fF against 353.4 fF,
+routed 1,510.4 um against 578.0 um. None was left after its route.
+
+The sign-off (run eco-signoff15, SIGNOFF OPEN, 22 checks passed) gives
+setup at ss of -0.475 ns on 15 endpoints (TNS -2.506 ns), from
+``u_fit_engine.mul_s1_i[24]`` to ``g_solve_multiplier[0].part_high[27]``,
+hold met at every corner (+0.198, +0.044 and +0.040 ns), port-register
+skew of 0.515 ns at ss against 0.353 ns on the base, 9 antenna nets, 1,360
+router violations and 70 shorts, 1,232 DRC markers, 4 LVS shorts, and no
+open net; the worst capacitance at ss is an SRAM output at 43.93 fF
+against 27.56 fF. The project's scripts (run eco-project15) find no
+barred cell, the macros and scan order held, a pattern shifted through
+every chain of the ECO netlist (SCAN PASS), hold buffers at 3.71% of cell
+area (2,094 cells: under the 8% limit and over the 3% aim of the
+specification's section 12.3, so the report prints WARN; since 00fefde
+the report counts both ``dlymetal6s6s_1`` stages of each replaced hold
+buffer, where the figures of sections 6.12 and 6.13 counted one) and idle power
+at 0.107 of full load; tree insertion 5.605 ns and skew 1.563 ns, and SRAM
+input slew 0.425 ns, miss. ``make handoff-eco`` wrote its views (run
+eco-handoff15).
 
 6.15 Not run
 ~~~~~~~~~~~~

@@ -205,16 +205,21 @@ record route-cut). Its own open classes and attempts are these.
        incremental start and placement estimates (eco-s2 to eco-s5,
        signal 11 or RSZ-0074; route-p12), and with a retry that took the
        named net's wires off (eround, RSZ-0074 on the same net again;
-       route-p13)
+       route-p13); a detour check after each of the ECO's routes that
+       routes again inside its pins' box any net left over its
+       capacitance limit by a detour (eco-p15; eco-detour)
      - -0.158 ns (eco-signoff10); -0.010 ns by the ECO's own timing
        with a margin of 0.2 ns (eco-m2); -0.781 ns on the eighth pass
        (eco-signoff11), -0.618 ns on the ninth (eco-signoff12), -4.264
-       ns on the eleventh (eco-signoff14)
+       ns on the eleventh (eco-signoff14), -0.475 ns on the eleventh
+       with the detour check (eco-signoff15)
      - The base's fit-engine paths; touched nets that the ECO's route
        takes far round (one flop output at 419 fF, -4.361 ns, on the
        ninth pass before its antenna repair routed it again; the same
        net at 417.5 fF on the eleventh, which the antenna repair's routes
-       left there); hold
+       left there, and 32.1 fF once the detour check routed it again);
+       the solve multiplier's paths, which the legalization and new
+       routes take about 0.59 ns past the repair's end; hold
        buffers at the input ports that legalization puts far from their
        loads
    * - Port-register skew
@@ -223,6 +228,6 @@ record route-cut). Its own open classes and attempts are these.
      - 0.4997 ns, met (eco-sdc8); 0.528 ns on the sixth pass
        (eco-signoff9b), 0.558 ns on the ninth (eco-signoff12), 0.478 ns
        on the tenth (eco-signoff13), 0.528 ns on the eleventh
-       (eco-signoff14)
+       (eco-signoff14), 0.515 ns with the detour check (eco-signoff15)
      - The derived kit's wire capacitance lengthens the tree's branches
        unevenly; the base's own skew is 0.407 ns (signoff-p9)

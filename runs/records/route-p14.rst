@@ -99,7 +99,9 @@ rests on which route that one net gets. Read from the final ECO database,
 the net's three pins lie on one row (y = 451.52 um): the flop at x =
 497.26 um, the first stage ``hold20450_stage0`` of its replaced hold
 buffer at 488.06 um and a half adder at 396.98 um. The 417.5 fF thus
-come from the route's detour, not from the placement.
+come from the route's detour, not from the placement. The ECO was run
+again on this base with a check that routes such nets again (record
+eco-detour).
 
 The sign-off (eco-signoff14, and eco-signoff14b at 657f304 with this
 pass's rows) ends SIGNOFF OPEN with 22 checks passed:

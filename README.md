@@ -23,7 +23,9 @@ commit 5ff1ffc from a clean checkout on an empty build folder by `make
 signoff` (below), which built the base, ran the sign-off, the project's
 scripts and the hand-off views on it, and ran the kit-update ECO on its
 final database with the ECO's own sign-off, checks and hand-off views
-(record route-p14). The base repeats the ninth and tenth passes up to its
+(record route-p14); the kit-update ECO was run again on that final database
+at commit c985197, with the detour check that its flow now runs after each
+route (record eco-detour). The base repeats the ninth and tenth passes up to its
 global route to the last digit (overflow 4,077) and parts from them in the
 detailed route: no net is open, hold is met at ss, tt and ff in both
 modes, the port-register skew is met at every corner (0.353 ns at ss), and
@@ -36,12 +38,12 @@ pending rows), each miss on its row in
 `signoff/pending` and at the end of this page. Idle power, the
 hold-buffer share, scan, equivalence and the function checks pass on the
 routed database. The kit-update ECO on this base leaves no barred cell
-(1,046 before), changes 2.971% of the base's cells, meets hold at every
-corner and leaves 6 antenna nets; its hold buffers take 3.71% of cell
+(1,046 before), changes 2.967% of the base's cells, meets hold at every
+corner and leaves 9 antenna nets; its hold buffers take 3.71% of cell
 area, over the 3% aim and under the 8% limit. It misses setup at ss by
-4.264 ns, on one flop output net that its new route left at 417.5 fF, and
-the port-register skew at ss by 28 ps. Its sign-off is SIGNOFF OPEN, 22
-checks passed (runs eco-signoff14 and eco-signoff14b).
+0.475 ns on 15 endpoints and the port-register skew at ss by 15 ps, and no
+net is left far over its capacitance limit by a detour of its route. Its
+sign-off is SIGNOFF OPEN, 22 checks passed (run eco-signoff15).
 
 **RTL freeze:** commit 4d0947e, with the outline of section 10.1 of the
 specification: a core of 2,230.08 x 1,672.80 um in a die of 2,250.32 x
@@ -54,7 +56,7 @@ simulation, coverage, mutants and the four-state run passing on it.
 ## Targets and results
 
 Each measured figure names its run; the runs and their commits are in
-[runs/](runs/README.rst). Both columns come from a clean checkout of
+[runs/](runs/README.rst). The base column comes from a clean checkout of
 commit 5ff1ffc and
 
     make signoff CORES=11 CHECK_CORES=4 DETAILED_ROUTE_END_ITERATION=9 ECO_ROUTE_ROUNDS=10
@@ -65,41 +67,44 @@ Without that command line the detailed route runs to the router's own
 end; on the sixth pass's global route that took 2 h 36 min at 8 threads
 and left 267 shorts (run drt-full). The base column is the eleventh pass
 (runs cts-p14 to signoff-p14 and project-p14). The ECO column is the
-kit-update ECO inside the same build, at 11 threads with its setup margin
-of 0.2 ns and its antenna repair (runs eco-p14, eco-signoff14,
-eco-project14, eco-hold14, eco-handoff14). Timing
+kit-update ECO run again on that build's final database at commit c985197,
+in the same build folder, by `make eco-flow ECO_THREADS=11
+ECO_ROUTE_ROUNDS=10`, `make eco-final`, `make eco-signoff`, `make
+eco-checks` and `make handoff-eco` at 11 threads, with its setup margin of
+0.2 ns, its antenna repair and its detour check (runs eco-p15,
+eco-signoff15, eco-project15, eco-handoff15; record eco-detour). Timing
 is from extracted parasitics with 5% derates. Figures that involve the SRAM
 macros rest on their typical-only views, so they are estimates, and SRAM
 pin timing is extrapolated past the views' 40 ps range.
 
 | Target | Specification | Base, eleventh pass | Kit-update ECO | Runs |
 |--------|---------------|---------------------|----------------|------|
-| Throughput | 2 tones per cycle | 2.000 tones per cycle | not measured on the ECO netlist; its gate simulation passes the 12 runs with the bench's checks | signoff-p14, eco-signoff14 |
+| Throughput | 2 tones per cycle | 2.000 tones per cycle | not measured on the ECO netlist; its gate simulation passes the 12 runs with the bench's checks | signoff-p14, eco-signoff15 |
 | Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots (50 at 12, run bench-n12) | as for throughput | signoff-p14 |
-| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -0.383 ns on 10 of 17,145 endpoints, TNS -1.237 ns (miss); tt +3.527 ns, ff +4.271 ns | setup -4.264 ns on 17 endpoints, TNS -10.98 ns (miss); tt +3.422 ns, ff +4.190 ns | signoff-p14, eco-signoff14 |
-| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss +0.292 ns, tt +0.103 ns, ff +0.084 ns, PASS; hold buffers 1.52% of cell area (1,046 cells, 1,045 of them dlygate4sd3_1), PASS | ss +0.185 ns, tt +0.036 ns, ff +0.036 ns, PASS; hold buffers 3.71% of cell area (2,094 cells, 2,090 of them the dlymetal6s6s_1 pairs that replace the base's dlygate4sd3_1), WARN over the 3% aim | signoff-p14, project-p14, eco-signoff14, eco-hold14 |
-| Shift mode, 40 ns | met | setup +15.195 ns at ss, +16.861 ns at tt, +17.604 ns at ff; hold as in func, PASS | setup +15.043 ns at ss, +16.755 ns at tt, +17.523 ns at ff; hold as in func, PASS | signoff-p14, eco-signoff14 |
-| AHB clock | 20 ns, asynchronous | crossings PASS; port skew 0.037 ns at ss | crossings PASS; port skew 0.041 ns at ss | signoff-p14, eco-signoff14 |
-| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 1.436 ns, insertion 5.223 ns on the final database (misses); 0.575 and 4.003 ns after the tree step | skew 1.564 ns, insertion 5.609 ns (misses) | project-p14, tree-p8, eco-project14 |
-| Port-register skew, core clock | 0.5 ns | 0.353 ns at ss, 0.201 ns at tt, 0.123 ns at ff, PASS | 0.528 ns at ss (miss, 11 of 121 port registers), 0.301 ns at tt, 0.179 ns at ff | signoff-p14, eco-signoff14 |
-| Clock-pin slew, typical corner | at most 150 ps | 13 of 7,267 clock pins over, up to 348.4 ps (miss) | 22 pins over, up to 390.5 ps (miss) | signoff-p14, eco-signoff14 |
-| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global-route overflow 4,077; router check 1,618 rule violations and 113 shorts after a route capped at ten rounds and ten more after the antenna repair; no open net (miss) | router check 1,322 rule violations and 81 shorts after an ECO route capped at ten rounds and ten more after its antenna repair; no open net (miss) | grt-p14, signoff-p14, eco-signoff14 |
-| Antennas | none | 66 nets over the ratio (miss), after 1,660 diodes on 834 nets | 6 nets (miss), after 215 diodes on 103 nets | signoff-p14, eco-p14, eco-signoff14 |
-| DRC | clean | 1,368 KLayout markers, 851 of them m1.2 and 313 m2.2 spacing (miss) | 1,137 KLayout markers, 649 of them m1.2 and 356 m2.2 (miss) | signoff-p14, eco-signoff14 |
-| LVS | clean | 11 shorts and 7,473 wire contacts at macro edges, no open (miss) | 6 shorts, 6,998 wire contacts at macro edges, no open (miss) | signoff-p14, eco-signoff14 |
-| Static IR drop | within 3% per rail | worst rail 0.031% (0.551 mV), PASS, estimate | 0.031%, PASS, estimate | signoff-p14, eco-signoff14 |
-| Power | - | 78.95 mW on the workload at tt, the macros' locked figures included (estimate) | 80.17 mW at tt (estimate) | signoff-p14, eco-signoff14 |
-| Idle power | within 15% of full load | 0.106 of full load: 3.001 mW idle against 28.215 mW, standard cells at tt with the macros left out, PASS | 0.107 of full load (3.132 mW against 29.389 mW), PASS | project-p14, eco-project14 |
-| SRAM input slew | 0.15 ns at ss, held by the flow | 0.398 ns on the final database, 121 of 463 pins over (miss) | 0.425 ns, 141 pins over (miss) | project-p14, eco-project14 |
-| Scan shift | 40 ns, eight chains | 7 core chains of 1,021 or 1,022 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | scan order held: 7,267 scan flops, each with its base predecessor (own check FROZEN PASS); shift simulation on the ECO netlist SCAN PASS | project-p14, eco-project14 |
-| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | sdc and constrained PASS | signoff-p14, eco-signoff14 |
-| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | ports, pins, pin order and outline unchanged ([frozen] PASS); macros unchanged (own check) | project-p14, eco-signoff14 |
-| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um; 44.0% with the freeze netlist, 39.8% with the Booth netlist, 49.9% placed | unchanged | project-p14, eco-signoff14 |
-| Cells | about 37,000, `NOTCHES` 6 to 12 | 58,639 synthesized at `NOTCHES` = 6; sign-off size check PASS | 86,230 cells against the base's 84,958: 1,272 added (215 antenna diodes among them), 0 removed, 1,179 resized, 73 moved, 2.971% of the base's cells changed | signoff-p14, eco-p14 |
-| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL and on the final netlist; coverage 97.49% lines, 97.20% branches; mutants 28 of 30 and 16 of 20 | gate simulation of the final ECO netlist 24 of 24 PASS; bench, coverage and mutants run on the RTL, which the ECO does not change | signoff-p14, eco-signoff14 |
-| Equivalence, RTL match, structure | pass | PASS; the RTL match proves 6,881 of 7,318 register next states (Booth multipliers) and the outputs, and 64 random runs of 20,000 cycles show no difference | the ECO's final netlist proved equal to the base's synthesized netlist, PASS | signoff-p14, eco-signoff14 |
+| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -0.383 ns on 10 of 17,145 endpoints, TNS -1.237 ns (miss); tt +3.527 ns, ff +4.271 ns | setup -0.475 ns on 15 endpoints, TNS -2.506 ns (miss); tt +3.427 ns, ff +4.193 ns | signoff-p14, eco-signoff15 |
+| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss +0.292 ns, tt +0.103 ns, ff +0.084 ns, PASS; hold buffers 1.52% of cell area (1,046 cells, 1,045 of them dlygate4sd3_1), PASS | ss +0.198 ns, tt +0.044 ns, ff +0.040 ns, PASS; hold buffers 3.71% of cell area (2,094 cells, 2,090 of them the dlymetal6s6s_1 pairs that replace the base's dlygate4sd3_1), WARN over the 3% aim | signoff-p14, project-p14, eco-signoff15, eco-project15 |
+| Shift mode, 40 ns | met | setup +15.195 ns at ss, +16.861 ns at tt, +17.604 ns at ff; hold as in func, PASS | setup +15.053 ns at ss, +16.761 ns at tt, +17.527 ns at ff; hold as in func, PASS | signoff-p14, eco-signoff15 |
+| AHB clock | 20 ns, asynchronous | crossings PASS; port skew 0.037 ns at ss | crossings PASS; port skew 0.041 ns at ss | signoff-p14, eco-signoff15 |
+| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 1.436 ns, insertion 5.223 ns on the final database (misses); 0.575 and 4.003 ns after the tree step | skew 1.563 ns, insertion 5.605 ns (misses) | project-p14, tree-p8, eco-project15 |
+| Port-register skew, core clock | 0.5 ns | 0.353 ns at ss, 0.201 ns at tt, 0.123 ns at ff, PASS | 0.515 ns at ss (miss, 9 of 121 port registers), 0.294 ns at tt, 0.175 ns at ff | signoff-p14, eco-signoff15 |
+| Clock-pin slew, typical corner | at most 150 ps | 13 of 7,267 clock pins over, up to 348.4 ps (miss) | 22 pins over, up to 393.2 ps (miss) | signoff-p14, eco-signoff15 |
+| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global-route overflow 4,077; router check 1,618 rule violations and 113 shorts after a route capped at ten rounds and ten more after the antenna repair; no open net (miss) | router check 1,360 rule violations and 70 shorts after an ECO route capped at ten rounds, ten more after its antenna repair and ten for each detour route; no open net (miss) | grt-p14, signoff-p14, eco-signoff15 |
+| Antennas | none | 66 nets over the ratio (miss), after 1,660 diodes on 834 nets | 9 nets (miss), after 212 diodes on 100 nets | signoff-p14, eco-p15, eco-signoff15 |
+| DRC | clean | 1,368 KLayout markers, 851 of them m1.2 and 313 m2.2 spacing (miss) | 1,232 KLayout markers, 606 of them m1.2 and 451 m2.2 (miss) | signoff-p14, eco-signoff15 |
+| LVS | clean | 11 shorts and 7,473 wire contacts at macro edges, no open (miss) | 4 shorts, 7,451 wire contacts at macro edges, no open (miss) | signoff-p14, eco-signoff15 |
+| Static IR drop | within 3% per rail | worst rail 0.031% (0.551 mV), PASS, estimate | 0.031%, PASS, estimate | signoff-p14, eco-signoff15 |
+| Power | - | 78.95 mW on the workload at tt, the macros' locked figures included (estimate) | 80.16 mW at tt (estimate) | signoff-p14, eco-signoff15 |
+| Idle power | within 15% of full load | 0.106 of full load: 3.001 mW idle against 28.215 mW, standard cells at tt with the macros left out, PASS | 0.107 of full load (3.130 mW against 29.382 mW), PASS | project-p14, eco-project15 |
+| SRAM input slew | 0.15 ns at ss, held by the flow | 0.398 ns on the final database, 121 of 463 pins over (miss) | 0.425 ns, 140 pins over (miss) | project-p14, eco-project15 |
+| Scan shift | 40 ns, eight chains | 7 core chains of 1,021 or 1,022 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | scan order held: 7,267 scan flops, each with its base predecessor (own check FROZEN PASS); shift simulation on the ECO netlist SCAN PASS | project-p14, eco-project15 |
+| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | sdc and constrained PASS | signoff-p14, eco-signoff15 |
+| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | ports, pins, pin order and outline unchanged ([frozen] PASS); macros unchanged (own check) | project-p14, eco-signoff15 |
+| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um; 44.0% with the freeze netlist, 39.8% with the Booth netlist, 49.9% placed | unchanged | project-p14, eco-signoff15 |
+| Cells | about 37,000, `NOTCHES` 6 to 12 | 58,639 synthesized at `NOTCHES` = 6; sign-off size check PASS | 86,227 cells against the base's 84,958: 1,269 added (212 antenna diodes among them), 0 removed, 1,179 resized, 73 moved, 2.967% of the base's cells changed | signoff-p14, eco-p15 |
+| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL and on the final netlist; coverage 97.49% lines, 97.20% branches; mutants 28 of 30 and 16 of 20 | gate simulation of the final ECO netlist 24 of 24 PASS; bench, coverage and mutants run on the RTL, which the ECO does not change | signoff-p14, eco-signoff15 |
+| Equivalence, RTL match, structure | pass | PASS; the RTL match proves 6,881 of 7,318 register next states (Booth multipliers) and the outputs, and 64 random runs of 20,000 cycles show no difference | the ECO's final netlist proved equal to the base's synthesized netlist, PASS | signoff-p14, eco-signoff15 |
 | Four-state reset | no unknown control output | PASS, 98,596 edges, on the RTL | the RTL, which the ECO does not change; not run on a netlist | project-p14 |
-| Kit update | no barred cell; share of instances changed reported | 1,046 barred cells (1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1) in the base | 0 barred instances of 181,706 (own check BARRED CELLS PASS): 1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1 replaced | eco-p14 |
+| Kit update | no barred cell; share of instances changed reported | 1,046 barred cells (1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1) in the base | 0 barred instances of 181,705 (own check BARRED CELLS PASS): 1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1 replaced | eco-p15 |
 
 ## Using the repository
 
@@ -235,31 +240,36 @@ the project's own scripts' misses stand there under `project:` keys.
   taken). A register behind a lower gate passes seven cells against five
   on a gated branch, so the insertion limit is missed by design even
   after the tree step (design review row T1).
-* The kit-update ECO (run eco-p14) misses setup at ss by 4.264 ns on 17
-  endpoints: its repair ended at +0.188 ns, and the new routes of the
-  3,747 nets that it touched left the output net of the fit-engine flop
-  `g_tone_square[3].part_high[15]`, whose hold buffer it replaced, at
-  417.5 fF (-4.035 ns); its antenna repair's routes did not shorten it
-  (-4.264 ns, record route-p14). On the ninth pass the same net came out
-  at 419 fF and the antenna repair's routes took the ECO to -0.612 ns
-  (record route-p12), so the ECO's slack rests on the route of that one
-  net. A second repair round stopped each time: in the ECO's session with
-  RSZ-0074 (run eco-p11b), and in a session of its own with signal 11 in
-  the global router's callbacks or with RSZ-0074 on a net of the first
-  round (runs eco-s2 to eco-s5), and again with RSZ-0074 on the same net
-  after its wires were taken off and the incremental route ended and
-  started again (run eround, record route-p13); with margins of 0.2 and
-  0.3 ns on the seventh pass's base the ECO ended at -0.010 and -0.214 ns
-  (runs eco-m2, eco-m3). Its port-register skew is 0.528 ns at ss (0.478
-  and 0.558 ns on the tenth and ninth passes). It meets hold at every
-  corner (+0.185, +0.036 and +0.036 ns), with hold buffers at 3.71% of
-  cell area (run eco-hold14): over the 3% aim that the specification's
-  section 12.3 sets for the ECO, under the 8% limit. Its antenna repair
-  runs in a session of its own, where the router loads the design after
-  the repair (the ECO's own session had stopped with DRT-1231 on renamed
-  diodes, run eco-p11c), and left 6 antenna nets of 103 that got diodes
-  (run eco-p14). Its routing, DRC, LVS, slew and clock-tree misses are the
-  base's classes.
+* The kit-update ECO (run eco-p15) misses setup at ss by 0.475 ns on 15
+  endpoints (TNS -2.506 ns), in the fit engine's solve multiplier: its
+  repair ended at +0.188 ns, and legalization and the new routes of the
+  3,747 nets that it touched take it to -0.398 ns once the detour check
+  has routed again the 4 nets that the route left far over their
+  capacitance limit, the output of `g_tone_square[3].part_high[15]` among
+  them at 400.9 fF against 102.5 fF; after the antenna repair's route and
+  the detour route of one more net it reads -0.470 ns (record
+  eco-detour). A second repair round stopped each time: in the ECO's
+  session with RSZ-0074 (run eco-p11b), and in a session of its own with
+  signal 11 in the global router's callbacks or with RSZ-0074 on a net of
+  the first round (runs eco-s2 to eco-s5), and again with RSZ-0074 on the
+  same net after its wires were taken off and the incremental route ended
+  and started again (run eround, record route-p13); with margins of 0.2
+  and 0.3 ns on the seventh pass's base the ECO ended at -0.010 and
+  -0.214 ns (runs eco-m2, eco-m3). Its port-register skew is 0.515 ns at
+  ss. It meets hold at every corner (+0.198, +0.044 and +0.040 ns), with
+  hold buffers at 3.71% of cell area (run eco-project15): over the 3% aim
+  that the specification's section 12.3 sets for the ECO, under the 8%
+  limit. Its antenna repair runs in a session of its own, where the
+  router loads the design after the repair (the ECO's own session had
+  stopped with DRT-1231 on renamed diodes, run eco-p11c), and left 9
+  antenna nets of 100 that got diodes (run eco-signoff15). Its routing,
+  DRC, LVS, slew and clock-tree misses are the base's classes.
+* The ECO's detour check judges a net by its length against its pins'
+  spanning tree and acts only on drivers over their capacitance limit; a
+  detour that stays within the limit is not routed again. A detour left
+  after one route inside the pins' box stops the ECO rather than being
+  repaired another way; that has not happened in any run (record
+  eco-detour).
 * The SRAM inputs reach 0.398 ns of slew on the routed database against
   the 0.15 ns that the flow holds them to, 121 of 463 pins over (run
   project-p14). A driver beside each input met the limit at the tree step
@@ -274,7 +284,8 @@ the project's own scripts' misses stand there under `project:` keys.
   release bars allow nothing open. `make signoff` has run from clean
   checkouts with the caps above on the command line: at commit 5ff1ffc
   with `CORES=11 CHECK_CORES=4` in 212 minutes, base and ECO end to end
-  (the build reported here; exit status 2, since the project's tree and
+  (the base reported here, whose ECO was run again at c985197; exit
+  status 2, since the project's tree and
   SRAM-pin checks miss); at 0d8184e in 321 minutes beside other runs and
   at 9f041f9 in 195 minutes, both end to end (exit status 2); at 5031d59, whose base stages took 78 minutes and
   whose ECO was stopped in its first minutes (exit status 2); at d26794e in 111 minutes, where the ECO stopped (exit status 2); at
@@ -295,5 +306,6 @@ the project's own scripts' misses stand there under `project:` keys.
   from the new netlist's smaller area, 2.5% under the frozen one; the flow
   settings and the floorplan check now hold the frozen outline.
 * The hand-off views of the base were built inside the reported build
-  and those of the ECO by `make handoff-eco` inside the same build (runs
-  handoff-p14, eco-handoff14), on databases that are not signed off.
+  and those of the ECO by `make handoff-eco` in the same build folder
+  after the ECO was run again (runs handoff-p14, eco-handoff15), on
+  databases that are not signed off.
