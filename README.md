@@ -145,8 +145,11 @@ the reported build and `CORES=11 CHECK_CORES=4` the base's stages took
 For the kit update: `make kit-update` (the derived kit in build/kit-update,
 with its own check), `make eco-flow` (barred cells replaced, timing repaired
 and the touched nets routed again on the base database, then the antenna
-repair of the routed ECO database in a session of its own;
-`ECO_REPAIR_ANTENNAS=0` leaves that repair out, `ECO_ROUTE_ROUNDS` caps its
+repair of the routed ECO database in a session of its own, and after each
+of the two routes a detour check in a session of its own that routes again,
+inside its pins' box, any net left over its capacitance limit by a detour
+and stops the ECO if one is left;
+`ECO_REPAIR_ANTENNAS=0` leaves the repair out, `ECO_ROUTE_ROUNDS` caps the
 router), `make
 eco-check-banned`, `make eco-check-frozen` (macro placement and each scan
 flop's predecessor against the base), `make eco-changes`, `make eco-checks`
