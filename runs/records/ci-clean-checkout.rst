@@ -172,3 +172,22 @@ in 12 minutes (714 s) on an idle machine::
     === early: PASS in 62 s           === early: PASS in 48 s
     === function: PASS in 0 s         === function: PASS in 0 s
     7 passed, 0 failed                7 passed, 0 failed
+
+Run ``ci-30bc63e`` on commit 30bc63e, from an empty build folder and an
+empty home with ``CI_CORES=4``, passed in 13 minutes (777 s) beside the
+kit-update ECO's sign-off run again at 10 threads (eco-signoff15b)::
+
+    === cases: PASS in 6 s
+    === lint: PASS in 0 s
+    === fourstate: PASS in 6 s
+    === flow: PASS in 709 s
+    === scan: PASS in 5 s
+    === early: PASS in 51 s
+    === function: PASS in 0 s
+    7 passed, 0 failed
+
+An earlier start on the same commit failed its function step with
+SIGNOFF ERROR (a folder holding files that the command did not write):
+a CI run on b60cbb7, stopped a minute into its run, had left the
+tracebacks of its stopped function step in the new clone's folder. It is
+not a result of the commit.

@@ -153,7 +153,9 @@ multiplier, where the base's own slack under the derived views was
 routes of the touched nets are as in eco-p14, and the ECO still loses
 about 0.59 ns of the repair's margin there. The figure stated for the ECO
 before eco-p14, -0.618 ns (eco-signoff12, on the ninth pass's base), is
-met by eco-signoff15 and the target of 0 or more is not. The router,
+met by eco-signoff15 and the target of 0 or more is not. Run again at 10 threads with the pending
+rows of b60cbb7, which state these figures, the sign-off ends the same way
+(eco-signoff15b: SIGNOFF OPEN, 22 checks passed). The router,
 DRC and antenna counts move by up to 8% either way, as the earlier
 records show for routes that differ in a few nets.
 

@@ -43,7 +43,8 @@ corner and leaves 9 antenna nets; its hold buffers take 3.71% of cell
 area, over the 3% aim and under the 8% limit. It misses setup at ss by
 0.475 ns on 15 endpoints and the port-register skew at ss by 15 ps, and no
 net is left far over its capacitance limit by a detour of its route. Its
-sign-off is SIGNOFF OPEN, 22 checks passed (run eco-signoff15).
+sign-off is SIGNOFF OPEN, 22 checks passed (run eco-signoff15, and
+eco-signoff15b with the pending rows that state its figures).
 
 **RTL freeze:** commit 4d0947e, with the outline of section 10.1 of the
 specification: a core of 2,230.08 x 1,672.80 um in a die of 2,250.32 x
