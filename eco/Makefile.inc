@@ -37,6 +37,7 @@ ECO_HOLD_MARGIN  ?= 0.05
 ECO_ROUTE_ROUNDS ?= 64
 ECO_VARIANT      ?= eco
 ECO_REPAIR_ANTENNAS ?= 1
+ECO_BASE_DETOURS  = $(ECO_RESULTS)/eco_base_detours.txt
 
 KIT_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 KIT_VIEWS   = ECO_LIBERTY=$(KIT_LIBERTY) ECO_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
@@ -44,12 +45,13 @@ KIT_VIEWS   = ECO_LIBERTY=$(KIT_LIBERTY) ECO_SETRC=$(FLOW_HOME)/platforms/sky130
 ECO_VIEWS   = ECO_LIBERTY=$(KIT_UPDATE)/lib ECO_SETRC=$(KIT_UPDATE)/platform/setRC.tcl ECO_RCX=$(KIT_UPDATE)/rcx
 ECO_ENV     = FLUTING_VIEWS=$(FLOW_VIEWS) FLUTING_FLOW=$(CURDIR)/flow ECO_RESULTS=$(ECO_RESULTS) \
 	ECO_REPORTS=$(ECO_REPORTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_REPAIR_ANTENNAS=$(ECO_REPAIR_ANTENNAS)
+	ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_REPAIR_ANTENNAS=$(ECO_REPAIR_ANTENNAS) \
+	ECO_BASE_DETOURS=$(ECO_BASE_DETOURS)
 OPENROAD_ECO = openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
 
 ECO_SRAM_LIBS = $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,$(FLOW_VIEWS)/$(m)_TT_1p8V_25C.lib)
 
-.PHONY: eco-flow eco-check-banned eco-check-bad eco-check-frozen eco-check-frozen-bad eco-changes eco-base-slack \
+.PHONY: eco-flow eco-route eco-route-repair eco-check-banned eco-check-bad eco-check-frozen eco-check-frozen-bad eco-changes eco-base-slack \
 	eco-final eco-signoff eco-checks
 
 # Detour check of a routed ECO database (eco/eco_detours.tcl), in a session
@@ -64,18 +66,32 @@ cp $(ECO_RESULTS)/eco.odb $(ECO_RESULTS)/$(1).odb && \
 endef
 
 # Barred cells replaced, timing repaired at all three corners, new and
-# resized cells legalized, touched nets routed again; then, each in a
-# session of its own, the detour check, the antenna repair of the routed ECO
-# database, and the detour check again
+# resized cells legalized, touched nets routed again (eco-route); then the
+# checks and repairs of the routes (eco-route-repair)
 eco-flow: flow-views
+	$(MAKE) --no-print-directory eco-route
+	$(MAKE) --no-print-directory eco-route-repair
+
+eco-route: flow-views
 	test -f $(KIT_UPDATE)/derived.txt || $(MAKE) --no-print-directory kit-update
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	rm -f $(ECO_REPORTS)/eco_detours.rpt
 	$(ECO_ENV) $(ECO_VIEWS) ECO_DATABASE=$(ECO_BASE) ECO_SDC=$(ECO_SDC) \
 		$(OPENROAD_ECO) eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 		|| { tail -n 20 $(ECO_LOGS)/eco.log; exit 1; }
 	cp $(ECO_SDC) $(ECO_RESULTS)/eco.sdc
 	grep "^Database\|^Barred\|^Replaced\|^After\|^Base database\|^Corner\|^Nets touched\|^Routing\|^Time" $(ECO_LOGS)/eco.log
+
+# On the database that eco-route wrote, each in a session of its own: the
+# base's own detours listed, the detour check, the antenna repair, and the
+# detour check again; then the barred cells and the changes counted
+eco-route-repair: flow-views
+	test -f $(ECO_RESULTS)/eco.odb -a -f $(ECO_RESULTS)/eco.sdc
+	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_REPORTS)/eco_detours.rpt
+	ECO_DATABASE=$(ECO_BASE) ECO_BASE_DETOURS=$(ECO_BASE_DETOURS) \
+		$(OPENROAD_ECO) eco/eco_base_routes.tcl > $(ECO_LOGS)/base_routes.log 2>&1 \
+		|| { tail -n 20 $(ECO_LOGS)/base_routes.log; exit 1; }
+	grep "^Base routes" $(ECO_LOGS)/base_routes.log
 	$(call eco_detours,eco_routed,route,the route of the touched nets)
 	if [ "$(ECO_REPAIR_ANTENNAS)" != 0 ]; then \
 		cp $(ECO_RESULTS)/eco.odb $(ECO_RESULTS)/eco_unrepaired.odb && \
@@ -165,9 +181,10 @@ eco-final: flow-views flow-layers
 
 # Sign-off of the ECO database against the derived kit, with the base as
 # the frozen start
+ECO_SIGNOFF_OUT ?= build/signoff/fluting-eco
 eco-signoff:
 	signoff run signoff/fluting-eco.toml -D results=$(FLOW_WORK)/results/sky130hd/fluting/$(ECO_VARIANT) \
-		--out build/signoff/fluting-eco -j $(CORES)
+		--out $(ECO_SIGNOFF_OUT) -j $(CORES)
 
 # The project's own targets on the final ECO database: no barred cell, the
 # frozen state, the share changed, a pattern shifted through every scan

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_detours.tcl  Nets that an ECO route leaves over their capacitance limit
+# eco_detours.tcl  Nets that an ECO route leaves far longer than their pins need
 # ==============================================================================
 #
 # Run by eco-flow in a session of its own on the routed ECO database
@@ -9,135 +9,53 @@
 # design after the nets' new guides are made. The ECO's incremental global
 # route runs on the base's crowded grid and can send a short net far round
 # it, so that the net's capacitance comes from its route, not from its
-# placement (run eco-p14).
+# placement: a flop's output net in run eco-p14, a clock net of the basis
+# read registers in the antenna repair's route on the ninth pass's base,
+# whose driver's capacitance limit is far above what the detour adds.
 #
-# A net is a detour when its driver is over its capacitance limit at the
-# slow corner and its routed length exceeds eco_detour_ratio times the
-# rectilinear minimum spanning tree of its pins plus eco_detour_margin um.
-# The shortest Steiner tree of the pins is no longer than that tree and
-# lies inside the pins' box. Such a net loses its wires and its guides. New
-# guides cover its pins' box, widened by eco_detour_widen gcells, on met1
-# to met4, with li1 at each pin's gcell, and the detailed router routes it
-# inside them. Its guides are then made again from its routed wires, and
-# the database is extracted and checked again. A net still a detour then
-# stops the ECO. Every driver over its limit is written to eco_detours.rpt
-# with its verdict.
+# A net is a detour when it is over the bound of eco/eco_wires.tcl: its
+# routed length exceeds twice the rectilinear minimum spanning tree of its
+# pins plus 50 um. Every routed net but the supplies is checked, clock nets
+# among them, whatever its driver's capacitance limit. A detour is kept only
+# where the base routed it so and the ECO left its wires: its name and
+# length are those of eco/eco_base_routes.tcl's list (ECO_BASE_DETOURS), and
+# its driver is within its capacitance limit at the slow corner. Every other
+# detour loses its wires and its guides. New guides cover its pins' box,
+# widened by the round's count of gcells (eco_detour_widen), on met1 to met4,
+# with li1 at each pin's gcell, and the detailed router routes it inside
+# them. Its guides are then made again from its routed wires, and the
+# database is extracted and checked again. A detour left after the last
+# round stops the ECO. Every detour and every driver over its capacitance
+# limit is written to eco_detours.rpt with its verdict.
 
 source [file join [file dirname [info script]] eco_views.tcl]
+source [file join [file dirname [info script]] eco_wires.tcl]
 source [file join $::env(FLUTING_FLOW) eco_route.tcl]
 
-set ::eco_detour_ratio  2.0
-set ::eco_detour_margin 50.0
-set ::eco_detour_widen  1
+# Gcells by which each round of box routes widens the pins' box
+set ::eco_detour_widen {1 4}
 
-# A net's routed wires as pieces: {segment layer x0 y0 x1 y1} for each
-# pair of points on a layer, {via lower upper x y} for each via, in
-# database units
-proc eco_wire_pieces {net} {
-    set pieces {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return $pieces
+# The base's own detours, as a dict of name to routed length in database
+# units. The list must exist: a check without it cannot tell the ECO's
+# routes from the base's.
+proc eco_base_detours {file} {
+    if {![file readable $file]} {
+        error "eco_detours: the base's list of detours $file is missing"
     }
-    set decoder [odb::new_dbWireDecoder]
-    $decoder begin $wire
-    set previous {}
-    while {1} {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} {
-            break
+    set base [dict create]
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[string index $line 0] eq "#"} {
+            continue
         }
-        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set previous {}
-        } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
-            set previous [lrange [$decoder getPoint] 0 1]
-        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$previous ne {}} {
-                lappend pieces [list segment [[$decoder getLayer] getName] {*}$previous {*}$point]
-            }
-            set previous $point
-        } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
-            if {$previous eq {}} {
-                odb::delete_dbWireDecoder $decoder
-                error "eco_detours: a via of [$net getName] has no point"
-            }
-            set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-            lappend pieces [list via [[$via getBottomLayer] getName] [[$via getTopLayer] getName] {*}$previous]
+        if {[catch {llength $line} count] || $count != 2 || ![string is integer -strict [lindex $line 1]]} {
+            close $in
+            error "eco_detours: line of $file not understood: $line"
         }
+        dict set base {*}$line
     }
-    odb::delete_dbWireDecoder $decoder
-    return $pieces
-}
-
-# Length of a net's routed wires in um
-proc eco_wire_length {net} {
-    set length 0
-    foreach piece [eco_wire_pieces $net] {
-        if {[lindex $piece 0] eq "segment"} {
-            lassign $piece kind layer x0 y0 x1 y1
-            incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        }
-    }
-    return [expr {double($length) / [[$net getBlock] getDbUnitsPerMicron]}]
-}
-
-# Points of a net's pins in database units
-proc eco_pin_points {net} {
-    set points {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            error "eco_detours: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
-        }
-        lappend points [list $x $y]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    return $points
-}
-
-# Length in database units of the rectilinear minimum spanning tree of the
-# points, which their shortest Steiner tree does not exceed
-proc eco_spanning_length {points} {
-    set count [llength $points]
-    if {$count < 2} {
-        return 0
-    }
-    set distance [lrepeat $count Inf]
-    set joined [lrepeat $count 0]
-    lset distance 0 0
-    set total 0
-    for {set step 0} {$step < $count} {incr step} {
-        set best -1
-        for {set i 0} {$i < $count} {incr i} {
-            if {![lindex $joined $i] && ($best < 0 || [lindex $distance $i] < [lindex $distance $best])} {
-                set best $i
-            }
-        }
-        lset joined $best 1
-        set total [expr {$total + [lindex $distance $best]}]
-        lassign [lindex $points $best] bx by
-        for {set i 0} {$i < $count} {incr i} {
-            if {[lindex $joined $i]} {
-                continue
-            }
-            lassign [lindex $points $i] x y
-            set d [expr {abs($x - $bx) + abs($y - $by)}]
-            if {$d < [lindex $distance $i]} {
-                lset distance $i $d
-            }
-        }
-    }
-    return $total
-}
-
-proc eco_points_box {points} {
-    set xs [lsort -integer [lmap p $points {lindex $p 0}]]
-    set ys [lsort -integer [lmap p $points {lindex $p 1}]]
-    return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+    close $in
+    return $base
 }
 
 # Drivers over their capacitance limit at the slow corner, as
@@ -186,27 +104,48 @@ proc eco_report_pin_net {block pin} {
     return [$iterm getNet]
 }
 
-# The detours among the drivers over their limit, as
-# {net pin limit capacitance length tree}; each over-limit net
-# is written to the report with its verdict
-proc eco_find_detours {block report step} {
+# The detours to route again, as a dict of net name to net. Each driver
+# over its capacitance limit and each net over the detour bound is written
+# to the report with its verdict: DETOUR (routed again), base (the base's
+# own route, kept) or placed (within the bound).
+proc eco_find_detours {block report step base} {
     set dbu [$block getDbUnitsPerMicron]
-    set detours {}
+    set detours [dict create]
+    set listed [dict create]
     set out [open $report a]
     puts $out "Check after $step"
     foreach violator [eco_capacitance_violators] {
         lassign $violator pin limit cap
         set net [eco_report_pin_net $block $pin]
-        set length [eco_wire_length $net]
+        set length [expr {double([eco_wire_length $net]) / $dbu}]
         set tree [expr {double([eco_spanning_length [eco_pin_points $net]]) / $dbu}]
-        set detour [expr {$length > $::eco_detour_ratio * $tree + $::eco_detour_margin}]
+        set detour [eco_over_bound $length $tree]
         puts $out [format "  %-6s %s: %.1f fF against %.1f fF, routed %.1f um, pins' spanning tree %.1f um" \
             [expr {$detour ? "DETOUR" : "placed"}] $pin [expr {$cap * 1000}] [expr {$limit * 1000}] $length $tree]
+        dict set listed [$net getName] 1
         if {$detour} {
-            lappend detours [list $net $pin $limit $cap $length $tree]
+            dict set detours [$net getName] $net
         }
     }
+    set kept 0
+    foreach detour [eco_routed_detours $block] {
+        lassign $detour net length tree
+        set name [$net getName]
+        if {[dict exists $listed $name]} {
+            continue
+        }
+        set verdict DETOUR
+        if {[dict exists $base $name] && [dict get $base $name] == $length} {
+            set verdict base
+            incr kept
+        } else {
+            dict set detours $name $net
+        }
+        puts $out [format "  %-6s net %s (%s, driven by %s): routed %.1f um, pins' spanning tree %.1f um" \
+            $verdict $name [$net getSigType] [eco_net_driver $net] [expr {double($length) / $dbu}] $tree]
+    }
     close $out
+    puts "Detour check after $step: [dict size $detours] nets to route again, $kept base routes kept"
     return $detours
 }
 
@@ -304,32 +243,37 @@ proc eco_guides_from_wires {block nets} {
     }
 }
 
-# Detours found after a route are routed again inside their pins' box; the
-# database stays extracted. Returns the count of nets routed again.
-proc fluting_eco_detours {reports step} {
+# Detours found after a route are routed again inside their pins' box,
+# widened further in each round; the database stays extracted. Returns the
+# count of nets routed again.
+proc fluting_eco_detours {reports step base} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set report $reports/eco_detours.rpt
-    set nets {}
-    foreach check [list $step "$step, detour route"] {
-        set detours [eco_find_detours $block $report $check]
-        puts "Detours after $check: [llength $detours] nets over their capacitance limit"
-        foreach detour $detours {
-            lassign $detour net pin limit cap length tree
-            puts [format "Detour %s: %.1f fF against %.1f fF, routed %.1f um, pins' spanning tree %.1f um" \
-                $pin [expr {$cap * 1000}] [expr {$limit * 1000}] $length $tree]
+    set routed [dict create]
+    set check $step
+    foreach widen [concat $::eco_detour_widen {{}}] {
+        set detours [eco_find_detours $block $report $check $base]
+        dict for {name net} $detours {
+            puts [format "Detour %s (%s, driven by %s): routed %.1f um, pins' spanning tree %.1f um" \
+                $name [$net getSigType] [eco_net_driver $net] \
+                [expr {double([eco_wire_length $net]) / $dbu}] \
+                [expr {double([eco_spanning_length [eco_pin_points $net]]) / $dbu}]]
         }
-        if {[llength $detours] == 0} {
-            return [llength $nets]
+        if {[dict size $detours] == 0} {
+            return [dict size $routed]
         }
-        if {[llength $nets] > 0} {
-            error "eco_detours: [llength $detours] nets still over their capacitance limit on a detour after a route inside their pins' box"
+        if {$widen eq {}} {
+            error "eco_detours: [dict size $detours] nets still on a detour after [llength $::eco_detour_widen] rounds of routes inside their pins' box"
         }
-        set nets [lmap detour $detours {lindex $detour 0}]
-        eco_guide_nets $block $nets $::eco_detour_widen
+        set nets [dict values $detours]
+        set routed [dict merge $routed $detours]
+        eco_guide_nets $block $nets $widen
         fluting_eco_route $reports/eco_detours_drc.rpt $::env(ECO_ROUTE_ROUNDS)
         eco_guides_from_wires $block $nets
         eco_time "detours routed again"
         eco_parasitics
+        set check "$step, detour route widened by $widen gcells"
     }
 }
 
@@ -348,7 +292,7 @@ if {!$routed} {
 } else {
     eco_parasitics
     eco_constraints
-    set rerouted [fluting_eco_detours $reports $step]
+    set rerouted [fluting_eco_detours $reports $step [eco_base_detours $::env(ECO_BASE_DETOURS)]]
     if {$rerouted} {
         check_antennas -report_file $reports/eco_detours_antennas.log
         check_placement
