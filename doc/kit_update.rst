@@ -265,24 +265,36 @@ OpenROAD session on three threads (``ECO_THREADS``).
 9. After step 7, and after step 8 when it runs, ``eco/eco_detours.tcl``
    checks the routed ECO database for detours in an OpenROAD session of
    its own, on a copy kept as ``eco_routed.odb`` (after step 7) or
-   ``eco_antenna_routed.odb`` (after step 8). On the extracted database it
-   reads every driver over its capacitance limit at ss. A net is a detour
-   when its routed length exceeds twice the rectilinear minimum spanning
-   tree of its pins plus 50 um; the shortest Steiner tree of the pins is
-   no longer than that tree and lies inside the pins' box. A detour net loses its
-   wires and guides, and gets new guides over its pins' box widened by one
-   gcell on met1 to met4, with li1 at each pin's gcell. The router then
+   ``eco_antenna_routed.odb`` (after step 8). A net is a detour when its
+   routed length exceeds twice the rectilinear minimum spanning tree of its
+   pins plus 50 um (``eco/eco_wires.tcl``); the shortest Steiner tree of
+   the pins is no longer than that tree and lies inside the pins' box.
+   Every routed net but the supplies is read, clock nets among them,
+   whatever its driver's capacitance limit. Before the first check,
+   ``eco/eco_base_routes.tcl`` lists the base database's own detours with
+   their routed lengths (``eco_base_detours.txt``). A detour is kept as the
+   base routed it where its name and length are in that list and its
+   driver is within its capacitance limit at ss; every other detour loses
+   its wires and guides, and gets new guides over its pins' box widened by
+   one gcell on met1 to met4, with li1 at each pin's gcell. The router then
    runs ``ECO_ROUTE_ROUNDS`` rounds, the net's guides are made again from
    its routed wires in the global router's form (the antenna repair's
    incremental global route reads them back), and the database is
-   extracted and checked again. A detour left then stops the ECO. Every
-   driver over its limit is listed in
-   ``build/eco/reports/eco_detours.rpt`` with its verdict. The slack of
-   each corner follows, and ``eco.odb``, ``eco.def`` and ``eco.v`` are
-   written again. The ECO's incremental global route runs on the base's
-   crowded grid, and there it sent a three-pin net of 107 um round the
-   die's lower left corner (2,180 um, 400.9 fF against 102.5 fF; run
-   eco-p14, record eco-detour).
+   extracted and checked again. The router loads the design once in a
+   session, so a detour left then is written to ``eco_detours_left.txt``
+   and checked again in a second session on a copy kept as
+   ``eco_routed_wide.odb`` or ``eco_antenna_routed_wide.odb``, in a box
+   widened by four gcells; one left after that stops the ECO.
+   Every detour and every driver over its capacitance limit is listed in
+   ``build/eco/reports/eco_detours.rpt`` with its verdict (``DETOUR``,
+   ``base`` or ``placed``). The slack of each corner follows, and
+   ``eco.odb``, ``eco.def`` and ``eco.v`` are written again. The ECO's
+   incremental global route runs on the base's crowded grid, and there it
+   sent a three-pin net of 107 um round the die's lower left corner (2,180
+   um, 400.9 fF against 102.5 fF; run eco-p14, record eco-detour), and, in
+   the antenna repair's route, a clock net of five basis read registers
+   and one diode from 1,253.5 to 2,070.2 um, which a check of the drivers
+   over their limit left as routed (record eco-detour).
 
 The make targets of the stage are listed below. Each writes under
 ``build/eco`` (``ECO_BUILD``).
@@ -290,7 +302,10 @@ The make targets of the stage are listed below. Each writes under
 ==================== ==========================================================
 Target               Action
 ==================== ==========================================================
-``eco-flow``         Steps 1 to 9, then ``eco-check-banned`` and ``eco-changes``
+``eco-flow``         ``eco-route``, then ``eco-route-repair``
+``eco-route``        Steps 1 to 7
+``eco-route-repair`` Steps 8 and 9 on the database of ``eco-route``, then
+                     ``eco-check-banned`` and ``eco-changes``
 ``eco-check-banned`` Counts barred instances in ``ECO_CHECK`` (the ECO
                      database by default, or any ``.odb`` or netlist) and fails
                      on any

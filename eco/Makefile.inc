@@ -56,13 +56,25 @@ ECO_SRAM_LIBS = $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte
 
 # Detour check of a routed ECO database (eco/eco_detours.tcl), in a session
 # of its own: the database as it stands is kept as $(1).odb and checked,
-# and the result written as eco.odb; the log is detours_$(2).log
-define eco_detours
-cp $(ECO_RESULTS)/eco.odb $(ECO_RESULTS)/$(1).odb && \
-	$(ECO_ENV) $(ECO_VIEWS) ECO_DATABASE=$(ECO_RESULTS)/$(1).odb ECO_SDC=$(ECO_RESULTS)/eco.sdc \
-	ECO_DETOUR_STEP="$(3)" $(OPENROAD_ECO) eco/eco_detours.tcl > $(ECO_LOGS)/detours_$(2).log 2>&1 \
+# and the result written as eco.odb; the log is detours_$(2).log. Detours
+# left after its route inside their pins' box (widened by one gcell) are
+# checked again in a second session, on a copy kept as $(1)_wide.odb, with
+# the box widened by four gcells; a detour left there stops the ECO.
+ECO_DETOURS_LEFT = $(ECO_RESULTS)/eco_detours_left.txt
+define eco_detour_session
+$(ECO_ENV) $(ECO_VIEWS) ECO_DATABASE=$(ECO_RESULTS)/$(1).odb ECO_SDC=$(ECO_RESULTS)/eco.sdc \
+	ECO_DETOUR_STEP="$(3)" ECO_DETOUR_WIDEN=$(4) ECO_DETOUR_LAST=$(5) ECO_DETOURS_LEFT=$(ECO_DETOURS_LEFT) \
+	$(OPENROAD_ECO) eco/eco_detours.tcl > $(ECO_LOGS)/detours_$(2).log 2>&1 \
 	|| { tail -n 20 $(ECO_LOGS)/detours_$(2).log; exit 1; }; \
 	grep "^Detour\|^After\|^Corner\|^Time" $(ECO_LOGS)/detours_$(2).log
+endef
+define eco_detours
+cp $(ECO_RESULTS)/eco.odb $(ECO_RESULTS)/$(1).odb && \
+	$(call eco_detour_session,$(1),$(2),$(3),1,0) && \
+	if [ -f $(ECO_DETOURS_LEFT) ]; then \
+		cp $(ECO_RESULTS)/eco.odb $(ECO_RESULTS)/$(1)_wide.odb && \
+		$(call eco_detour_session,$(1)_wide,$(2)_wide,$(3) and its detour route,4,1); \
+	fi
 endef
 
 # Barred cells replaced, timing repaired at all three corners, new and

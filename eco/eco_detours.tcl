@@ -21,19 +21,20 @@
 # length are those of eco/eco_base_routes.tcl's list (ECO_BASE_DETOURS), and
 # its driver is within its capacitance limit at the slow corner. Every other
 # detour loses its wires and its guides. New guides cover its pins' box,
-# widened by the round's count of gcells (eco_detour_widen), on met1 to met4,
-# with li1 at each pin's gcell, and the detailed router routes it inside
-# them. Its guides are then made again from its routed wires, and the
-# database is extracted and checked again. A detour left after the last
-# round stops the ECO. Every detour and every driver over its capacitance
-# limit is written to eco_detours.rpt with its verdict.
+# widened by ECO_DETOUR_WIDEN gcells, on met1 to met4, with li1 at each
+# pin's gcell, and the detailed router routes it inside them. Its guides are
+# then made again from its routed wires, and the database is extracted and
+# checked again. Every detour and every driver over its capacitance limit is
+# written to eco_detours.rpt with its verdict.
+#
+# The router of a session loads the design once, so each session routes
+# once. A detour left after the route is written to ECO_DETOURS_LEFT, and
+# eco-flow runs the check again in a new session with a wider box; a detour
+# left there (ECO_DETOUR_LAST set) stops the ECO.
 
 source [file join [file dirname [info script]] eco_views.tcl]
 source [file join [file dirname [info script]] eco_wires.tcl]
 source [file join $::env(FLUTING_FLOW) eco_route.tcl]
-
-# Gcells by which each round of box routes widens the pins' box
-set ::eco_detour_widen {1 4}
 
 # The base's own detours, as a dict of name to routed length in database
 # units. The list must exist: a check without it cannot tell the ECO's
@@ -243,38 +244,45 @@ proc eco_guides_from_wires {block nets} {
     }
 }
 
-# Detours found after a route are routed again inside their pins' box,
-# widened further in each round; the database stays extracted. Returns the
-# count of nets routed again.
-proc fluting_eco_detours {reports step base} {
-    set block [ord::get_db_block]
+proc eco_print_detours {block detours} {
     set dbu [$block getDbUnitsPerMicron]
-    set report $reports/eco_detours.rpt
-    set routed [dict create]
-    set check $step
-    foreach widen [concat $::eco_detour_widen {{}}] {
-        set detours [eco_find_detours $block $report $check $base]
-        dict for {name net} $detours {
-            puts [format "Detour %s (%s, driven by %s): routed %.1f um, pins' spanning tree %.1f um" \
-                $name [$net getSigType] [eco_net_driver $net] \
-                [expr {double([eco_wire_length $net]) / $dbu}] \
-                [expr {double([eco_spanning_length [eco_pin_points $net]]) / $dbu}]]
-        }
-        if {[dict size $detours] == 0} {
-            return [dict size $routed]
-        }
-        if {$widen eq {}} {
-            error "eco_detours: [dict size $detours] nets still on a detour after [llength $::eco_detour_widen] rounds of routes inside their pins' box"
-        }
-        set nets [dict values $detours]
-        set routed [dict merge $routed $detours]
-        eco_guide_nets $block $nets $widen
-        fluting_eco_route $reports/eco_detours_drc.rpt $::env(ECO_ROUTE_ROUNDS)
-        eco_guides_from_wires $block $nets
-        eco_time "detours routed again"
-        eco_parasitics
-        set check "$step, detour route widened by $widen gcells"
+    dict for {name net} $detours {
+        puts [format "Detour %s (%s, driven by %s): routed %.1f um, pins' spanning tree %.1f um" \
+            $name [$net getSigType] [eco_net_driver $net] \
+            [expr {double([eco_wire_length $net]) / $dbu}] \
+            [expr {double([eco_spanning_length [eco_pin_points $net]]) / $dbu}]]
     }
+}
+
+# Detours found after a route are routed again inside their pins' box,
+# widened by widen gcells, and the database is extracted and checked again.
+# The detours left are written to the file left, or stop the ECO where last
+# is set. Returns the count of nets routed again.
+proc fluting_eco_detours {reports step base widen left last} {
+    set block [ord::get_db_block]
+    set report $reports/eco_detours.rpt
+    set detours [eco_find_detours $block $report $step $base]
+    eco_print_detours $block $detours
+    if {[dict size $detours] == 0} {
+        return 0
+    }
+    set nets [dict values $detours]
+    eco_guide_nets $block $nets $widen
+    fluting_eco_route $reports/eco_detours_drc.rpt $::env(ECO_ROUTE_ROUNDS)
+    eco_guides_from_wires $block $nets
+    eco_time "detours routed again"
+    eco_parasitics
+    set still [eco_find_detours $block $report "$step, detour route in boxes widened by $widen gcells" $base]
+    eco_print_detours $block $still
+    if {[dict size $still] > 0} {
+        if {$last} {
+            error "eco_detours: [dict size $still] nets still on a detour after a route inside their pins' box widened by $widen gcells"
+        }
+        set out [open $left w]
+        puts $out [join [dict keys $still] "\n"]
+        close $out
+    }
+    return [llength $nets]
 }
 
 # ------------------------------------------------------------------------------
@@ -285,6 +293,8 @@ set block   [ord::get_db_block]
 set results $::env(ECO_RESULTS)
 set reports $::env(ECO_REPORTS)
 set step    $::env(ECO_DETOUR_STEP)
+set left    $::env(ECO_DETOURS_LEFT)
+file delete $left
 
 if {!$routed} {
     puts "Detour check skipped: the database has no routes"
@@ -292,7 +302,8 @@ if {!$routed} {
 } else {
     eco_parasitics
     eco_constraints
-    set rerouted [fluting_eco_detours $reports $step [eco_base_detours $::env(ECO_BASE_DETOURS)]]
+    set rerouted [fluting_eco_detours $reports $step [eco_base_detours $::env(ECO_BASE_DETOURS)] \
+        $::env(ECO_DETOUR_WIDEN) $left [expr {[info exists ::env(ECO_DETOUR_LAST)] && $::env(ECO_DETOUR_LAST)}]]
     if {$rerouted} {
         check_antennas -report_file $reports/eco_detours_antennas.log
         check_placement
