@@ -51,7 +51,7 @@ OPENROAD_ECO = openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
 
 ECO_SRAM_LIBS = $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,$(FLOW_VIEWS)/$(m)_TT_1p8V_25C.lib)
 
-.PHONY: eco-flow eco-route eco-route-repair eco-check-banned eco-check-bad eco-check-frozen eco-check-frozen-bad eco-changes eco-base-slack \
+.PHONY: eco-flow eco-route eco-route-repair eco-detour-check eco-check-detour-bad eco-check-banned eco-check-bad eco-check-frozen eco-check-frozen-bad eco-changes eco-base-slack \
 	eco-final eco-signoff eco-checks
 
 # Detour check of a routed ECO database (eco/eco_detours.tcl), in a session
@@ -118,6 +118,35 @@ eco-route-repair: flow-views
 		$(call eco_detours,eco_antenna_routed,antennas,the antenna repair's route); \
 	fi
 	$(MAKE) --no-print-directory eco-check-banned eco-changes
+
+# The detour check alone on $(ECO_RESULTS)/eco.odb, whose eco.sdc and
+# eco_base_detours.txt lie beside it; ECO_DETOUR_STEP names the route it
+# follows
+ECO_DETOUR_STEP ?= a route
+eco-detour-check: flow-views
+	test -f $(ECO_RESULTS)/eco.odb -a -f $(ECO_RESULTS)/eco.sdc -a -f $(ECO_BASE_DETOURS)
+	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_REPORTS)/eco_detours.rpt
+	$(call eco_detours,eco_checked,check,$(ECO_DETOUR_STEP))
+
+# The check must route again a clock net that eco/unit/make_detour_bad.tcl
+# sends round a column 300 um west of its pins on a copy of the routed ECO
+# database: the clock net of the basis's port-1 read register dout1[21],
+# whose clkbuf_16 driver has a capacitance limit of about 1.5 pF. The check
+# must list the net as a detour and leave none.
+ECO_DETOUR_BAD     = $(ECO_BUILD)/bad/detour
+ECO_DETOUR_BAD_PIN ?= u_basis.dout1[21]$$_DFFE_PP_/CLK
+eco-check-detour-bad:
+	mkdir -p $(ECO_DETOUR_BAD)/results $(ECO_DETOUR_BAD)/logs
+	FLUTING_FLOW=$(CURDIR)/flow DETOUR_BAD_SOURCE=$(ECO_RESULTS)/eco.odb DETOUR_BAD_PIN='$(ECO_DETOUR_BAD_PIN)' \
+		DETOUR_BAD_WEST=300 DETOUR_BAD_DATABASE=$(ECO_DETOUR_BAD)/results/eco.odb ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+		$(OPENROAD_ECO) eco/unit/make_detour_bad.tcl > $(ECO_DETOUR_BAD)/logs/make_detour_bad.log 2>&1 \
+		|| { tail -n 20 $(ECO_DETOUR_BAD)/logs/make_detour_bad.log; exit 1; }
+	grep "^Net " $(ECO_DETOUR_BAD)/logs/make_detour_bad.log
+	cp $(ECO_RESULTS)/eco.sdc $(ECO_BASE_DETOURS) $(ECO_DETOUR_BAD)/results/
+	$(MAKE) --no-print-directory eco-detour-check ECO_BUILD=$(ECO_DETOUR_BAD) ECO_DETOUR_STEP="a clock net's route round a column"
+	net=$$(sed -n 's/^Net \([^:]*\): routed .* pins.*/\1/p' $(ECO_DETOUR_BAD)/logs/make_detour_bad.log | head -n 1); \
+		grep -F "DETOUR net $$net (CLOCK" $(ECO_DETOUR_BAD)/reports/eco_detours.rpt
 
 # Any database or netlist: make eco-check-banned ECO_CHECK=FILE
 ECO_CHECK ?= $(ECO_RESULTS)/eco.odb

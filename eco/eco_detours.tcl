@@ -150,24 +150,6 @@ proc eco_find_detours {block report step base} {
     return $detours
 }
 
-# Index of the last grid line at or below value
-proc eco_grid_index {lines value} {
-    set index [lsearch -integer -sorted -bisect $lines $value]
-    return [expr {max($index, 0)}]
-}
-
-proc eco_grid_box {lines_x lines_y x0 y0 x1 y1 widen die} {
-    set i0 [expr {max([eco_grid_index $lines_x $x0] - $widen, 0)}]
-    set j0 [expr {max([eco_grid_index $lines_y $y0] - $widen, 0)}]
-    set i1 [expr {[eco_grid_index $lines_x $x1] + 1 + $widen}]
-    set j1 [expr {[eco_grid_index $lines_y $y1] + 1 + $widen}]
-    set gx0 [lindex $lines_x $i0]
-    set gy0 [lindex $lines_y $j0]
-    set gx1 [expr {$i1 < [llength $lines_x] ? [lindex $lines_x $i1] : [$die xMax]}]
-    set gy1 [expr {$j1 < [llength $lines_y] ? [lindex $lines_y $j1] : [$die yMax]}]
-    return [odb::new_Rect $gx0 $gy0 $gx1 $gy1]
-}
-
 # New guides for each net: its pins' box widened by widen gcells on met1 to
 # met4, and li1 at each pin's gcell, which the pins' access needs
 proc eco_guide_nets {block nets widen} {

@@ -2,7 +2,8 @@
 # eco_wires.tcl  Routed length of nets against what their pins need
 # ==============================================================================
 #
-# Sourced by eco/eco_base_routes.tcl and eco/eco_detours.tcl. A net is a
+# Sourced by eco/eco_base_routes.tcl, eco/eco_detours.tcl and
+# eco/unit/make_detour_bad.tcl. A net is a
 # detour when its routed length exceeds eco_detour_ratio times the
 # rectilinear minimum spanning tree of its pins plus eco_detour_margin um.
 # The shortest Steiner tree of the pins is no longer than that tree and lies
@@ -120,6 +121,26 @@ proc eco_points_box {points} {
     set xs [lsort -integer [lmap p $points {lindex $p 0}]]
     set ys [lsort -integer [lmap p $points {lindex $p 1}]]
     return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+# Index of the last grid line at or below value
+proc eco_grid_index {lines value} {
+    set index [lsearch -integer -sorted -bisect $lines $value]
+    return [expr {max($index, 0)}]
+}
+
+# The gcells that cover a box in database units, widened by widen gcells, as
+# a rectangle
+proc eco_grid_box {lines_x lines_y x0 y0 x1 y1 widen die} {
+    set i0 [expr {max([eco_grid_index $lines_x $x0] - $widen, 0)}]
+    set j0 [expr {max([eco_grid_index $lines_y $y0] - $widen, 0)}]
+    set i1 [expr {[eco_grid_index $lines_x $x1] + 1 + $widen}]
+    set j1 [expr {[eco_grid_index $lines_y $y1] + 1 + $widen}]
+    set gx0 [lindex $lines_x $i0]
+    set gy0 [lindex $lines_y $j0]
+    set gx1 [expr {$i1 < [llength $lines_x] ? [lindex $lines_x $i1] : [$die xMax]}]
+    set gy1 [expr {$j1 < [llength $lines_y] ? [lindex $lines_y $j1] : [$die yMax]}]
+    return [odb::new_Rect $gx0 $gy0 $gx1 $gy1]
 }
 
 # Whether a routed length is over the detour bound of a spanning tree, both
