@@ -26,7 +26,7 @@ if {!$routed} {
     remove_fillers
 
     source $::env(FLUTING_FLOW)/antenna_repair.tcl
-    set added [fluting_repair_antennas]
+    set added [fluting_repair_antennas 1]
     eco_time "antennas repaired"
     if {$added} {
         source $::env(FLUTING_FLOW)/eco_route.tcl

@@ -49,8 +49,15 @@ proc fluting_release_diodes {block held new} {
     }
 }
 
-# Diodes placed, after those outside the core are left out
-proc fluting_repair_antennas {} {
+# Diodes placed, after those outside the core are left out. With
+# check_placement set, the placement is checked once the diodes are in;
+# where the check fails, the new diodes are legalized again with every
+# other cell locked, and checked again. On the ninth pass's base built at 8
+# threads, the ECO's repair put a diode 0.46 um beside the conb_1 tie cell
+# of u_core_reset.stage1, inside the padding of flow/padding.tcl, and the
+# ECO's antenna session stopped with DPL-0033 at its later check (runs
+# eco-n16a and eco-n16); legalized again, the diode moved by two sites.
+proc fluting_repair_antennas {{check_placement 0}} {
     set block [ord::get_db_block]
     set held [fluting_hold_diodes $block]
     set existing [dict create]
@@ -98,6 +105,21 @@ proc fluting_repair_antennas {} {
                 dict set nets [$net getName] $net
             }
         }
+    }
+    if {$added && $check_placement && [catch {check_placement} message]} {
+        puts "Antenna repair: placement check failed ($message), new diodes legalized again"
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement
     }
     if {$added} {
         global_route -start_incremental
