@@ -80,16 +80,16 @@ Clock        Edge  Period func  Period shift  Tree
 The project's clock-tree report gives the figures below for ``core_clk`` at
 ss with 5% derates and a clkbuf_8 driving the port, on the delivered final
 databases of the eleventh pass and of its kit-update ECO (runs project-p14
-and eco-project15, extracted parasitics) and after the tree step, which
+and eco-project16, extracted parasitics) and after the tree step, which
 the eleventh pass repeats from the fifth (run tree-p8, placement
 parasitics).
 
 ========================================== ============= =============== ========== ==========
-Quantity                                   project-p14   eco-project15     tree-p8    Limit
+Quantity                                   project-p14   eco-project16     tree-p8    Limit
 ========================================== ============= =============== ========== ==========
 Sinks                                      7,160         7,160           7,160
-Latest arrival, insertion delay            5.223 ns      5.605 ns        4.003 ns   3.5 ns
-Skew                                       1.436 ns      1.563 ns        0.575 ns   0.6 ns
+Latest arrival, insertion delay            5.223 ns      5.610 ns        4.003 ns   3.5 ns
+Skew                                       1.436 ns      1.572 ns        0.575 ns   0.6 ns
 ========================================== ============= =============== ========== ==========
 
 The clock nets are routed before the other nets, so the trunk and heads
@@ -97,15 +97,15 @@ keep off the macros; the route still adds 1.22 ns to the latest arrival,
 the basis's port-1 read registers. The sign-off run measures the
 port-register skew at 0.353 ns at ss, 0.201 ns at tt and 0.123 ns at ff on
 the base (run signoff-p14), within the 0.5 ns limit, with the ingress's
-tone input registers latest, and at 0.515 ns at ss on the ECO (run
-eco-signoff15), over it.
+tone input registers latest, and at 0.518 ns at ss on the ECO (run
+eco-signoff16), over it.
 
 The timing models of a database carry the latency that the top sees at each
 clock port, without a driving cell. The clock-tree arcs of the models of the
 delivered base (run handoff-p14, extracted parasitics of each corner) are
 given below for the rising edge. Those of the ECO's models (run
-eco-handoff15) were written but not read out; its insertion delay at ss is
-the 5.605 ns above.
+eco-handoff16) were written but not read out; its insertion delay at ss is
+the 5.610 ns above.
 
 ============ ============= ============= =============
 Clock        ss min, max   tt min, max   ff min, max
@@ -240,7 +240,7 @@ The views have these limits:
 The hand-off has run on the final database of the eleventh pass, inside the
 build that the README reports, and on its kit-update ECO's, in the same
 build folder after the ECO was run again (runs handoff-p14 and
-eco-handoff15), neither signed off: ``make handoff`` and
+eco-handoff16), neither signed off: ``make handoff`` and
 ``make handoff-eco`` wrote all 14 views of each, every timing model in a
 session of its own for its corner, and the hand-off check passed on both.
 ``make handoff-readback`` on the base's views (run readback-p14) gave the

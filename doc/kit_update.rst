@@ -254,9 +254,11 @@ OpenROAD session on three threads (``ECO_THREADS``).
    antennas of the routed ECO database in an OpenROAD session of its own,
    on a copy kept as ``eco_unrepaired.odb``: the filler cells are removed,
    the base's diodes are held under other names while the repair places
-   its own (``flow/antenna_repair.tcl``), each net with a new diode loses
-   its wires and is routed again, and the router runs ``ECO_ROUTE_ROUNDS``
-   rounds. Fill, supplies, extraction and the slack of each corner follow,
+   its own (``flow/antenna_repair.tcl``), the placement is checked and,
+   where a diode breaks a tie cell's padding, the new diodes are legalized
+   again with every other cell locked (run eco-n16), each net with a new
+   diode loses its wires and is routed again, and the router runs
+   ``ECO_ROUTE_ROUNDS`` rounds. Fill, supplies, extraction and the slack of each corner follow,
    and ``eco.odb``, ``eco.def`` and ``eco.v`` are written again. In the
    ECO's own session the router had loaded the design before the repair,
    and stopped with DRT-1231 on renamed diodes (run eco-p11c); in a
@@ -660,14 +662,18 @@ insertion 5.819 ns and skew 1.773 ns, and SRAM input slew 0.424 ns, miss.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO of record runs on the final database of the eleventh pass
-(release-p14 at 5ff1ffc, record route-p14) at c985197, with the settings
-of the ninth pass and the detour check of step 9 (run eco-p15, record
-eco-detour): ``make eco-flow ECO_THREADS=11 ECO_ROUTE_ROUNDS=10``, then
-``make eco-final``, ``make eco-signoff``, ``make eco-checks`` and ``make
-handoff-eco`` in that build's folder. It replaced the 1,045
-``dlygate4sd3_1`` and the one ``clkdlybuf4s18_1``, and 2,521 of the base's
-84,958 cells (2.967%) were added (1,269, the 212 new diodes among them),
-resized (1,179) or moved (73); no barred cell is left of 181,705
+(release-p14 at 5ff1ffc, record route-p14), with the settings of the ninth
+pass and the detour check of step 9 over every routed net (run eco-p16,
+record eco-detour). Steps 1 to 7 are those of run eco-p15 (``make eco-flow
+ECO_THREADS=11 ECO_ROUTE_ROUNDS=10`` at c985197), whose routed database
+``eco_routed.odb`` steps 1 to 7 of the present flow give unchanged, since
+the detour check's change left ``eco/eco.tcl`` as it was. On that database
+``make eco-route-repair`` ran at 7362385 with 7 threads and ten router
+rounds, then ``make eco-final``, ``make eco-signoff``, ``make eco-checks``
+and ``make handoff-eco`` in that build's folder. It replaced the 1,045
+``dlygate4sd3_1`` and the one ``clkdlybuf4s18_1``, and 2,515 of the base's
+84,958 cells (2.960%) were added (1,263, the 206 new diodes among them),
+resized (1,179) or moved (73); no barred cell is left of 181,704
 instances. Its own timing at ss:
 
 ================================================== ========== ===========
@@ -675,35 +681,50 @@ Step                                               Setup      TNS
 ================================================== ========== ===========
 Setup repair's end                                 +0.188 ns
 Route of the 3,747 touched nets                    -4.035 ns  -10.014 ns
-Detour route of 4 nets                             -0.398 ns  -1.930 ns
-Antenna repair, 212 diodes on 100 nets             -0.472 ns  -2.421 ns
-Detour route of 1 net                              -0.470 ns  -2.393 ns
+Detour route of 37 nets                            -0.393 ns  -1.133 ns
+Antenna repair, 206 diodes on 96 nets              -0.384 ns  -0.975 ns
+Detour route of 1 net                              -0.409 ns  -1.168 ns
 ================================================== ========== ===========
 
-The first detour check found the output net of the fit-engine flop
-``g_tone_square[3].part_high[15]``, whose hold buffer the ECO replaced, at
-400.9 fF against 102.5 fF, routed 2,179.7 um for pins whose spanning tree
-is 106.6 um, and three nets of 976 to 1,091 um against trees of 141 to
-425 um; the second found ``place15534/X`` at 355.5 fF against 353.4 fF,
-routed 1,510.4 um against 578.0 um. None was left after its route.
+The base database holds 39 nets over the detour bound of its own. After the
+route of the touched nets the first check kept 32 of them as the base
+routed them and routed 37 nets again: the four over their capacitance
+limit that run eco-p15 found (the output of the fit-engine flop
+``g_tone_square[3].part_high[15]``, 2,179.7 um for a spanning tree of 106.6
+um, among them), 6 base detours whose wires the ECO had routed again
+(``net18173``, 2,099.2 um against 512.8 um, the longest), and 27 more that
+are within their limits, hold-buffer nets and flop outputs among them. The
+second check, after the antenna repair's route, routed ``place15534/X``'s
+net again (1,375.4 um against 578.0 um), now within its capacitance limit,
+where run eco-p15's check had found it over the limit at 1,510.4 um. No detour was left after either
+box route, so the second session with the wider box did not run.
 
-The sign-off (run eco-signoff15, SIGNOFF OPEN, 22 checks passed) gives
-setup at ss of -0.475 ns on 15 endpoints (TNS -2.506 ns), from
+The sign-off (run eco-signoff16, SIGNOFF OPEN, 22 checks passed) gives
+setup at ss of -0.414 ns on 8 endpoints (TNS -1.213 ns), from
 ``u_fit_engine.mul_s1_i[24]`` to ``g_solve_multiplier[0].part_high[27]``,
-hold met at every corner (+0.198, +0.044 and +0.040 ns), port-register
-skew of 0.515 ns at ss against 0.353 ns on the base, 9 antenna nets, 1,360
-router violations and 70 shorts, 1,232 DRC markers, 4 LVS shorts, and no
-open net; the worst capacitance at ss is an SRAM output at 43.93 fF
-against 27.56 fF. The project's scripts (run eco-project15) find no
-barred cell, the macros and scan order held, a pattern shifted through
-every chain of the ECO netlist (SCAN PASS), hold buffers at 3.71% of cell
-area (2,094 cells: under the 8% limit and over the 3% aim of the
-specification's section 12.3, so the report prints WARN; since 00fefde
-the report counts both ``dlymetal6s6s_1`` stages of each replaced hold
-buffer, where the figures of sections 6.12 and 6.13 counted one) and idle power
-at 0.107 of full load; tree insertion 5.605 ns and skew 1.563 ns, and SRAM
-input slew 0.425 ns, miss. ``make handoff-eco`` wrote its views (run
-eco-handoff15).
+hold met at every corner (+0.196, +0.044 and +0.039 ns), port-register
+skew of 0.518 ns at ss against 0.353 ns on the base, clock-pin slew at tt
+over 150 ps on 22 pins up to 396.3 ps, 10 antenna nets, 1,391 router
+violations and 98 shorts, 1,245 DRC markers, 6 LVS shorts, and no open
+net; the worst capacitance at ss is an SRAM output at 43.89 fF against
+27.56 fF. Of the router's violations, 204 lie on the 38 nets of the detour
+routes, 203 of them on four nets (148 of those against a macro's
+obstruction, which the box guides do not leave out); on the same 38 nets
+the sign-off of run eco-p15 counted 187. The project's scripts (run
+eco-project16) find no barred cell, the macros and scan order held, a
+pattern shifted through every chain of the ECO netlist (SCAN PASS), hold
+buffers at 3.71% of cell area (2,094 cells: under the 8% limit and over
+the 3% aim of the specification's section 12.3, so the report prints WARN;
+since 00fefde the report counts both ``dlymetal6s6s_1`` stages of each
+replaced hold buffer, where the figures of sections 6.12 and 6.13 counted
+one) and idle power at 0.107 of full load; tree insertion 5.610 ns and
+skew 1.572 ns, and SRAM input slew 0.425 ns, miss. ``make handoff-eco``
+wrote its views and its check passed (run eco-handoff16).
+
+Run eco-p15 (c985197), whose detour check read only the drivers over their
+capacitance limit, had ended at -0.470 ns in its own timing and -0.475 ns
+on 15 endpoints at sign-off (run eco-signoff15), with 1,360 router
+violations, 70 shorts, 9 antenna nets and clock-pin slew up to 393.2 ps.
 
 6.15 Not run
 ~~~~~~~~~~~~

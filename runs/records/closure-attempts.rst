@@ -207,12 +207,15 @@ record route-cut). Its own open classes and attempts are these.
        named net's wires off (eround, RSZ-0074 on the same net again;
        route-p13); a detour check after each of the ECO's routes that
        routes again inside its pins' box any net left over its
-       capacitance limit by a detour (eco-p15; eco-detour)
+       capacitance limit by a detour (eco-p15), and since 7362385 any
+       net that the ECO routed far longer than its pins need, clock
+       nets included (eco-p16; eco-detour)
      - -0.158 ns (eco-signoff10); -0.010 ns by the ECO's own timing
        with a margin of 0.2 ns (eco-m2); -0.781 ns on the eighth pass
        (eco-signoff11), -0.618 ns on the ninth (eco-signoff12), -4.264
        ns on the eleventh (eco-signoff14), -0.475 ns on the eleventh
-       with the detour check (eco-signoff15)
+       with the detour check (eco-signoff15), -0.414 ns with the check
+       over every routed net (eco-signoff16)
      - The base's fit-engine paths; touched nets that the ECO's route
        takes far round (one flop output at 419 fF, -4.361 ns, on the
        ninth pass before its antenna repair routed it again; the same
@@ -228,6 +231,7 @@ record route-cut). Its own open classes and attempts are these.
      - 0.4997 ns, met (eco-sdc8); 0.528 ns on the sixth pass
        (eco-signoff9b), 0.558 ns on the ninth (eco-signoff12), 0.478 ns
        on the tenth (eco-signoff13), 0.528 ns on the eleventh
-       (eco-signoff14), 0.515 ns with the detour check (eco-signoff15)
+       (eco-signoff14), 0.515 ns with the detour check (eco-signoff15),
+       0.518 ns with the check over every routed net (eco-signoff16)
      - The derived kit's wire capacitance lengthens the tree's branches
        unevenly; the base's own skew is 0.407 ns (signoff-p9)

@@ -1,5 +1,5 @@
 ==================================================================
-Kit-update ECO: a net that its route left far over its limit
+Kit-update ECO: nets that its routes leave far longer than needed
 ==================================================================
 
 The kit-update ECO of the eleventh pass (eco-p14, inside release-p14 at
@@ -159,11 +159,131 @@ rows of b60cbb7, which state these figures, the sign-off ends the same way
 DRC and antenna counts move by up to 8% either way, as the earlier
 records show for routes that differ in a few nets.
 
+Nets within their limit
+=======================
+
+The check as eco-p15 ran it read only the drivers over their capacitance
+limit at ss. A net that an ECO route sends far round the die but whose
+driver's limit is large stays as routed, and a clock buffer's limit
+(about 1.5 pF for ``clkbuf_16``) is far above what a detour adds. A run
+of the ECO of 9f8743b at 8 threads on a base built from a clean checkout
+by the base stages at 8 threads, whose records are not in this table,
+gave such a case: the antenna repair's route took the clock net
+``clock_free_leaf_71_2_net`` (a ``clkbuf_16`` driving five basis read
+registers near y = 1,030 um and the port-1 read register
+``u_basis.dout1[21]`` at y = 578 um) from 1,253.5 um of wire to 2,070.2
+um for a spanning tree of 676.4 um, within its limit, the check after
+that route read "0 nets over their capacitance limit", and the sign-off
+read clock-pin slew at tt of 652.59 ps at ``u_basis.dout1[21]``. The same
+commands here gave another base and did not repeat the case (runs
+base-n16, eco-n16a and eco-n16, below), so the bad input below makes it.
+
+Since 7362385 the check reads every routed net but the supplies, clock
+nets among them (kit-update notes, section 6.1, step 9). In a session of
+its own before the first check, ``eco/eco_base_routes.tcl`` lists the
+base database's own nets over the bound with their routed lengths; a net
+in that list whose length is unchanged, and whose driver is within its
+limit, is kept as the base routed it, and every other net over the bound
+is routed again inside its pins' box. The router of a session loads the
+design once, so since 97cc64c a detour left after that route is checked
+again in a new session with the box widened by four gcells, and one left
+there stops the ECO.
+
+The bad input
+-------------
+
+``make eco-check-detour-bad`` (a450ff6) makes it with
+``eco/unit/make_detour_bad.tcl`` on a copy of a routed ECO database: the
+clock net of ``u_basis.dout1[21]`` loses its wires and is routed by the
+detailed router inside guides that run only from each pin west to a
+column 300 um west of the pins' box and along that column. The target then
+runs the check alone (``make eco-detour-check``) and fails unless the
+check lists the net as a detour and leaves none.
+
+eco-bad16 (a450ff6, 6 threads, ten router rounds, on eco-p16's final ECO
+database in release-p14's build folder, below): the net, 1,244.4 um on
+eco-p16 for a spanning tree of 676.4 um, is routed 1,745.6 um round the
+column, over the bound of 1,402.9 um. On the extracted copy, with the
+slow, typical and fast SPEF of the check's session:
+
+=========================================== ============== ============== ==============
+Figure                                      eco-p16        Bad input,     After the
+                                            (as routed)    check of       check of
+                                                           9f8743b        a450ff6
+=========================================== ============== ============== ==============
+``clock_free_leaf_71_2_net`` routed length  1,244.4 um     1,745.6 um     697.1 um
+Verdict of the check                        (none)         0 nets over    DETOUR, routed
+                                                           their limit    again; none left
+Clock-pin slew at tt, ``dout1[21]``         396.3 ps       589.4 ps       147.0 ps
+Tree at ss (report_clock_tree.tcl),         6.178 ns,      6.297 ns,      5.858 ns,
+insertion and skew, session SPEF            1.830 ns       1.948 ns       1.509 ns
+Setup at ss                                 -0.409 ns      -0.409 ns      -0.408 ns
+Hold at tt, ff                              +0.053, +0.051 -0.181, -0.071 +0.046, +0.044
+=========================================== ============== ============== ==============
+
+The test fails with the check of 9f8743b, which leaves the net as routed,
+so that the register's clock arrives late enough to miss hold at tt and
+ff, and passes with the check of a450ff6, which routes the net again
+inside its pins' box and leaves it shorter than the base's own route of
+it. The session took 33 minutes. The tree figures here are read with the
+ECO session's extraction (max rules at ss), as the ECO's own timing is;
+the project's checks read the final stage's SPEF, on which eco-p16 gives
+5.610 and 1.572 ns, so only the columns of this table compare with each
+other. The clock-pin slews are read at tt with the derived kit and each
+session's nominal SPEF; eco-p16's 396.3 ps is also its sign-off's.
+
+On the base of record
+---------------------
+
+eco-p16 (7362385, ``make eco-route-repair`` in release-p14's build folder
+at 7 threads and ten router rounds, on eco-p15's routed database from
+``eco/eco.tcl``; kit-update notes, section 6.14): the base's list holds 39
+nets over the bound. The first check routed 37 nets again (the 4 over
+their limit that eco-p15 found, 6 base detours whose wires the ECO had
+routed again, and 27 within their limits) and kept 32; the second, after
+the antenna repair's route (206 diodes on 96 nets), routed one net again.
+No detour was left after either route, so the wider session did not run.
+The clock net above kept a route of 1,244.4 um (eco-p15: 1,245.3 um) and
+is under the bound.
+
+=========================================== ========================= =========================
+Figure                                      eco-p15, eco-signoff15    eco-p16, eco-signoff16
+=========================================== ========================= =========================
+Commit of the route checks                  c985197                   7362385
+Nets routed again by the detour checks      4, then 1                 37, then 1
+Setup at ss after the first detour route    -0.398 ns                 -0.393 ns
+Setup at ss after the antenna repair        -0.472 ns                 -0.384 ns
+Setup at ss, sign-off                       -0.475 ns (15, -2.506)    -0.414 ns (8, -1.213)
+Hold at ss, tt, ff                          +0.198, +0.044, +0.040    +0.196, +0.044, +0.039
+Port-register skew at ss                    0.515 ns (9 over)         0.518 ns (9 over)
+Clock-pin slew at tt                        22 pins, 393.2 ps         22 pins, 396.3 ps
+Tree insertion, skew (eco-project)          5.605, 1.563 ns           5.610, 1.572 ns
+Router check, shorts                        1,360, 70                 1,391, 98
+Antenna nets                                9 (212 diodes, 100 nets)  10 (206 diodes, 96 nets)
+DRC markers                                 1,232                     1,245
+LVS shorts, macro-edge contacts             4, 7,451                  6, 6,655
+Cells changed                               2.967%                    2.960%
+Power at tt (estimate)                      80.16 mW                  80.14 mW
+=========================================== ========================= =========================
+
+Of eco-p16's router violations, 204 lie on the 38 nets of its detour
+routes, 203 of them on four nets (``net15853`` 70, ``net15533`` 67,
+``net18173`` 39, ``buf_wr_data[18]`` 27), 148 of those against a macro's
+obstruction: the box guides cover the part of a macro that lies inside the
+pins' box. On the same 38 nets eco-signoff15 counted 187.
+
 Not done
 ========
 
-The detour check's second try with a wider box was written (ee83319) and
-dropped (c985197) before any run needed it: a second detailed route in
-one session is not known to take new guides. The check acts only on
-drivers over their capacitance limit, so a detour that stays within the
-limit is left as routed. No other ECO step was changed.
+The check keeps the base's own detours where the ECO left their wires (31
+and 32 nets in eco-p16, among them ``net20944`` at 2,183.1 um for a tree
+of 712.7 um); the clock net above is under the bound on the base (1,273.9
+um on the ninth pass's base built here, 1,244.4 um on eco-p16) and is
+left as routed, though its box route is 697.1 um. The box guides do not
+leave out the macros inside the pins' box, and the routes across them
+leave router violations (above). The wider second session has not run in
+any run, since no detour was left after a first box route. The ECO of
+record takes its route of the touched nets from eco-p15 (c985197, 11
+threads) and the rest from 7362385 at 7 threads; ``make eco-flow`` at a
+single thread count was not run on the base of record with the mended
+check.

@@ -23,9 +23,10 @@ commit 5ff1ffc from a clean checkout on an empty build folder by `make
 signoff` (below), which built the base, ran the sign-off, the project's
 scripts and the hand-off views on it, and ran the kit-update ECO on its
 final database with the ECO's own sign-off, checks and hand-off views
-(record route-p14); the kit-update ECO was run again on that final database
-at commit c985197, with the detour check that its flow now runs after each
-route (record eco-detour). The base repeats the ninth and tenth passes up to its
+(record route-p14); the kit-update ECO was run again on that final database,
+its route of the touched nets at commit c985197 and the checks and repairs
+of its routes at commit 7362385, with the detour check that now reads every
+routed net after each route (record eco-detour). The base repeats the ninth and tenth passes up to its
 global route to the last digit (overflow 4,077) and parts from them in the
 detailed route: no net is open, hold is met at ss, tt and ff in both
 modes, the port-register skew is met at every corner (0.353 ns at ss), and
@@ -38,13 +39,14 @@ pending rows), each miss on its row in
 `signoff/pending` and at the end of this page. Idle power, the
 hold-buffer share, scan, equivalence and the function checks pass on the
 routed database. The kit-update ECO on this base leaves no barred cell
-(1,046 before), changes 2.967% of the base's cells, meets hold at every
-corner and leaves 9 antenna nets; its hold buffers take 3.71% of cell
+(1,046 before), changes 2.960% of the base's cells, meets hold at every
+corner and leaves 10 antenna nets; its hold buffers take 3.71% of cell
 area, over the 3% aim and under the 8% limit. It misses setup at ss by
-0.475 ns on 15 endpoints and the port-register skew at ss by 15 ps, and no
-net is left far over its capacitance limit by a detour of its route. Its
-sign-off is SIGNOFF OPEN, 22 checks passed (run eco-signoff15, and
-eco-signoff15b with the pending rows that state its figures).
+0.414 ns on 8 endpoints and the port-register skew at ss by 18 ps, and no
+net that its routes touched is left far longer than its pins need, clock
+nets among them. Its sign-off is SIGNOFF OPEN, 22 checks passed (run
+eco-signoff16, and eco-signoff16b with the pending rows that state its
+figures).
 
 **RTL freeze:** commit 4d0947e, with the outline of section 10.1 of the
 specification: a core of 2,230.08 x 1,672.80 um in a die of 2,250.32 x
@@ -68,44 +70,47 @@ Without that command line the detailed route runs to the router's own
 end; on the sixth pass's global route that took 2 h 36 min at 8 threads
 and left 267 shorts (run drt-full). The base column is the eleventh pass
 (runs cts-p14 to signoff-p14 and project-p14). The ECO column is the
-kit-update ECO run again on that build's final database at commit c985197,
-in the same build folder, by `make eco-flow ECO_THREADS=11
-ECO_ROUTE_ROUNDS=10`, `make eco-final`, `make eco-signoff`, `make
-eco-checks` and `make handoff-eco` at 11 threads, with its setup margin of
-0.2 ns, its antenna repair and its detour check (runs eco-p15,
-eco-signoff15, eco-project15, eco-handoff15; record eco-detour). Timing
+kit-update ECO run again on that build's final database, in the same build
+folder: `eco/eco.tcl` of `make eco-flow ECO_THREADS=11 ECO_ROUTE_ROUNDS=10`
+at commit c985197 (run eco-p15), then, on its routed database, `make
+eco-route-repair` (the base's own detours listed, the detour check, the
+antenna repair and the detour check again), `make eco-final`, `make
+eco-signoff`, `make eco-checks` and `make handoff-eco` at commit
+7362385 on 7 threads (the hand-off on 6), with its setup margin of 0.2 ns (runs
+eco-p16, eco-signoff16, eco-project16, eco-handoff16; record
+eco-detour). Timing
 is from extracted parasitics with 5% derates. Figures that involve the SRAM
 macros rest on their typical-only views, so they are estimates, and SRAM
 pin timing is extrapolated past the views' 40 ps range.
 
 | Target | Specification | Base, eleventh pass | Kit-update ECO | Runs |
 |--------|---------------|---------------------|----------------|------|
-| Throughput | 2 tones per cycle | 2.000 tones per cycle | not measured on the ECO netlist; its gate simulation passes the 12 runs with the bench's checks | signoff-p14, eco-signoff15 |
+| Throughput | 2 tones per cycle | 2.000 tones per cycle | not measured on the ECO netlist; its gate simulation passes the 12 runs with the bench's checks | signoff-p14, eco-signoff16 |
 | Latency, last tone in to first tone out with flag | at most 52 cycles | 38 cycles at 6 slots (50 at 12, run bench-n12) | as for throughput | signoff-p14 |
-| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -0.383 ns on 10 of 17,145 endpoints, TNS -1.237 ns (miss); tt +3.527 ns, ff +4.271 ns | setup -0.475 ns on 15 endpoints, TNS -2.506 ns (miss); tt +3.427 ns, ff +4.193 ns | signoff-p14, eco-signoff15 |
-| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss +0.292 ns, tt +0.103 ns, ff +0.084 ns, PASS; hold buffers 1.52% of cell area (1,046 cells, 1,045 of them dlygate4sd3_1), PASS | ss +0.198 ns, tt +0.044 ns, ff +0.040 ns, PASS; hold buffers 3.71% of cell area (2,094 cells, 2,090 of them the dlymetal6s6s_1 pairs that replace the base's dlygate4sd3_1), WARN over the 3% aim | signoff-p14, project-p14, eco-signoff15, eco-project15 |
-| Shift mode, 40 ns | met | setup +15.195 ns at ss, +16.861 ns at tt, +17.604 ns at ff; hold as in func, PASS | setup +15.053 ns at ss, +16.761 ns at tt, +17.527 ns at ff; hold as in func, PASS | signoff-p14, eco-signoff15 |
-| AHB clock | 20 ns, asynchronous | crossings PASS; port skew 0.037 ns at ss | crossings PASS; port skew 0.041 ns at ss | signoff-p14, eco-signoff15 |
-| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 1.436 ns, insertion 5.223 ns on the final database (misses); 0.575 and 4.003 ns after the tree step | skew 1.563 ns, insertion 5.605 ns (misses) | project-p14, tree-p8, eco-project15 |
-| Port-register skew, core clock | 0.5 ns | 0.353 ns at ss, 0.201 ns at tt, 0.123 ns at ff, PASS | 0.515 ns at ss (miss, 9 of 121 port registers), 0.294 ns at tt, 0.175 ns at ff | signoff-p14, eco-signoff15 |
-| Clock-pin slew, typical corner | at most 150 ps | 13 of 7,267 clock pins over, up to 348.4 ps (miss) | 22 pins over, up to 393.2 ps (miss) | signoff-p14, eco-signoff15 |
-| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global-route overflow 4,077; router check 1,618 rule violations and 113 shorts after a route capped at ten rounds and ten more after the antenna repair; no open net (miss) | router check 1,360 rule violations and 70 shorts after an ECO route capped at ten rounds, ten more after its antenna repair and ten for each detour route; no open net (miss) | grt-p14, signoff-p14, eco-signoff15 |
-| Antennas | none | 66 nets over the ratio (miss), after 1,660 diodes on 834 nets | 9 nets (miss), after 212 diodes on 100 nets | signoff-p14, eco-p15, eco-signoff15 |
-| DRC | clean | 1,368 KLayout markers, 851 of them m1.2 and 313 m2.2 spacing (miss) | 1,232 KLayout markers, 606 of them m1.2 and 451 m2.2 (miss) | signoff-p14, eco-signoff15 |
-| LVS | clean | 11 shorts and 7,473 wire contacts at macro edges, no open (miss) | 4 shorts, 7,451 wire contacts at macro edges, no open (miss) | signoff-p14, eco-signoff15 |
-| Static IR drop | within 3% per rail | worst rail 0.031% (0.551 mV), PASS, estimate | 0.031%, PASS, estimate | signoff-p14, eco-signoff15 |
-| Power | - | 78.95 mW on the workload at tt, the macros' locked figures included (estimate) | 80.16 mW at tt (estimate) | signoff-p14, eco-signoff15 |
-| Idle power | within 15% of full load | 0.106 of full load: 3.001 mW idle against 28.215 mW, standard cells at tt with the macros left out, PASS | 0.107 of full load (3.130 mW against 29.382 mW), PASS | project-p14, eco-project15 |
-| SRAM input slew | 0.15 ns at ss, held by the flow | 0.398 ns on the final database, 121 of 463 pins over (miss) | 0.425 ns, 140 pins over (miss) | project-p14, eco-project15 |
-| Scan shift | 40 ns, eight chains | 7 core chains of 1,021 or 1,022 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | scan order held: 7,267 scan flops, each with its base predecessor (own check FROZEN PASS); shift simulation on the ECO netlist SCAN PASS | project-p14, eco-project15 |
-| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | sdc and constrained PASS | signoff-p14, eco-signoff15 |
-| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | ports, pins, pin order and outline unchanged ([frozen] PASS); macros unchanged (own check) | project-p14, eco-signoff15 |
-| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um; 44.0% with the freeze netlist, 39.8% with the Booth netlist, 49.9% placed | unchanged | project-p14, eco-signoff15 |
-| Cells | about 37,000, `NOTCHES` 6 to 12 | 58,639 synthesized at `NOTCHES` = 6; sign-off size check PASS | 86,227 cells against the base's 84,958: 1,269 added (212 antenna diodes among them), 0 removed, 1,179 resized, 73 moved, 2.967% of the base's cells changed | signoff-p14, eco-p15 |
-| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL and on the final netlist; coverage 97.49% lines, 97.20% branches; mutants 28 of 30 and 16 of 20 | gate simulation of the final ECO netlist 24 of 24 PASS; bench, coverage and mutants run on the RTL, which the ECO does not change | signoff-p14, eco-signoff15 |
-| Equivalence, RTL match, structure | pass | PASS; the RTL match proves 6,881 of 7,318 register next states (Booth multipliers) and the outputs, and 64 random runs of 20,000 cycles show no difference | the ECO's final netlist proved equal to the base's synthesized netlist, PASS | signoff-p14, eco-signoff15 |
+| Core clock, ss 1.60 V 100 C | 13.333 ns | setup -0.383 ns on 10 of 17,145 endpoints, TNS -1.237 ns (miss); tt +3.527 ns, ff +4.271 ns | setup -0.414 ns on 8 endpoints, TNS -1.213 ns (miss); tt +3.426 ns, ff +4.192 ns | signoff-p14, eco-signoff16 |
+| Hold, every corner | met, buffers under 8% of cell area (aim 3%) | ss +0.292 ns, tt +0.103 ns, ff +0.084 ns, PASS; hold buffers 1.52% of cell area (1,046 cells, 1,045 of them dlygate4sd3_1), PASS | ss +0.196 ns, tt +0.044 ns, ff +0.039 ns, PASS; hold buffers 3.71% of cell area (2,094 cells, 2,090 of them the dlymetal6s6s_1 pairs that replace the base's dlygate4sd3_1), WARN over the 3% aim | signoff-p14, project-p14, eco-signoff16, eco-project16 |
+| Shift mode, 40 ns | met | setup +15.195 ns at ss, +16.861 ns at tt, +17.604 ns at ff; hold as in func, PASS | setup +15.051 ns at ss, +16.759 ns at tt, +17.526 ns at ff; hold as in func, PASS | signoff-p14, eco-signoff16 |
+| AHB clock | 20 ns, asynchronous | crossings PASS; port skew 0.037 ns at ss | crossings PASS; port skew 0.041 ns at ss | signoff-p14, eco-signoff16 |
+| Core clock tree, slow corner with derates | skew 0.6 ns, insertion 3.5 ns | skew 1.436 ns, insertion 5.223 ns on the final database (misses); 0.575 and 4.003 ns after the tree step | skew 1.572 ns, insertion 5.610 ns (misses) | project-p14, tree-p8, eco-project16 |
+| Port-register skew, core clock | 0.5 ns | 0.353 ns at ss, 0.201 ns at tt, 0.123 ns at ff, PASS | 0.518 ns at ss (miss, 9 of 121 port registers), 0.295 ns at tt, 0.176 ns at ff | signoff-p14, eco-signoff16 |
+| Clock-pin slew, typical corner | at most 150 ps | 13 of 7,267 clock pins over, up to 348.4 ps (miss) | 22 pins over, up to 396.3 ps (miss) | signoff-p14, eco-signoff16 |
+| Routing layers | signals met1 to met4, grid met4 and met5 | no net above met4; global-route overflow 4,077; router check 1,618 rule violations and 113 shorts after a route capped at ten rounds and ten more after the antenna repair; no open net (miss) | router check 1,391 rule violations and 98 shorts after an ECO route capped at ten rounds, ten more after its antenna repair and ten for each detour route; no open net (miss) | grt-p14, signoff-p14, eco-signoff16 |
+| Antennas | none | 66 nets over the ratio (miss), after 1,660 diodes on 834 nets | 10 nets (miss), after 206 diodes on 96 nets | signoff-p14, eco-p16, eco-signoff16 |
+| DRC | clean | 1,368 KLayout markers, 851 of them m1.2 and 313 m2.2 spacing (miss) | 1,245 KLayout markers, 609 of them m1.2 and 464 m2.2 (miss) | signoff-p14, eco-signoff16 |
+| LVS | clean | 11 shorts and 7,473 wire contacts at macro edges, no open (miss) | 6 shorts, 6,655 wire contacts at macro edges, no open (miss) | signoff-p14, eco-signoff16 |
+| Static IR drop | within 3% per rail | worst rail 0.031% (0.551 mV), PASS, estimate | 0.031%, PASS, estimate | signoff-p14, eco-signoff16 |
+| Power | - | 78.95 mW on the workload at tt, the macros' locked figures included (estimate) | 80.14 mW at tt (estimate) | signoff-p14, eco-signoff16 |
+| Idle power | within 15% of full load | 0.106 of full load: 3.001 mW idle against 28.215 mW, standard cells at tt with the macros left out, PASS | 0.107 of full load (3.130 mW against 29.368 mW), PASS | project-p14, eco-project16 |
+| SRAM input slew | 0.15 ns at ss, held by the flow | 0.398 ns on the final database, 121 of 463 pins over (miss) | 0.425 ns, 140 pins over (miss) | project-p14, eco-project16 |
+| Scan shift | 40 ns, eight chains | 7 core chains of 1,021 or 1,022 flops, 1 AHB chain of 118; shift simulation on the final netlist SCAN PASS | scan order held: 7,267 scan flops, each with its base predecessor (own check FROZEN PASS); shift simulation on the ECO netlist SCAN PASS | project-p14, eco-project16 |
+| Port budgets | 5.3 ns in, 6.0 ns out, AHB 11 ns of 20 ns | sign-off sdc and constrained checks PASS | sdc and constrained PASS | signoff-p14, eco-signoff16 |
+| Pin edges, macro sides | tones in west, out east, AHB north | floorplan check PASS | ports, pins, pin order and outline unchanged ([frozen] PASS); macros unchanged (own check) | project-p14, eco-signoff16 |
+| Outline | near 4:3 at 44% starting utilization, fixed at RTL freeze | core 2230.08 x 1672.80 um (1.333), die 2250.32 x 1701.96 um; 44.0% with the freeze netlist, 39.8% with the Booth netlist, 49.9% placed | unchanged | project-p14, eco-signoff16 |
+| Cells | about 37,000, `NOTCHES` 6 to 12 | 58,639 synthesized at `NOTCHES` = 6; sign-off size check PASS | 86,221 cells against the base's 84,958: 1,263 added (206 antenna diodes among them), 0 removed, 1,179 resized, 73 moved, 2.960% of the base's cells changed | signoff-p14, eco-p16 |
+| Function | testbench, coverage 90%, mutants | 12 runs PASS on RTL and on the final netlist; coverage 97.49% lines, 97.20% branches; mutants 28 of 30 and 16 of 20 | gate simulation of the final ECO netlist 24 of 24 PASS; bench, coverage and mutants run on the RTL, which the ECO does not change | signoff-p14, eco-signoff16 |
+| Equivalence, RTL match, structure | pass | PASS; the RTL match proves 6,881 of 7,318 register next states (Booth multipliers) and the outputs, and 64 random runs of 20,000 cycles show no difference | the ECO's final netlist proved equal to the base's synthesized netlist, PASS | signoff-p14, eco-signoff16 |
 | Four-state reset | no unknown control output | PASS, 98,596 edges, on the RTL | the RTL, which the ECO does not change; not run on a netlist | project-p14 |
-| Kit update | no barred cell; share of instances changed reported | 1,046 barred cells (1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1) in the base | 0 barred instances of 181,705 (own check BARRED CELLS PASS): 1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1 replaced | eco-p15 |
+| Kit update | no barred cell; share of instances changed reported | 1,046 barred cells (1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1) in the base | 0 barred instances of 181,704 (own check BARRED CELLS PASS): 1,045 dlygate4sd3_1 and 1 clkdlybuf4s18_1 replaced | eco-p16 |
 
 ## Using the repository
 
@@ -148,8 +153,12 @@ with its own check), `make eco-flow` (barred cells replaced, timing repaired
 and the touched nets routed again on the base database, then the antenna
 repair of the routed ECO database in a session of its own, and after each
 of the two routes a detour check in a session of its own that routes again,
-inside its pins' box, any net left over its capacitance limit by a detour
-and stops the ECO if one is left;
+inside its pins' box, any net that the ECO's routes left far longer than
+its pins need, clock nets included, with a second session in a wider box
+for a net left so, and stops the ECO if one is left there; `make
+eco-route` and `make eco-route-repair` run the two halves,
+`make eco-check-detour-bad` the check on a clock net routed round a
+column;
 `ECO_REPAIR_ANTENNAS=0` leaves the repair out, `ECO_ROUTE_ROUNDS` caps the
 router), `make
 eco-check-banned`, `make eco-check-frozen` (macro placement and each scan
@@ -244,36 +253,42 @@ the project's own scripts' misses stand there under `project:` keys.
   taken). A register behind a lower gate passes seven cells against five
   on a gated branch, so the insertion limit is missed by design even
   after the tree step (design review row T1).
-* The kit-update ECO (run eco-p15) misses setup at ss by 0.475 ns on 15
-  endpoints (TNS -2.506 ns), in the fit engine's solve multiplier: its
+* The kit-update ECO (run eco-p16) misses setup at ss by 0.414 ns on 8
+  endpoints (TNS -1.213 ns), in the fit engine's solve multiplier: its
   repair ended at +0.188 ns, and legalization and the new routes of the
-  3,747 nets that it touched take it to -0.398 ns once the detour check
-  has routed again the 4 nets that the route left far over their
-  capacitance limit, the output of `g_tone_square[3].part_high[15]` among
-  them at 400.9 fF against 102.5 fF; after the antenna repair's route and
-  the detour route of one more net it reads -0.470 ns (record
-  eco-detour). A second repair round stopped each time: in the ECO's
+  3,747 nets that it touched take it to -4.035 ns, and to -0.393 ns once
+  the detour check has routed again the 37 nets that the route left far
+  longer than their pins need, the output of
+  `g_tone_square[3].part_high[15]` among them at 2,179.7 um of wire for
+  a spanning tree of 106.6 um; after the antenna repair's route and the
+  detour route of one more net it reads -0.409 ns (record eco-detour). A
+  second repair round stopped each time: in the ECO's
   session with RSZ-0074 (run eco-p11b), and in a session of its own with
   signal 11 in the global router's callbacks or with RSZ-0074 on a net of
   the first round (runs eco-s2 to eco-s5), and again with RSZ-0074 on the
   same net after its wires were taken off and the incremental route ended
   and started again (run eround, record route-p13); with margins of 0.2
   and 0.3 ns on the seventh pass's base the ECO ended at -0.010 and
-  -0.214 ns (runs eco-m2, eco-m3). Its port-register skew is 0.515 ns at
-  ss. It meets hold at every corner (+0.198, +0.044 and +0.040 ns), with
-  hold buffers at 3.71% of cell area (run eco-project15): over the 3% aim
+  -0.214 ns (runs eco-m2, eco-m3). Its port-register skew is 0.518 ns at
+  ss. It meets hold at every corner (+0.196, +0.044 and +0.039 ns), with
+  hold buffers at 3.71% of cell area (run eco-project16): over the 3% aim
   that the specification's section 12.3 sets for the ECO, under the 8%
   limit. Its antenna repair runs in a session of its own, where the
   router loads the design after the repair (the ECO's own session had
-  stopped with DRT-1231 on renamed diodes, run eco-p11c), and left 9
-  antenna nets of 100 that got diodes (run eco-signoff15). Its routing,
+  stopped with DRT-1231 on renamed diodes, run eco-p11c), and left 10
+  antenna nets of 96 that got diodes (run eco-signoff16). Its routing,
   DRC, LVS, slew and clock-tree misses are the base's classes.
-* The ECO's detour check judges a net by its length against its pins'
-  spanning tree and acts only on drivers over their capacitance limit; a
-  detour that stays within the limit is not routed again. A detour left
-  after one route inside the pins' box stops the ECO rather than being
-  repaired another way; that has not happened in any run (record
-  eco-detour).
+* The ECO's detour check judges every routed net by its length against
+  its pins' spanning tree, clock nets among them, but keeps the base's own
+  detours where the ECO left their wires (32 on the base of record, the
+  longest 2,183.1 um for a tree of 712.7 um), and a net under its bound is
+  left as routed: the clock net of the basis port-1 read registers keeps
+  the base's 1,244.4 um, where a route inside its pins' box gave 697.1 um
+  and 147.0 ps of clock-pin slew against 396.3 ps (run eco-bad16, record
+  eco-detour). Its box guides cover the parts of macros inside a pins'
+  box, and 204 of the ECO's router violations lie on the 38 nets that it
+  routed again (run eco-signoff16). Its wider second session has not run,
+  since no detour was left after a first box route.
 * The SRAM inputs reach 0.398 ns of slew on the routed database against
   the 0.15 ns that the flow holds them to, 121 of 463 pins over (run
   project-p14). A driver beside each input met the limit at the tree step
