@@ -726,7 +726,65 @@ capacitance limit, had ended at -0.470 ns in its own timing and -0.475 ns
 on 15 endpoints at sign-off (run eco-signoff15), with 1,360 router
 violations, 70 shorts, 9 antenna nets and clock-pin slew up to 393.2 ps.
 
-6.15 Not run
+6.15 On the ninth pass's base built at 8 threads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean checkout of 9f8743b built by the base stages at 8 threads with
+``DETAILED_ROUTE_END_ITERATION=9``, then ``make kit-update`` (run
+base-n16, 137 minutes), gave a base whose tree reads 5.278 ns of insertion
+and 1.491 ns of skew at ss, not the ninth pass's 5.261 and 1.409 ns, and
+on it the ECO's route of the touched nets gave -4.030 ns at ss for 3,693
+nets. The clock net of the basis port-1 read registers is 1,273.9 um on
+this base and stayed between 1,276 and 1,282 um through every ECO route
+below, under its bound of 1,402.9 um, so this base does not show the
+clock-net detour of section 6.1, step 9; the bad input of record
+eco-detour makes it instead.
+
+The ECO of 9f8743b (run eco-n16a, 8 threads) and the mended ECO of 97cc64c
+from eco-n16a's routed database (run eco-n16, 7 threads) both stopped in
+the antenna session with DPL-0033: the repair had put a diode 0.46 um
+beside the ``conb_1`` tie cell of ``u_core_reset.stage1``, inside its
+padding. Since 043699b the session legalizes the new diodes again where
+its placement check fails. From the databases before the antenna repair:
+
+* run eco-n16c, before the mend: eco-n16a's database after its detour
+  check of 9f8743b (4 nets over their limit routed again, -0.392 ns), the
+  antenna session of 043699b (190 diodes on 105 nets) and the detour check
+  of 9f8743b again (0 nets over their limit), 6 threads;
+* run eco-n16b, after it: eco-n16's database after its first check (37
+  nets routed again, 30 base routes kept, -0.324 ns), the antenna session
+  of 043699b (190 diodes on 104 nets) and ``make eco-detour-check`` (2
+  nets routed again, ``place15534/X``'s among them), 8 threads.
+
+Each then ran ``make eco-final``, ``make eco-signoff`` and ``make
+eco-checks``. Both changed 2,476 of the base's 84,959 cells (2.914%) and
+left no barred cell.
+
+=========================================== ========================= =========================
+Figure                                      eco-n16c (before)         eco-n16b (after)
+=========================================== ========================= =========================
+Setup at ss, ECO's own timing               -0.497 ns (TNS -6.673)    -0.322 ns (TNS -1.613)
+Setup at ss, sign-off                       -0.501 ns (31 endpoints)  -0.325 ns (9, TNS -1.634)
+Hold at ss, tt, ff                          +0.186, +0.055, +0.049    +0.187, +0.055, +0.049
+Port-register skew at ss                    0.481 ns (met)            0.515 ns (11 over)
+Clock-pin slew at tt, ``dout1[21]``         426.9 ps, 22 pins over    430.9 ps, 22 pins over
+``clock_free_leaf_71_2_net`` routed         1,276.3 um                1,281.1 um
+Tree insertion, skew (eco-checks)           5.677, 1.692 ns           5.674, 1.702 ns
+Router check, shorts                        1,329, 81                 1,492, 84
+Antenna nets                                9                         7
+DRC markers                                 1,012                     1,697
+LVS shorts, macro-edge contacts             4, 7,406                  4, 7,667
+Sign-off verdict                            SIGNOFF FAIL: port skew   SIGNOFF OPEN, 22 passed
+                                            met under its pending row
+=========================================== ========================= =========================
+
+The mend takes 0.18 ns of the setup miss off on this base. The clock
+figures move by a few picoseconds with the routes of other nets, and the
+DRC count rises by 685 markers, 467 of them m1.2. The sign-off of eco-n16c
+fails only because the ECO's pending row for the port-register skew has
+nothing under it there (0.481 ns).
+
+6.16 Not run
 ~~~~~~~~~~~~
 
 The ECO has not run on a base whose detailed route ran to its end, and no

@@ -288,7 +288,14 @@ the project's own scripts' misses stand there under `project:` keys.
   eco-detour). Its box guides cover the parts of macros inside a pins'
   box, and 204 of the ECO's router violations lie on the 38 nets that it
   routed again (run eco-signoff16). Its wider second session has not run,
-  since no detour was left after a first box route.
+  since no detour was left after a first box route. On a base built here
+  as the ninth pass's at 8 threads (run base-n16), which differs from that
+  pass's and does not send the clock net on a detour, the ECO's antenna
+  session stopped with DPL-0033 until 043699b legalized its diodes again;
+  with the check before and after its mend the ECO's sign-off reads setup
+  at ss of -0.501 and -0.325 ns, port-register skew 0.481 and 0.515 ns,
+  clock-pin slew 426.9 and 430.9 ps, and 1,012 and 1,697 DRC markers (runs
+  eco-signoff16c, eco-signoff16n; kit-update notes, section 6.15).
 * The SRAM inputs reach 0.398 ns of slew on the routed database against
   the 0.15 ns that the flow holds them to, 121 of 463 pins over (run
   project-p14). A driver beside each input met the limit at the tree step
