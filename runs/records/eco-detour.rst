@@ -272,6 +272,23 @@ routes, 203 of them on four nets (``net15853`` 70, ``net15533`` 67,
 obstruction: the box guides cover the part of a macro that lies inside the
 pins' box. On the same 38 nets eco-signoff15 counted 187.
 
+On a base built as the ninth pass's
+-----------------------------------
+
+base-n16 (9f8743b, the base stages at 8 threads with
+``DETAILED_ROUTE_END_ITERATION=9``) gave a base other than the ninth
+pass's (tree 5.278 and 1.491 ns against 5.261 and 1.409 ns). The clock
+net above is 1,273.9 um there and stayed under its bound through every
+ECO route. The ECO of 9f8743b (eco-n16a) and the mended one (eco-n16)
+stopped in the antenna session with DPL-0033 on a diode inside a tie
+cell's padding, which 043699b mends; from their databases before the
+antenna repair, eco-n16c (the check of 9f8743b) and eco-n16b (the mended
+check) ran to sign-off, with setup at ss of -0.501 and -0.325 ns,
+clock-pin slew of 426.9 and 430.9 ps, port-register skew of 0.481 and
+0.515 ns, tree insertion of 5.677 and 5.674 ns and skew of 1.692 and
+1.702 ns, and the net at 1,276.3 and 1,281.1 um (kit-update notes,
+section 6.15).
+
 Not done
 ========
 
